@@ -71,8 +71,10 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10.0
 
+# signals on met1 to met4; the clock trunk on met4 and met5 at double width,
+# so met5 carries clock nets and the project's own checks keep every other net below it
 [routing]
-top_layer = "met4"
+top_layer = "met5"
 top_supply_layer = "met5"
 
 [power]
@@ -87,3 +89,8 @@ max = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 560
+
+# outline at 45% starting utilization (3225.5 x 2159.7 um, RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
