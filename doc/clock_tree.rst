@@ -40,10 +40,22 @@ Stages
      - ``final``
      - final DEF, netlist, GDS and ``routed.png``
    * - ``handoff``
-     - ``flow/handoff.tcl``
+     - ``flow/handoff_layout.tcl``, ``flow/handoff.tcl``,
+       ``flow/handoff_gds.py``, ``flow/handoff_check.tcl``
      -
-     - GDS, LEF, Liberty and SPEF for each corner, netlist and SDC in
-       ``build/handoff``
+     - views for chip integration in ``build/handoff``: the GDS of the
+       block's own cells, the abstract LEF, the netlist with and without
+       supply pins, SPEF for the slow, typical and fast extraction, Liberty
+       for ss aged and fresh, tt aged and ff fresh and aged (each written
+       with its corner alone), and both SDC files. The SDC files read the
+       grade step's derates and limits from ``grade/`` beside them, and
+       still source sign-off's helper for the port budgets. ``grade/`` also
+       holds the grade step's scripts and a checksum list of the PDK files
+       that they read. Every view is read back in a session of its
+       own, and ``listing.txt`` is written once all agree. The Liberty
+       views carry the derates in their setup and hold arcs only, so the
+       parent applies the grade step's cell derates to the block's
+       clock-to-output and clock-tree arcs.
 
 The targets are in ``flow/backend.mk`` and their settings in
 ``flow/backend_settings.mk``. A stage runs again when its scripts or settings
