@@ -2,17 +2,13 @@ include flow/backend_settings.mk
 
 BACKEND_COMMON = flow/load.tcl flow/stage_common.tcl flow/clock_balance.tcl flow/settings.mk flow/backend_settings.mk $(NPC_PADDING) \
 	$(ROUTER_HOOKS)
-HANDOFF = $(BUILD)/handoff
 STREAM = $(or $(PYTHON_EXE),python3) flow/stream.py
-HANDOFF_CORNERS = slow fast
 
-.PHONY: cts route finish handoff
+.PHONY: cts route finish handoff handoff-check handoff-check-fault
 
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
 finish: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/routed.png
-handoff: $(HANDOFF)/trk_top.gds $(HANDOFF)/trk_top.lef $(HANDOFF)/trk_top.v $(HANDOFF)/trk_top.sdc \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/trk_top_$(corner).lib $(HANDOFF)/trk_top_$(corner).spef)
 
 $(FLOW_BUILD)/cts.md5: FORCE
 	$(call checksums,flow/cts.tcl $(TRUNK_RULES) $(BACKEND_COMMON))
@@ -43,23 +39,130 @@ $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def flow/routed_picture.tcl
 	@test -s $@
 
 # hand-off views
-# The timing views are written one corner to a session, from the constraints
-# without their set_driving_cell lines, which name the slow library.
-$(HANDOFF)/trk_top.gds: $(FLOW_BUILD)/final.gds
+# Every view that chip integration receives is built from the routed layout,
+# and the read-back reads them all again before the listing is written.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_CHECK_DIR = $(BUILD)/handoff_check
+HANDOFF_FAULT_DIR = $(BUILD)/handoff_fault
+HANDOFF_VIEWS = ss_aged ss_fresh tt_aged ff_fresh ff_aged
+HANDOFF_MODES = func shift
+HANDOFF_RC = slow typical fast
+export HANDOFF_PROCESSES = ss $(LIB_SLOW) slow tt $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib typical ff $(LIB_FAST) fast
+HANDOFF_RC_TYPICAL = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+HANDOFF_MODEL_SDC = $(FLOW_BUILD)/handoff_model.sdc
+HANDOFF_GRADE = derate_aged.sdc derate_fresh.sdc limits.sdc
+HANDOFF_GRADE_SCRIPTS = grade.tcl npc_padding.py
+HANDOFF_KIT = $(addprefix sky130A/libs.ref/,sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	sky130_sram_macros/lib/$(SRAM_CELL)_TT_1p8V_25C.lib sky130_sram_macros/lef/$(SRAM_CELL).lef)
+HANDOFF_FILES = trk_top.gds trk_top.lef trk_top.v trk_top_pg.v \
+	$(foreach mode,$(HANDOFF_MODES),trk_top_$(mode).sdc) \
+	$(foreach view,$(HANDOFF_VIEWS),trk_top_$(view).lib) \
+	$(foreach rc,$(HANDOFF_RC),trk_top_$(rc).spef) \
+	$(addprefix grade/,$(HANDOFF_GRADE) $(HANDOFF_GRADE_SCRIPTS) signoff/trk_top.limits.toml kit.md5)
+HANDOFF_FAULT = tests/cases/handoff_renamed_pin.sed
+HANDOFF_GDS = $(or $(PYTHON_EXE),python3) flow/handoff_gds.py
+
+handoff: handoff-check
+
+$(HANDOFF)/trk_top.gds: $(FLOW_BUILD)/final.gds flow/handoff_gds.py
 	@mkdir -p $(@D)
-	cp $< $@
+	$(HANDOFF_GDS) copy $< $@.new
+	@mv $@.new $@
 $(HANDOFF)/trk_top.v: $(FLOW_BUILD)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF)/trk_top.sdc: $(SDC_FILE) $(SDC_INCLUDES)
-	@mkdir -p $(@D)
-	sed -e '/set_driving_cell/d' -e 's|^set grade_dir .*|set grade_dir build/grade|' $< > $@
-$(HANDOFF)/trk_top_%.spef: $(FLOW_BUILD)/5_route.odb
+$(HANDOFF)/trk_top_slow.spef $(HANDOFF)/trk_top_fast.spef: $(HANDOFF)/trk_top_%.spef: $(FLOW_BUILD)/5_route.odb
 	@mkdir -p $(@D)
 	cp $(FLOW_BUILD)/5_route_$*.spef $@
-$(HANDOFF)/trk_top_%.lib: $(FLOW_BUILD)/5_route.odb $(HANDOFF)/trk_top.sdc $(HANDOFF)/trk_top_%.spef flow/handoff.tcl
-	HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) $(PNR) flow/handoff.tcl > $(FLOW_LOGS)/handoff_$*.log 2>&1 \
-		|| { tail -20 $(FLOW_LOGS)/handoff_$*.log; exit 1; }
-# every corner's session writes the same abstract
-$(HANDOFF)/trk_top.lef: $(HANDOFF)/trk_top_slow.lib
-	@test -s $@
+
+# abstract, supply netlist and typical parasitics
+$(HANDOFF)/trk_top.lef $(HANDOFF)/trk_top_pg.v $(HANDOFF)/trk_top_typical.spef &: $(FLOW_BUILD)/5_route.odb \
+		flow/handoff_layout.tcl
+	@mkdir -p $(@D) $(FLOW_LOGS)
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_RC_TYPICAL=$(HANDOFF_RC_TYPICAL) $(PNR) flow/handoff_layout.tcl \
+		> $(FLOW_LOGS)/handoff_layout.log 2>&1 || { tail -20 $(FLOW_LOGS)/handoff_layout.log; exit 1; }
+
+# constraints and the grade step's files
+# The copies of the constraints read grade/ beside themselves, so that they
+# need no build folder of the block.
+$(HANDOFF)/trk_top_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	{ echo "# written by make handoff from $<"; \
+		sed -e 's/^set grade_dir .*/set grade_dir [file join [file dirname [info script]] grade]/' \
+			-e 's|grade step in build/grade|grade step in grade/ beside this file|' $<; } > $@.new
+	@grep -qx 'set grade_dir \[file join \[file dirname \[info script\]\] grade\]' $@.new \
+		|| { echo "$<: no grade_dir line to point at grade/"; exit 1; }
+	@mv $@.new $@
+$(addprefix $(HANDOFF)/grade/,$(HANDOFF_GRADE)): $(HANDOFF)/grade/%: $(GRADE_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+$(addprefix $(HANDOFF)/grade/,$(HANDOFF_GRADE_SCRIPTS)): $(HANDOFF)/grade/%: grade/%
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/grade/signoff/trk_top.limits.toml: signoff/trk_top.limits.toml
+	@mkdir -p $(@D)
+	cp $< $@
+# No file of the kit is copied. The grade step's inputs from it are listed by
+# checksum, from PDK_ROOT, so that md5sum -c there tells whether a kit matches.
+$(HANDOFF)/grade/kit.md5: $(addprefix $(PDK_ROOT)/,$(HANDOFF_KIT))
+	@mkdir -p $(@D)
+	cd $(PDK_ROOT) && md5sum $(HANDOFF_KIT) > $(abspath $@).new
+	@mv $@.new $@
+
+# timing views
+# One corner is loaded in each session, and the constraints lose their
+# set_driving_cell lines, which name the slow library.
+$(HANDOFF_MODEL_SDC): $(HANDOFF)/trk_top_func.sdc
+	sed -e '/set_driving_cell/d' -e 's|^set grade_dir .*|set grade_dir $(abspath $(HANDOFF))/grade|' $< > $@
+$(HANDOFF)/trk_top_ss_aged.lib $(HANDOFF)/trk_top_ss_fresh.lib: $(HANDOFF)/trk_top_slow.spef
+$(HANDOFF)/trk_top_tt_aged.lib: $(HANDOFF)/trk_top_typical.spef
+$(HANDOFF)/trk_top_ff_fresh.lib $(HANDOFF)/trk_top_ff_aged.lib: $(HANDOFF)/trk_top_fast.spef
+$(HANDOFF)/trk_top_%.lib: $(FLOW_BUILD)/5_route.odb $(HANDOFF_MODEL_SDC) $(addprefix $(HANDOFF)/grade/,$(HANDOFF_GRADE)) \
+		flow/handoff.tcl
+	HANDOFF_VIEW=$* HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(HANDOFF_MODEL_SDC) $(PNR) flow/handoff.tcl \
+		> $(FLOW_LOGS)/handoff_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/handoff_$*.log; exit 1; }
+
+# read-back
+# Each set of views is read in a session of its own, and the listing is
+# written only once every set has passed.
+HANDOFF_CHECKS = netlist supply_netlist placement $(addprefix timing_,$(HANDOFF_VIEWS)) \
+	$(addprefix model_,$(HANDOFF_VIEWS)) summary
+HANDOFF_CHECK_ENV = HANDOFF_DIR=$(HANDOFF) HANDOFF_DEF=$(FLOW_BUILD)/final.def \
+	HANDOFF_VIEWS='$(HANDOFF_VIEWS)' HANDOFF_FILES='$(HANDOFF_FILES)'
+
+handoff-check: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(FLOW_BUILD)/final.def flow/handoff_check.tcl flow/handoff_gds.py
+	@rm -rf $(HANDOFF_CHECK_DIR) $(HANDOFF)/listing.txt
+	@cd $(HANDOFF) && for file in $$(find . -type f -printf '%P\n'); do \
+		case " $(HANDOFF_FILES) " in *" $$file "*) ;; *) echo "removed $$file, which is no hand-off view"; rm -f $$file;; esac; \
+	done
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@status=0; \
+	$(HANDOFF_GDS) check $(HANDOFF)/trk_top.gds $(HANDOFF)/trk_top.lef > $(HANDOFF_CHECK_DIR)/gds.log 2>&1 || status=1; \
+	grep -E '^(check|pass|fail)' $(HANDOFF_CHECK_DIR)/gds.log; \
+	grep -qx "pass gds" $(HANDOFF_CHECK_DIR)/gds.log || { echo "fail gds: see $(HANDOFF_CHECK_DIR)/gds.log"; status=1; }; \
+	for check in $(HANDOFF_CHECKS); do \
+		HANDOFF_CHECK=$$check HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_ENV) $(PNR) flow/handoff_check.tcl \
+			> $(HANDOFF_CHECK_DIR)/$$check.log 2>&1 || status=1; \
+		grep -E '^(check|pass|fail|Error)' $(HANDOFF_CHECK_DIR)/$$check.log; \
+		grep -qx "pass $$check" $(HANDOFF_CHECK_DIR)/$$check.log || { echo "fail $$check: see $(HANDOFF_CHECK_DIR)/$$check.log"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then rm -f $(HANDOFF)/listing.txt; exit 1; fi
+	@cat $(HANDOFF)/listing.txt
+
+# the read-back of the netlist and of the GDS must fail on an abstract with one pin renamed
+handoff-check-fault: $(HANDOFF)/trk_top.lef $(HANDOFF)/trk_top.v $(HANDOFF)/trk_top.gds flow/handoff_check.tcl \
+		flow/handoff_gds.py $(HANDOFF_FAULT)
+	@mkdir -p $(HANDOFF_FAULT_DIR)
+	sed -f $(HANDOFF_FAULT) $(HANDOFF)/trk_top.lef > $(HANDOFF_FAULT_DIR)/trk_top.lef
+	@cmp -s $(HANDOFF)/trk_top.lef $(HANDOFF_FAULT_DIR)/trk_top.lef && { echo "$(HANDOFF_FAULT) changed nothing"; exit 1; } || true
+	@if HANDOFF_CHECK=netlist HANDOFF_CHECK_DIR=$(HANDOFF_FAULT_DIR) HANDOFF_LEF=$(HANDOFF_FAULT_DIR)/trk_top.lef \
+		$(HANDOFF_CHECK_ENV) $(PNR) flow/handoff_check.tcl > $(HANDOFF_FAULT_DIR)/check.log 2>&1; then \
+		echo "the read-back passed an abstract with a renamed pin"; exit 1; fi
+	@grep -E '^fail' $(HANDOFF_FAULT_DIR)/check.log
+	@grep -q '^fail .* port ring_update of the netlist has no pin' $(HANDOFF_FAULT_DIR)/check.log
+	@if $(HANDOFF_GDS) check $(HANDOFF)/trk_top.gds $(HANDOFF_FAULT_DIR)/trk_top.lef > $(HANDOFF_FAULT_DIR)/gds.log 2>&1; then \
+		echo "the GDS read-back passed an abstract with a renamed pin"; exit 1; fi
+	@grep -E '^fail gds: ' $(HANDOFF_FAULT_DIR)/gds.log
+	@grep -q '^fail gds: label ring_update is no pin of the abstract' $(HANDOFF_FAULT_DIR)/gds.log

@@ -7,6 +7,7 @@ mkdir -p "$LOGS"
 source tests/steps.sh
 
 step layout make finish handoff
+step handoff_bad_input make handoff-check-fault
 step signoff signoff run signoff/trk_top.toml -j "${THREADS:-8}" ${SIGNOFF_ARGS:-}
 step floorplan_targets make check-floorplan
 step four_state make sim-x

@@ -1,0 +1,382 @@
+source [file join [file dirname [info script]] load.tcl]
+
+set check $::env(HANDOFF_CHECK)
+set views $::env(HANDOFF_DIR)
+set results $::env(HANDOFF_CHECK_DIR)
+set lef [expr {[info exists ::env(HANDOFF_LEF)] ? $::env(HANDOFF_LEF) : "$views/trk_top.lef"}]
+set failures 0
+
+proc fail {message} {
+  incr ::failures
+  puts "fail $message"
+}
+
+proc plain {name} {
+  return [string map {"\\" ""} $name]
+}
+
+proc direction {name} {
+  set name [string tolower $name]
+  return [expr {$name eq "bidirect" ? "inout" : $name}]
+}
+
+# Both sides are dictionaries of port name to direction.
+proc compare_ports {what ports pins} {
+  foreach name [lsort [dict keys $ports]] {
+    if {![dict exists $pins $name]} {
+      fail "$what: port $name of the netlist has no pin"
+    } elseif {[dict get $pins $name] ne [dict get $ports $name]} {
+      fail "$what: pin $name is [dict get $pins $name], the netlist's port is [dict get $ports $name]"
+    }
+  }
+  foreach name [lsort [dict keys $pins]] {
+    if {![dict exists $ports $name]} {
+      fail "$what: pin $name is no port of the netlist"
+    }
+  }
+  puts "check $what: [dict size $ports] ports, [dict size $pins] pins"
+}
+
+proc view_corner {view} {
+  set process [lindex [split $view _] 0]
+  foreach {name library rc} $::env(HANDOFF_PROCESSES) {
+    if {$name eq $process} {
+      return [list $library $rc]
+    }
+  }
+  error "no library for the view $view"
+}
+
+proc abstract_master {lef} {
+  read_lef $lef
+  set master [[ord::get_db] findMaster trk_top]
+  if {$master eq "NULL"} {
+    error "$lef has no macro trk_top"
+  }
+  return $master
+}
+
+proc read_physical_libraries {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  read_lef $::env(SRAM_LEF)
+}
+
+# Each name or pattern of a query must match on its own, because a query
+# whose other patterns match would hide a misspelt one. Queries by object,
+# filter or regular expression are left to the flow's own wrapper.
+proc read_strict_sdc {path aging} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::whole_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set patterns [lindex $args end]
+      set options [lrange $args 0 end-1]
+      if {[llength $args] && ![string match -* $patterns]
+          && [lsearch -regexp $options {^-(of_objects|filter|regexp|quiet)$}] < 0} {
+        foreach pattern $patterns {
+          if {![llength [::whole_QUERY {*}$options -quiet $pattern]]} {
+            error "constraint query QUERY $pattern matches nothing"
+          }
+        }
+      }
+      return [::whole_QUERY {*}$args]
+    }]
+  }
+  set ::clock_tree_built 1
+  set ::AGING $aging
+  set ::env(SDC_FILE) $path
+  set status [catch {read_constraints} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::whole_$query ::$query
+  }
+  if {$status} {
+    error $message
+  }
+}
+
+proc lib_pins {library} {
+  set cells [get_lib_cells -quiet $library/trk_top]
+  if {[llength $cells] != 1} {
+    error "library $library has no cell trk_top"
+  }
+  set pins {}
+  foreach pin [get_lib_pins -of_objects $cells] {
+    dict set pins [get_name $pin] [direction [get_property $pin direction]]
+  }
+  return $pins
+}
+
+proc arrival {pin key} {
+  set value [get_property $pin $key]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return {}
+  }
+  return $value
+}
+
+switch -glob $check {
+  netlist -
+  supply_netlist {
+    # ports of the netlist against the abstract's pins
+    set netlist [expr {$check eq "netlist" ? "trk_top.v" : "trk_top_pg.v"}]
+    read_physical_libraries
+    read_verilog $views/$netlist
+    link_design trk_top
+    set ports {}
+    foreach port [[ord::get_db_block] getBTerms] {
+      dict set ports [plain [$port getName]] [direction [$port getIoType]]
+    }
+    set pins {}
+    foreach pin [[abstract_master $lef] getMTerms] {
+      if {$check eq "netlist" && [$pin getSigType] in {POWER GROUND}} continue
+      dict set pins [plain [$pin getName]] [direction [$pin getIoType]]
+    }
+    compare_ports "[file tail $lef] against $netlist" $ports $pins
+  }
+
+  placement {
+    # abstract's pins and outline against the routed layout
+    read_physical_libraries
+    read_def $::env(HANDOFF_DEF)
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set master [abstract_master $lef]
+    if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
+      fail "outline: [$master getWidth] x [$master getHeight] in the abstract, [$die dx] x [$die dy] in the layout"
+    }
+    set shapes 0
+    foreach port [$block getBTerms] {
+      set name [plain [$port getName]]
+      set pin [$master findMTerm [$port getName]]
+      if {$pin eq "NULL"} {
+        fail "placement: port $name has no pin in the abstract"
+        continue
+      }
+      if {[$port getSigType] in {POWER GROUND}} {
+        if {[$pin getSigType] ne [$port getSigType] || ![llength [$pin getMPins]]} {
+          fail "placement: supply $name is not a [$port getSigType] pin with shapes in the abstract"
+        }
+        continue
+      }
+      set placed {}
+      foreach bpin [$port getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend placed [list [[$box getTechLayer] getName] [expr {[$box xMin] - [$die xMin]}] \
+            [expr {[$box yMin] - [$die yMin]}] [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}]]
+        }
+      }
+      set written {}
+      foreach mpin [$pin getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend written [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      if {![llength $placed] || [lsort $placed] ne [lsort $written]} {
+        fail "placement: $name is {$written} in the abstract, {$placed} in the layout"
+      }
+      incr shapes [llength $placed]
+    }
+    puts "check placement: [llength [$block getBTerms]] ports, $shapes pin shapes compared"
+  }
+
+  timing_* {
+    # netlist, parasitics and both modes' constraints at the view's corner,
+    # then the timing view's pins against the netlist's ports
+    set view [string range $check 7 end]
+    lassign [split $view _] process aging
+    lassign [view_corner $view] library rc
+    read_physical_libraries
+    read_liberty $library
+    read_liberty $::env(SRAM_LIB)
+    read_verilog $views/trk_top.v
+    link_design trk_top
+    set ports {}
+    foreach port [get_ports *] {
+      dict set ports [plain [get_full_name $port]] [direction [get_property $port direction]]
+    }
+
+    read_spef $views/trk_top_$rc.spef
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    set missing 0
+    set unannotated 0
+    foreach line [split $annotation \n] {
+      set name [string trim $line]
+      if {$name eq "" || [string match Found* $name]} continue
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+      }
+      if {![llength $pin]} {
+        fail "trk_top_$rc.spef: unannotated driver $name is unknown"
+        continue
+      }
+      # a driver without loads (a tie cell's spare output, an unread SRAM
+      # bit) has no wire to annotate
+      incr unannotated
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net in {"" NULL}} continue
+      if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+          || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+        incr missing
+        if {$missing <= 10} {
+          fail "trk_top_$rc.spef: driver $name has loads but no parasitics"
+        }
+      }
+    }
+    puts "check trk_top_$rc.spef: $unannotated drivers without parasitics, $missing of them with loads"
+
+    read_strict_sdc $views/trk_top_func.sdc $aging
+    puts "check trk_top_func.sdc: read with AGING $aging, [llength [all_clocks]] clocks"
+    link_design trk_top
+    read_strict_sdc $views/trk_top_shift.sdc $aging
+    puts "check trk_top_shift.sdc: read with AGING $aging, [llength [all_clocks]] clocks"
+
+    read_liberty $views/trk_top_$view.lib
+    compare_ports "trk_top_$view.lib against trk_top.v" $ports [lib_pins trk_top_$view]
+  }
+
+  model_* {
+    # The timing view is placed in a parent of its own with ideal clocks at the
+    # functional periods, and its clock-to-output figures are kept for the
+    # summary, which orders the corners.
+    set view [string range $check 6 end]
+    set aging [lindex [split $view _] 1]
+    read_liberty $views/trk_top_$view.lib
+    read_liberty $::env(SRAM_LIB)
+    set buses {}
+    set connections {}
+    foreach {name dir} [lib_pins trk_top_$view] {
+      if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+        dict set buses $bus direction $dir
+        dict lappend buses $bus bits $bit
+      } else {
+        dict set buses $name direction $dir
+      }
+    }
+    set declarations {}
+    dict for {name port} $buses {
+      set range ""
+      if {[dict exists $port bits]} {
+        set bits [lsort -integer [dict get $port bits]]
+        set range "\[[lindex $bits end]:[lindex $bits 0]\] "
+      }
+      lappend declarations "  [dict get $port direction] $range$name;"
+      lappend connections ".$name\($name\)"
+    }
+    set parent $results/parent_$view.v
+    set channel [open $parent w]
+    puts $channel "module trk_parent ([join [dict keys $buses] {, }]);"
+    puts $channel [join $declarations \n]
+    puts $channel "  trk_top u_block ([join $connections {, }]);"
+    puts $channel "endmodule"
+    close $channel
+
+    read_verilog $parent
+    link_design trk_parent
+    create_clock -name core_clk -period 12.5 [get_ports core_clk]
+    create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
+    set_propagated_clock [all_clocks]
+    # The model carries the derates in its setup, hold and pulse-width arcs
+    # but not in its clock-to-output and clock-tree arcs, so the parent
+    # applies the grade step's cell derates to the block, as here.
+    source $views/grade/derate_$aging.sdc
+    set latest {}
+    set earliest {}
+    foreach pin [get_pins -of_objects [get_cells u_block] -filter "direction == output"] {
+      foreach key {arrival_max_rise arrival_max_fall} {
+        set value [arrival $pin $key]
+        if {$value ne "" && ($latest eq "" || $value > $latest)} { set latest $value }
+      }
+      foreach key {arrival_min_rise arrival_min_fall} {
+        set value [arrival $pin $key]
+        if {$value ne "" && ($earliest eq "" || $value < $earliest)} { set earliest $value }
+      }
+    }
+    if {$latest eq "" || $earliest eq ""} {
+      fail "trk_top_$view.lib: no clock-to-output arc reaches an output"
+    } else {
+      set channel [open $results/model_$view.txt w]
+      puts $channel "$view $earliest $latest"
+      close $channel
+      puts [format "check trk_top_%s.lib: clock-to-output %.3f to %.3f ns" $view $earliest $latest]
+    }
+  }
+
+  summary {
+    # Every fast view must be quicker than the typical one and every slow
+    # view slower, early and late, and an aged view slower than its fresh one,
+    # or a view was written with the wrong corner or derates.
+    set figures {}
+    foreach path [glob -nocomplain $results/model_*.txt] {
+      set channel [open $path]
+      lassign [read $channel] view earliest latest
+      close $channel
+      dict set figures $view [list $earliest $latest]
+    }
+    foreach view $::env(HANDOFF_VIEWS) {
+      if {![dict exists $figures $view]} {
+        fail "summary: no clock-to-output figures of $view"
+      }
+    }
+    array set rank {ff 0 tt 1 ss 2}
+    dict for {slower slow} $figures {
+      dict for {faster fast} $figures {
+        if {$rank([string range $slower 0 1]) <= $rank([string range $faster 0 1])} continue
+        foreach edge {earliest latest} late $slow early $fast {
+          if {$late <= $early} {
+            fail "summary: $edge clock-to-output of $slower ($late ns) is not later than of $faster ($early ns)"
+          }
+        }
+      }
+    }
+    foreach process {ss ff} {
+      if {![dict exists $figures ${process}_aged] || ![dict exists $figures ${process}_fresh]} continue
+      set aged [lindex [dict get $figures ${process}_aged] 1]
+      set fresh [lindex [dict get $figures ${process}_fresh] 1]
+      if {$aged <= $fresh} {
+        fail "summary: latest clock-to-output of ${process}_aged ($aged ns) is not later than of ${process}_fresh ($fresh ns)"
+      }
+    }
+
+    # listing of the views
+    set listing {}
+    set pending [list $views]
+    while {[llength $pending]} {
+      set folder [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach path [lsort [glob -nocomplain -directory $folder *]] {
+        if {[file isdirectory $path]} {
+          lappend pending $path
+        } elseif {[file tail $path] ne "listing.txt"} {
+          lappend listing [list [string range $path [string length $views]+1 end] [file size $path]]
+        }
+      }
+    }
+    foreach name $::env(HANDOFF_FILES) {
+      set entry [lsearch -exact -index 0 -inline $listing $name]
+      if {$entry eq "" || [lindex $entry 1] == 0} {
+        fail "summary: view $name is missing or empty"
+      }
+    }
+    if {!$failures} {
+      set channel [open $views/listing.txt w]
+      foreach entry [lsort -index 0 $listing] {
+        puts $channel [format "%-48s %12d" {*}$entry]
+      }
+      close $channel
+      puts "check summary: [llength $listing] files listed in $views/listing.txt"
+    }
+  }
+
+  default {
+    error "no read-back named $check"
+  }
+}
+
+if {$failures} {
+  puts "fail $check: $failures failures"
+  exit 1
+}
+puts "pass $check"
