@@ -1,15 +1,18 @@
-# own checks on the clock tree and the routed trunk
-# CLOCK_LAYOUT and TRUNK_LAYOUT name another .odb or .def, such as the final one.
+# own checks on the clock tree, the routed trunk and the routing layers
+# CLOCK_LAYOUT and TRUNK_LAYOUT name another .odb or .def, such as the final one. The layer check reads
+# TRUNK_LAYOUT too, and its bad input the placed DEF (PLACED_DEF) as a layout without signal wires.
 CLOCK_LAYOUT ?= $(FLOW_BUILD)/4_cts.odb
 TRUNK_LAYOUT ?= $(FLOW_BUILD)/5_route.odb
 TRUNK_DEF = $(basename $(TRUNK_LAYOUT)).def
 CHECKS_BUILD = $(BUILD)/checks
 CLOCK_FAULT = tests/cases/late_read_register.tcl
 TRUNK_FAULT = tests/cases/trunk_narrowed.sed
+LAYER_FAULT = tests/cases/signal_on_met5.awk
+PLACED_DEF ?= $(FLOW_BUILD)/3_place.def
 
-.PHONY: own-checks check-clocks check-clocks-fault check-trunk check-trunk-fault
+.PHONY: own-checks check-clocks check-clocks-fault check-trunk check-trunk-fault check-layers check-layers-fault
 
-own-checks: scan-sim scan-sim-fault check-clocks check-clocks-fault check-trunk check-trunk-fault
+own-checks: scan-sim scan-sim-fault check-clocks check-clocks-fault check-trunk check-trunk-fault check-layers check-layers-fault
 
 # insertion, skew and SRAM read registers at every corner, fresh and aged
 check-clocks: $(CLOCK_LAYOUT) flow/check_clocks.tcl
@@ -51,3 +54,32 @@ check-trunk-fault: $(TRUNK_DEF) flow/check_trunk.tcl $(TRUNK_FAULT)
 	@before=$$(grep -cE $(OFF_RULE) $(CHECKS_BUILD)/trunk/fault/unchanged.rpt); \
 		after=$$(grep -cE $(OFF_RULE) $(CHECKS_BUILD)/trunk/fault/trunk.rpt); \
 		echo "wires off the trunk rule: $$before in the layout, $$after with one narrowed"; test $$after -gt $$before
+
+# no net but the trunk above met4
+check-layers: $(TRUNK_LAYOUT) flow/check_layers.tcl
+	@mkdir -p $(CHECKS_BUILD)/layers
+	@CHECK_LAYOUT=$(TRUNK_LAYOUT) CHECK_REPORT=$(CHECKS_BUILD)/layers/layers.rpt $(PNR) flow/check_layers.tcl \
+		> $(CHECKS_BUILD)/layers/check.log 2>&1; status=$$?; \
+		grep -E '^(pass|fail|Error)' $(CHECKS_BUILD)/layers/check.log; exit $$status
+
+# The check must name the net of one signal wire moved to met5, which the unchanged DEF does not list,
+# and must refuse a placed layout, which has no signal wires.
+LAYER_FAULT_BUILD = $(CHECKS_BUILD)/layers/fault
+check-layers-fault: $(TRUNK_DEF) $(PLACED_DEF) flow/check_layers.tcl $(LAYER_FAULT)
+	@mkdir -p $(LAYER_FAULT_BUILD)
+	awk -v net_file=$(LAYER_FAULT_BUILD)/net.txt -f $(LAYER_FAULT) $(TRUNK_DEF) > $(LAYER_FAULT_BUILD)/signal_on_met5.def
+	@CHECK_LAYOUT=$(TRUNK_DEF) CHECK_REPORT=$(LAYER_FAULT_BUILD)/unchanged.rpt $(PNR) flow/check_layers.tcl \
+		> $(LAYER_FAULT_BUILD)/unchanged.log 2>&1; \
+		grep -q '^pass signals_routed' $(LAYER_FAULT_BUILD)/unchanged.log || { tail -5 $(LAYER_FAULT_BUILD)/unchanged.log; exit 1; }
+	@if CHECK_LAYOUT=$(LAYER_FAULT_BUILD)/signal_on_met5.def CHECK_REPORT=$(LAYER_FAULT_BUILD)/layers.rpt \
+		$(PNR) flow/check_layers.tcl > $(LAYER_FAULT_BUILD)/check.log 2>&1; then \
+		echo "the layer check passed a signal wire on met5"; exit 1; fi
+	@net=$$(cat $(LAYER_FAULT_BUILD)/net.txt); \
+		if grep -qF "above met4: $$net," $(LAYER_FAULT_BUILD)/unchanged.rpt; then \
+			echo "$$net is above met4 in the unchanged layout too"; exit 1; fi; \
+		grep -E '^fail signal_layers' $(LAYER_FAULT_BUILD)/check.log | grep -F -- "$$net" \
+			|| { echo "the layer check did not name $$net"; tail -5 $(LAYER_FAULT_BUILD)/check.log; exit 1; }
+	@if CHECK_LAYOUT=$(PLACED_DEF) CHECK_REPORT=$(LAYER_FAULT_BUILD)/placed.rpt \
+		$(PNR) flow/check_layers.tcl > $(LAYER_FAULT_BUILD)/placed.log 2>&1; then \
+		echo "the layer check passed a layout without signal wires"; exit 1; fi
+	@grep -E '^fail signals_routed' $(LAYER_FAULT_BUILD)/placed.log

@@ -16,6 +16,8 @@ step clock_tree make check-clocks CLOCK_LAYOUT=build/flow/5_route.odb
 step clock_tree_bad_input make check-clocks-fault CLOCK_LAYOUT=build/flow/5_route.odb
 step trunk make check-trunk TRUNK_LAYOUT=build/flow/5_route.odb
 step trunk_bad_input make check-trunk-fault TRUNK_LAYOUT=build/flow/5_route.odb
+step routing_layers make check-layers TRUNK_LAYOUT=build/flow/final.def
+step routing_layers_bad_input make check-layers-fault TRUNK_LAYOUT=build/flow/final.def
 
 grep -h '^SIGNOFF' "$LOGS/signoff.log" || true
 summary
