@@ -83,3 +83,55 @@ check-layers-fault: $(TRUNK_DEF) $(PLACED_DEF) flow/check_layers.tcl $(LAYER_FAU
 		$(PNR) flow/check_layers.tcl > $(LAYER_FAULT_BUILD)/placed.log 2>&1; then \
 		echo "the layer check passed a layout without signal wires"; exit 1; fi
 	@grep -E '^fail signals_routed' $(LAYER_FAULT_BUILD)/placed.log
+
+# worst path of each group in func_aged at ss, and the same paths fresh
+# TIMING_RUN names the folder of a sign-off run and RUN_NAME the run in the report.
+TIMING_RUN ?= $(BUILD)/signoff/trk_top
+TIMING_CORNER = ss_100C_1v60
+RUN_NAME ?= $(TIMING_RUN)
+TIMING_BUILD = $(BUILD)/timing
+TIMING_REPORT = $(TIMING_BUILD)/timing_func_aged.rst
+TIMING_FORMAT = python3 flow/timing_groups.py
+# Sign-off's own timer, because the port budgets of the SDC come out otherwise in the place and route
+# tool (tools/README.rst, Steps).
+TIMER = openroad -no_init -no_splash -exit -threads $(THREADS)
+
+define timing_session
+	TIMING_SIGNOFF_SCRIPT=$(TIMING_RUN)/timing/func_$(1)/$(TIMING_CORNER)/sta.tcl TIMING_AGING=$(1) \
+		TIMING_OUT=$(TIMING_BUILD)/func_$(1) $(2) $(TIMER) flow/report_timing_groups.tcl > $(TIMING_BUILD)/func_$(1).log 2>&1 \
+		|| { grep -E '^(Error|\[ERROR)' $(TIMING_BUILD)/func_$(1).log; exit 1; }
+endef
+
+.PHONY: report-timing report-timing-fault
+report-timing: flow/report_timing_groups.tcl flow/timing_groups.py
+	@rm -rf $(TIMING_BUILD)
+	@mkdir -p $(TIMING_BUILD)
+	$(call timing_session,aged)
+	$(TIMING_FORMAT) paths $(TIMING_BUILD)/func_aged > $(TIMING_BUILD)/paths.txt
+	$(call timing_session,fresh,TIMING_PATHS=$(TIMING_BUILD)/paths.txt)
+	$(TIMING_FORMAT) rst $(TIMING_BUILD)/func_aged $(TIMING_BUILD)/func_fresh --run "$(RUN_NAME)" \
+		--corner $(TIMING_CORNER) --signoff-report $(TIMING_RUN)/report.json --out $(TIMING_REPORT)
+	@echo "wrote $(TIMING_REPORT)"
+
+# The report must fail with the ring's setup report emptied, and with the cell cut off the first Q pin of
+# the register to register report.
+TIMING_FAULT_BUILD = $(BUILD)/timing-fault
+report-timing-fault: flow/timing_groups.py
+	@test -s $(TIMING_REPORT) || { echo "no $(TIMING_REPORT): run make report-timing first"; exit 1; }
+	@rm -rf $(TIMING_FAULT_BUILD)
+	@mkdir -p $(TIMING_FAULT_BUILD)
+	cp -r $(TIMING_BUILD)/func_aged $(TIMING_FAULT_BUILD)/missing
+	echo "No paths found." > $(TIMING_FAULT_BUILD)/missing/ring_setup.txt
+	@if $(TIMING_FORMAT) rst $(TIMING_FAULT_BUILD)/missing $(TIMING_BUILD)/func_fresh --run fault \
+		--out $(TIMING_FAULT_BUILD)/missing.rst 2> $(TIMING_FAULT_BUILD)/missing.log; then \
+		echo "the report passed a group without a path"; exit 1; fi
+	@grep -x 'missing: ring setup' $(TIMING_FAULT_BUILD)/missing.log
+	@grep -q 'MISSING' $(TIMING_FAULT_BUILD)/missing.rst
+	cp -r $(TIMING_BUILD)/func_aged $(TIMING_FAULT_BUILD)/cut
+	sed -i '0,/\/Q (/s/\/Q ([^ ]*)$$/\/Q/' $(TIMING_FAULT_BUILD)/cut/reg2reg_setup.txt
+	@cmp -s $(TIMING_BUILD)/func_aged/reg2reg_setup.txt $(TIMING_FAULT_BUILD)/cut/reg2reg_setup.txt \
+		&& { echo "the cut changed nothing"; exit 1; } || true
+	@if $(TIMING_FORMAT) rst $(TIMING_FAULT_BUILD)/cut $(TIMING_BUILD)/func_fresh --run fault \
+		--out $(TIMING_FAULT_BUILD)/cut.rst 2> $(TIMING_FAULT_BUILD)/cut.log; then \
+		echo "the report passed a line it cannot read"; exit 1; fi
+	@grep 'unparsed line' $(TIMING_FAULT_BUILD)/cut.log

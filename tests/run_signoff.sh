@@ -18,6 +18,8 @@ step trunk make check-trunk TRUNK_LAYOUT=build/flow/5_route.odb
 step trunk_bad_input make check-trunk-fault TRUNK_LAYOUT=build/flow/5_route.odb
 step routing_layers make check-layers TRUNK_LAYOUT=build/flow/final.def
 step routing_layers_bad_input make check-layers-fault TRUNK_LAYOUT=build/flow/final.def
+step timing_groups make report-timing ${RUN_NAME:+RUN_NAME=$RUN_NAME}
+step timing_groups_bad_input make report-timing-fault
 
 grep -h '^SIGNOFF' "$LOGS/signoff.log" || true
 summary
