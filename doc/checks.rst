@@ -2,10 +2,14 @@ Honeybee-TRK own checks
 =======================
 
 Sign-off judges the netlists, the timing, the electrical limits and the layout
-of ``trk_top``. Three checks of the project's own cover the targets that it
+of ``trk_top``. Four checks of the project's own cover the targets that it
 does not measure: the scan chains are shifted in simulation, the clock tree is
 measured for insertion delay, skew and the clocking of the SRAM read
-registers, and the routed clock trunk is held to its layers and width. That no
+registers, the routed clock trunk is held to its layers and width, and every
+other net is held below met5. Sign-off's routing limit allows met5 to every
+net, because the trunk needs it, so the last check carries the rest of the
+layer rule. A timing report by path group is written from sign-off's own
+parasitics beside the checks. That no
 net exceeds its transition limit at the aged slow corner is judged by
 sign-off's electrical check in the mode ``func_aged`` at ss, so the trunk check
 does not repeat it. Each check is a make target
@@ -13,21 +17,24 @@ that ends with a non-zero exit and a line starting with ``fail``, ``ERROR`` or
 ``Error`` when its bar is not met. A check that cannot run fails in the same
 way, whether a file is missing, a tool stops or a report line cannot be read.
 
-======================  ============================  ===============================================
-Target                  Script                        Reads
-======================  ============================  ===============================================
-``scan-sim``            ``tests/scan_shift_tb.sv``    ``build/flow/3_place.v`` (``SCAN_NETLIST``) and
-                                                      ``build/flow/scan_chains.txt``
-``check-clocks``        ``flow/check_clocks.tcl``     ``build/flow/4_cts.odb`` (``CLOCK_LAYOUT``)
-``check-trunk``         ``flow/check_trunk.tcl``      ``build/flow/5_route.odb`` (``TRUNK_LAYOUT``)
-``own-checks``                                        all three and their bad inputs
-======================  ============================  ===============================================
+======================  ==================================  ===============================================
+Target                  Script                              Reads
+======================  ==================================  ===============================================
+``scan-sim``            ``tests/scan_shift_tb.sv``          ``build/flow/3_place.v`` (``SCAN_NETLIST``) and
+                                                            ``build/flow/scan_chains.txt``
+``check-clocks``        ``flow/check_clocks.tcl``           ``build/flow/4_cts.odb`` (``CLOCK_LAYOUT``)
+``check-trunk``         ``flow/check_trunk.tcl``            ``build/flow/5_route.odb`` (``TRUNK_LAYOUT``)
+``check-layers``        ``flow/check_layers.tcl``           ``build/flow/5_route.odb`` (``TRUNK_LAYOUT``)
+``own-checks``                                              all four and their bad inputs
+``report-timing``       ``flow/report_timing_groups.tcl``   ``build/signoff/trk_top`` (``TIMING_RUN``)
+                        and ``flow/timing_groups.py``
+======================  ==================================  ===============================================
 
 The make variables in parentheses name another netlist or layout, such as
 ``build/flow/final.v`` or ``build/flow/final.def``. A layout may be an
 ``.odb`` or a ``.def``. The simulator's target is in ``tools/checks.mk`` and
 the layout targets are in ``flow/checks.mk``. Logs and reports are written
-under ``build/checks``.
+under ``build/checks``, and the timing report under ``build/timing``.
 
 Scan shift
 ----------
@@ -117,6 +124,79 @@ on any layer and at the default width. Vias, and pieces of 2 um or less that
 lie within 2 um of a cell on the same net, are counted apart as pin access. The check fails if no net matches, if a trunk net has no
 wires, or if any other wire is off the trunk layers or narrower.
 
+Routing layers
+--------------
+
+Signals and the local clock trees are routed on met1 to met4, and only the
+trunk nets (``clk_trunk_*``) reach met5. The layer check reads the routed
+layout and lists every other net that has a wire, a via or a port pin above
+met4. A via counts by its upper layer, so a via4 counts as met5 even where the
+net has no met5 wire. Special wiring of a signal net is read as well. The
+supply nets ``VPWR`` and ``VGND`` are the power grid, whose met5 straps are
+planned, and are not checked. ``SIGNAL_TOP_LAYER`` names another top layer.
+
+==================  ==========================================================
+Line                Fails when
+==================  ==========================================================
+``trunk_nets``      no net matches ``clk_trunk_*``
+``signals_routed``  no other net has wires, or one with two or more pins has
+                    none
+``signal_layers``   any net but the trunk is above met4, or no net is routed
+==================  ==========================================================
+
+Each net above met4 is written to ``build/checks/layers/layers.rpt`` with its
+count of wires and vias and the first place found. The check must refuse a
+layout that is not routed, because a placed layout has nothing above met4 and
+would otherwise pass.
+
+Timing by path group
+--------------------
+
+``make report-timing`` writes ``build/timing/timing_func_aged.rst``, the worst
+setup and hold path of each path group in the mode ``func_aged`` at
+``ss_100C_1v60`` (ss, 1.60 V, 100 C, aged derates), with the slack of the same
+paths in ``func_fresh`` beside them. It reads a finished sign-off run
+(``TIMING_RUN``, by default ``build/signoff/trk_top``) and takes its inputs
+from sign-off's own timing script of each mode at that corner
+(``timing/MODE/ss_100C_1v60/sta.tcl``): the layout database, the libraries,
+the parasitics that sign-off extracted, the constraints and the mode variables
+(``AGING``). It runs in sign-off's own timer, whose whole-mode slacks then
+equal sign-off's. As in sign-off, one corner is loaded to a session, the SPEF
+is read before the constraints, clocks are propagated, and on-chip variation,
+recovery and removal and clock gating checks are on.
+
+=====================  ===========================================================
+Group                  Paths
+=====================  ===========================================================
+register to register   ``core_clk`` register clock pins to ``core_clk`` register
+                       data pins, SRAMs aside (recovery and removal included)
+input to register      input ports, clocks aside, to the same data pins
+register to output     ``core_clk`` register clock pins to output ports
+into the SRAMs         any start to an input pin of an SRAM
+out of the SRAMs       from the clock pins ``clk0`` and ``clk1`` of the SRAMs
+ring                   ``ring_clk`` to ``ring_clk``, ring ports included
+ring_clk to core_clk   the crossing, bounded by ``set_max_delay`` of 12.5 ns
+core_clk to ring_clk   the crossing, bounded by ``set_max_delay`` of 12.5 ns
+=====================  ===========================================================
+
+The fresh session times each aged worst path again, from its start pin
+through every pin to its end pin, each with the edge of the aged path, and the
+report fails if it finds another path. Every path is shown with its stages
+(pin, cell, edge, incremental delay, arrival, slew, fanout and load) and the
+terms of its slack. The term that costs most is named as its limit: the cells
+or the wires of the data path, clock skew, an external delay, the library time
+or the clock uncertainty. Paths that pass an SRAM are marked as estimates,
+because the SRAM has a typical view only, scaled by the derates.
+
+The crossings have no hold path, because the constraints cut hold between the
+clocks. Every other group must have a setup and a hold path, and a group
+without one is written as missing and fails the target. So does any report
+line that cannot be read, a path whose stages do not add up to its arrival
+time, or a sign-off run without the figures ``setup_slack_func_aged_ss_100C_1v60_ns``
+and ``hold_slack_func_aged_ss_100C_1v60_ns`` in its ``report.json``, which the
+report sets beside its own worst slack of the whole mode. ``RUN_NAME`` names
+the run in the report.
+
 Bad inputs
 ----------
 
@@ -127,18 +207,30 @@ rule, so that it still shows the fault while the layout itself fails. The copy w
 no signal wires, because a routed layout with one unrouted net cannot be
 extracted, so it is timed on a global route.
 
-======================  ==========================================  ============================================
-Target                  Bad input                                   Change
-======================  ==========================================  ============================================
-``scan-sim-fault``      ``tests/cases/scan_cut_link.sed``           ``SCD`` of ``u_core_reset_sync.second`` tied
-                                                                    low in a copy of the netlist
-``check-clocks-fault``  ``tests/cases/late_read_register.tcl``      a ``clkdlybuf4s50_1`` put before the clock
-                                                                    pin of ``u_lookup.u_table_low.read_data1[0]``
-                                                                    in a copy of the layout without signal wires
-``check-trunk-fault``   ``tests/cases/trunk_narrowed.sed``          one met4 or met5 wire of the first trunk net
-                                                                    set to the default width (DEF ``TAPER``) in a
-                                                                    copy of the routed DEF
-======================  ==========================================  ============================================
+=========================  ==========================================  ============================================
+Target                     Bad input                                   Change
+=========================  ==========================================  ============================================
+``scan-sim-fault``         ``tests/cases/scan_cut_link.sed``           ``SCD`` of ``u_core_reset_sync.second`` tied
+                                                                       low in a copy of the netlist
+``check-clocks-fault``     ``tests/cases/late_read_register.tcl``      a ``clkdlybuf4s50_1`` put before the clock
+                                                                       pin of ``u_lookup.u_table_low.read_data1[0]``
+                                                                       in a copy of the layout without signal wires
+``check-trunk-fault``      ``tests/cases/trunk_narrowed.sed``          one met4 or met5 wire of the first trunk net
+                                                                       set to the default width (DEF ``TAPER``) in a
+                                                                       copy of the routed DEF
+``check-layers-fault``     ``tests/cases/signal_on_met5.awk``          the first met4 wire of the first routed
+                                                                       signal net moved to met5 in a copy of the
+                                                                       routed DEF, and the placed DEF
+                                                                       (``PLACED_DEF``) as it is
+``report-timing-fault``    the reports of ``report-timing``            the ring's setup report emptied, and the cell
+                                                                       cut off the first ``Q`` pin of the register
+                                                                       to register report
+=========================  ==========================================  ============================================
+
+The layer target passes only if the check fails with ``fail signal_layers``
+naming the moved net, which the unchanged DEF must not list, and fails on the
+placed DEF with ``fail signals_routed``. The timing target passes only if the
+report stops with ``missing: ring setup`` and with an unparsed line.
 
 Results
 -------
@@ -164,6 +256,15 @@ skew, tt and ff, largest              0.296 ns            0.6 ns
 least read register margin            +0.012 ns (tt)      0 ns
 trunk wires off the rule              0 of 224            0
 ====================================  ==================  =======
+
+The layer check was run on ``final.def`` of the layout rebuilt from
+``28b4822``, before that run's sign-off had finished. It passes: none of the
+25,996 routed nets other than the 20 trunk nets is above met4, and no signal
+net with two or more pins is unrouted. Its bad inputs failed as intended: the
+moved wire (net ``_0036_``, met5 from (1519.380, 1588.140) to (1519.380,
+1603.100)) gave ``fail signal_layers`` naming that net, and the placed DEF gave
+``fail signals_routed`` with none of its 21,136 other nets routed. A copy with
+one via of the same net changed to ``M4M5_PR`` failed in the same way.
 
 The clock check fails on insertion at ss only. The trunk check passes, with
 407 pieces of pin access. The read register margins are estimates. Both bad

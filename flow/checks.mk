@@ -92,8 +92,8 @@ RUN_NAME ?= $(TIMING_RUN)
 TIMING_BUILD = $(BUILD)/timing
 TIMING_REPORT = $(TIMING_BUILD)/timing_func_aged.rst
 TIMING_FORMAT = python3 flow/timing_groups.py
-# Sign-off's own timer, because the port budgets of the SDC come out otherwise in the place and route
-# tool (tools/README.rst, Steps).
+# Sign-off's own timer, because the place and route tool picks another reference register for the port
+# budgets of the SDC (Tools, Timing report).
 TIMER = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 define timing_session
