@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Worst path of each path group from report_timing_groups.tcl, as reStructuredText.
-
-  timing_groups.py paths AGED_DIR            report_checks options that give the same paths again
-  timing_groups.py rst AGED_DIR FRESH_DIR    the report, with each path's slack in the other aging
-"""
+"""Worst path of each path group, from the reports of report_timing_groups.tcl, as reStructuredText."""
 
 import argparse
 import json
@@ -245,7 +241,7 @@ def is_estimate(found):
     return SRAM_CELL in cells
 
 
-def table(header, rows, widths=None):
+def table(header, rows):
     columns = list(zip(header, *rows)) if rows else [[name] for name in header]
     widths = [max(len(str(cell)) for cell in column) for column in columns]
     rule = "  ".join("=" * width for width in widths)
@@ -469,7 +465,7 @@ def command_rst(arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     paths = commands.add_parser("paths")
     paths.add_argument("aged")
