@@ -194,7 +194,8 @@ without one is written as missing and fails the target. So does any report
 line that cannot be read, a path whose stages do not add up to its arrival
 time, or a sign-off run without the figures ``setup_slack_func_aged_ss_100C_1v60_ns``
 and ``hold_slack_func_aged_ss_100C_1v60_ns`` in its ``report.json``, which the
-report sets beside its own worst slack of the whole mode. ``RUN_NAME`` names
+report sets beside its own worst slack of the whole mode and which must agree with
+it to 2 ps. ``RUN_NAME`` names
 the run in the report.
 
 Bad inputs

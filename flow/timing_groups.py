@@ -348,6 +348,11 @@ def command_rst(arguments):
             if value is None:
                 raise Unparsed(f"{arguments.signoff_report}: no figure {key}")
             signoff_figures[check] = value
+            own = aged_summary["worst_max" if check == "setup" else "worst_min"]
+            # sign-off rounds its figures, and the reports here give 1 ps
+            if abs(own - value) > 0.002:
+                raise Unparsed(f"worst {check} slack {own:+.3f} ns here against {value:+.3f} ns in sign-off: "
+                               f"the sessions did not load what sign-off timed")
 
     lines = []
     title = "Timing by path group, func_aged at ss"
