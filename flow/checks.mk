@@ -1,15 +1,18 @@
-# own checks on the clock tree and the routed trunk
-# CLOCK_LAYOUT and TRUNK_LAYOUT name another .odb or .def, such as the final one.
+# own checks on the clock tree, the routed trunk and the routing layers
+# CLOCK_LAYOUT and TRUNK_LAYOUT name another .odb or .def, such as the final one. The layer check reads
+# TRUNK_LAYOUT too, and its bad input the placed DEF (PLACED_DEF) as a layout without signal wires.
 CLOCK_LAYOUT ?= $(FLOW_BUILD)/4_cts.odb
 TRUNK_LAYOUT ?= $(FLOW_BUILD)/5_route.odb
 TRUNK_DEF = $(basename $(TRUNK_LAYOUT)).def
 CHECKS_BUILD = $(BUILD)/checks
 CLOCK_FAULT = tests/cases/late_read_register.tcl
 TRUNK_FAULT = tests/cases/trunk_narrowed.sed
+LAYER_FAULT = tests/cases/signal_on_met5.awk
+PLACED_DEF ?= $(FLOW_BUILD)/3_place.def
 
-.PHONY: own-checks check-clocks check-clocks-fault check-trunk check-trunk-fault
+.PHONY: own-checks check-clocks check-clocks-fault check-trunk check-trunk-fault check-layers check-layers-fault
 
-own-checks: scan-sim scan-sim-fault check-clocks check-clocks-fault check-trunk check-trunk-fault
+own-checks: scan-sim scan-sim-fault check-clocks check-clocks-fault check-trunk check-trunk-fault check-layers check-layers-fault
 
 # insertion, skew and SRAM read registers at every corner, fresh and aged
 check-clocks: $(CLOCK_LAYOUT) flow/check_clocks.tcl
@@ -51,3 +54,84 @@ check-trunk-fault: $(TRUNK_DEF) flow/check_trunk.tcl $(TRUNK_FAULT)
 	@before=$$(grep -cE $(OFF_RULE) $(CHECKS_BUILD)/trunk/fault/unchanged.rpt); \
 		after=$$(grep -cE $(OFF_RULE) $(CHECKS_BUILD)/trunk/fault/trunk.rpt); \
 		echo "wires off the trunk rule: $$before in the layout, $$after with one narrowed"; test $$after -gt $$before
+
+# no net but the trunk above met4
+check-layers: $(TRUNK_LAYOUT) flow/check_layers.tcl
+	@mkdir -p $(CHECKS_BUILD)/layers
+	@CHECK_LAYOUT=$(TRUNK_LAYOUT) CHECK_REPORT=$(CHECKS_BUILD)/layers/layers.rpt $(PNR) flow/check_layers.tcl \
+		> $(CHECKS_BUILD)/layers/check.log 2>&1; status=$$?; \
+		grep -E '^(pass|fail|Error)' $(CHECKS_BUILD)/layers/check.log; exit $$status
+
+# The check must name the net of one signal wire moved to met5, which the unchanged DEF does not list,
+# and must refuse a placed layout, which has no signal wires.
+LAYER_FAULT_BUILD = $(CHECKS_BUILD)/layers/fault
+check-layers-fault: $(TRUNK_DEF) $(PLACED_DEF) flow/check_layers.tcl $(LAYER_FAULT)
+	@mkdir -p $(LAYER_FAULT_BUILD)
+	awk -v net_file=$(LAYER_FAULT_BUILD)/net.txt -f $(LAYER_FAULT) $(TRUNK_DEF) > $(LAYER_FAULT_BUILD)/signal_on_met5.def
+	@CHECK_LAYOUT=$(TRUNK_DEF) CHECK_REPORT=$(LAYER_FAULT_BUILD)/unchanged.rpt $(PNR) flow/check_layers.tcl \
+		> $(LAYER_FAULT_BUILD)/unchanged.log 2>&1; \
+		grep -q '^pass signals_routed' $(LAYER_FAULT_BUILD)/unchanged.log || { tail -5 $(LAYER_FAULT_BUILD)/unchanged.log; exit 1; }
+	@if CHECK_LAYOUT=$(LAYER_FAULT_BUILD)/signal_on_met5.def CHECK_REPORT=$(LAYER_FAULT_BUILD)/layers.rpt \
+		$(PNR) flow/check_layers.tcl > $(LAYER_FAULT_BUILD)/check.log 2>&1; then \
+		echo "the layer check passed a signal wire on met5"; exit 1; fi
+	@net=$$(cat $(LAYER_FAULT_BUILD)/net.txt); \
+		if grep -qF "above met4: $$net," $(LAYER_FAULT_BUILD)/unchanged.rpt; then \
+			echo "$$net is above met4 in the unchanged layout too"; exit 1; fi; \
+		grep -E '^fail signal_layers' $(LAYER_FAULT_BUILD)/check.log | grep -F -- "$$net" \
+			|| { echo "the layer check did not name $$net"; tail -5 $(LAYER_FAULT_BUILD)/check.log; exit 1; }
+	@if CHECK_LAYOUT=$(PLACED_DEF) CHECK_REPORT=$(LAYER_FAULT_BUILD)/placed.rpt \
+		$(PNR) flow/check_layers.tcl > $(LAYER_FAULT_BUILD)/placed.log 2>&1; then \
+		echo "the layer check passed a layout without signal wires"; exit 1; fi
+	@grep -E '^fail signals_routed' $(LAYER_FAULT_BUILD)/placed.log
+
+# worst path of each group in func_aged at ss, and the same paths fresh
+# TIMING_RUN names the folder of a sign-off run and RUN_NAME the run in the report.
+TIMING_RUN ?= $(BUILD)/signoff/trk_top
+TIMING_CORNER = ss_100C_1v60
+RUN_NAME ?= $(TIMING_RUN)
+TIMING_BUILD = $(BUILD)/timing
+TIMING_REPORT = $(TIMING_BUILD)/timing_func_aged.rst
+TIMING_FORMAT = python3 flow/timing_groups.py
+# Sign-off's own timer, because the place and route tool picks another reference register for the port
+# budgets of the SDC (Tools, Timing report).
+TIMER = openroad -no_init -no_splash -exit -threads $(THREADS)
+
+define timing_session
+	TIMING_SIGNOFF_SCRIPT=$(TIMING_RUN)/timing/func_$(1)/$(TIMING_CORNER)/sta.tcl TIMING_AGING=$(1) \
+		TIMING_OUT=$(TIMING_BUILD)/func_$(1) $(2) $(TIMER) flow/report_timing_groups.tcl > $(TIMING_BUILD)/func_$(1).log 2>&1 \
+		|| { grep -E '^(Error|\[ERROR)' $(TIMING_BUILD)/func_$(1).log; exit 1; }
+endef
+
+.PHONY: report-timing report-timing-fault
+report-timing: flow/report_timing_groups.tcl flow/timing_groups.py
+	@rm -rf $(TIMING_BUILD)
+	@mkdir -p $(TIMING_BUILD)
+	$(call timing_session,aged)
+	$(TIMING_FORMAT) paths $(TIMING_BUILD)/func_aged > $(TIMING_BUILD)/paths.txt
+	$(call timing_session,fresh,TIMING_PATHS=$(TIMING_BUILD)/paths.txt)
+	$(TIMING_FORMAT) rst $(TIMING_BUILD)/func_aged $(TIMING_BUILD)/func_fresh --run "$(RUN_NAME)" \
+		--corner $(TIMING_CORNER) --signoff-report $(TIMING_RUN)/report.json --out $(TIMING_REPORT)
+	@echo "wrote $(TIMING_REPORT)"
+
+# The report must fail with the ring's setup report emptied, and with the cell cut off the first Q pin of
+# the register to register report.
+TIMING_FAULT_BUILD = $(BUILD)/timing-fault
+report-timing-fault: flow/timing_groups.py
+	@test -s $(TIMING_REPORT) || { echo "no $(TIMING_REPORT): run make report-timing first"; exit 1; }
+	@rm -rf $(TIMING_FAULT_BUILD)
+	@mkdir -p $(TIMING_FAULT_BUILD)
+	cp -r $(TIMING_BUILD)/func_aged $(TIMING_FAULT_BUILD)/missing
+	echo "No paths found." > $(TIMING_FAULT_BUILD)/missing/ring_setup.txt
+	@if $(TIMING_FORMAT) rst $(TIMING_FAULT_BUILD)/missing $(TIMING_BUILD)/func_fresh --run fault \
+		--out $(TIMING_FAULT_BUILD)/missing.rst 2> $(TIMING_FAULT_BUILD)/missing.log; then \
+		echo "the report passed a group without a path"; exit 1; fi
+	@grep -x 'missing: ring setup' $(TIMING_FAULT_BUILD)/missing.log
+	@grep -q 'MISSING' $(TIMING_FAULT_BUILD)/missing.rst
+	cp -r $(TIMING_BUILD)/func_aged $(TIMING_FAULT_BUILD)/cut
+	sed -i '0,/\/Q (/s/\/Q ([^ ]*)$$/\/Q/' $(TIMING_FAULT_BUILD)/cut/reg2reg_setup.txt
+	@cmp -s $(TIMING_BUILD)/func_aged/reg2reg_setup.txt $(TIMING_FAULT_BUILD)/cut/reg2reg_setup.txt \
+		&& { echo "the cut changed nothing"; exit 1; } || true
+	@if $(TIMING_FORMAT) rst $(TIMING_FAULT_BUILD)/cut $(TIMING_BUILD)/func_fresh --run fault \
+		--out $(TIMING_FAULT_BUILD)/cut.rst 2> $(TIMING_FAULT_BUILD)/cut.log; then \
+		echo "the report passed a line it cannot read"; exit 1; fi
+	@grep 'unparsed line' $(TIMING_FAULT_BUILD)/cut.log
