@@ -6,7 +6,7 @@ HANDOFF = $(BUILD)/handoff
 STREAM = $(or $(PYTHON_EXE),python3) flow/stream.py
 HANDOFF_CORNERS = slow fast
 
-.PHONY: cts route finish handoff
+.PHONY: cts route finish handoff integration-tables
 
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
@@ -41,6 +41,12 @@ $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def flow/routed_picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/routed_picture.tcl > $(FLOW_LOGS)/routed_picture.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/routed_picture.log; exit 1; }
 	@test -s $@
+
+# pin and scan chain tables of the integration notes, committed with the notes
+INTEGRATION_DEF ?= $(FLOW_BUILD)/final.def
+INTEGRATION_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+integration-tables: $(INTEGRATION_DEF) $(INTEGRATION_CHAINS) flow/integration_tables.py
+	python3 flow/integration_tables.py $(INTEGRATION_DEF) $(INTEGRATION_CHAINS) doc
 
 # hand-off views
 # The timing views are written one corner to a session, from the constraints
