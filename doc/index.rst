@@ -14,4 +14,5 @@ muon-decay trigger ASIC, a flat sky130 block with ten 512x32 SRAMs that runs at
    floorplan
    clock_tree
    checks
+   integration
    design_review

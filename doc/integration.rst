@@ -1,0 +1,362 @@
+Honeybee-TRK integration
+========================
+
+``trk_top`` is delivered to chip integration as a hard block. It is one flat
+level of ``sky130_fd_sc_hd`` cells with ten ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros inside, with signal pins on all four edges and supply pins at the ends
+of its met5 straps on the west and east edges. It has two asynchronous clocks
+(``core_clk`` at 80 MHz and ``ring_clk`` at 20 MHz), a reset for each, and
+eight scan chains. The ports and their protocols are given in the interface
+reference, and the rules behind them in the specification. These notes give
+what the parent level needs to place, clock, supply and time the block.
+
+Figures of the layout name the run that made them. The current ones come from
+the run ``signoff_fresh_balance`` (``make signoff`` from a clean checkout of
+``8358efa``), whose verdict is ``SIGNOFF OPEN``. The block is therefore not
+signed off (see Status). The pin and scan chain tables are generated from the
+build and name their source.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views to ``build/handoff``. The timing views are
+of the functional mode unless stated.
+
+=====================  =========================  =======================================
+View                   File                       Contents
+=====================  =========================  =======================================
+layout                 ``trk_top.gds``            final layout with the cell and SRAM
+                                                  layouts merged in
+abstract               ``trk_top.lef``            outline, pins and obstructions
+timing, ss aged        ``trk_top_ss_aged.lib``    ss, 1.60 V, 100 C, aged derates
+timing, ss fresh       ``trk_top_ss_fresh.lib``   ss, 1.60 V, 100 C, fresh derates
+timing, tt             ``trk_top_tt.lib``         tt, 1.80 V, 25 C
+timing, ff fresh       ``trk_top_ff_fresh.lib``   ff, 1.95 V, -40 C, fresh derates
+timing, ff aged        ``trk_top_ff_aged.lib``    ff, 1.95 V, -40 C, aged derates
+netlist                ``trk_top.v``              final netlist without supply pins
+netlist with supplies  ``trk_top_pg.v``           final netlist with ``VPWR`` and
+                                                  ``VGND``
+parasitics             ``trk_top_max.spef``,      extracted with the PDK's maximum,
+                       ``trk_top_nom.spef``,      nominal and minimum rules (used at ss,
+                       ``trk_top_min.spef``       tt and ff)
+constraints            ``trk_top_func.sdc``,      functional and scan-shift modes
+                       ``trk_top_shift.sdc``
+=====================  =========================  =======================================
+
+The timing views are extracted from the routed layout with the clock tree
+propagated, so their arcs are referred to the clock pins and already hold the
+block's insertion delay. Paths through the SRAMs in them rest on the SRAM's
+typical view (see SRAM timing). The constraints read the derates and limits
+that the grade step writes to ``build/grade``, and sign-off's helper for the
+mean clock arrival, so they do not stand alone.
+
+Pins
+----
+
+The pins are placed at the floorplan and do not move in later stages, and the
+placed and routed DEFs give the same positions. The tables below are generated
+by ``make integration-tables`` from the routed DEF (``build/flow/final.def``)
+of the layout rebuilt on commit ``28b4822``. The flow and its inputs are the
+same as on ``8358efa``, so they hold for the layout of
+``signoff_fresh_balance``. Positions are pin centres in the block's own
+coordinates.
+
+.. include:: pin_table.inc
+
+The parent routes to the signal pins on the layer of the pin. The signal
+routing inside the block uses met1 to met4, and only the clock trunk and the
+power grid use met5.
+
+Clocks
+------
+
+``core_clk`` enters on the south edge about 50 um from the southwest corner.
+The pin drives a ``clkinv_16`` placed 5 um inside the core, which starts the
+trunk to the middle of the die. ``ring_clk`` enters on the north edge beside
+the ring pins and drives a small tree of its own. The constraints take both
+clocks as driven by ``sky130_fd_sc_hd__clkbuf_8``. The two clocks are
+asynchronous and the block needs no phase relation between them.
+
+The parent balances its own registers that talk to the block against the
+arrival of the clock at the block's registers, taken from the pin. Both
+clocks must run during and after a reset.
+
+.. table:: Clock insertion from the pin and skew over every register and SRAM clock pin, run ``signoff_fresh_balance``
+
+   ============  ==============  ===========  ==========  =============  =========
+   Clock         Corner          Least (ns)   Mean (ns)   Largest (ns)   Skew (ns)
+   ============  ==============  ===========  ==========  =============  =========
+   ``core_clk``  ss, aged        3.33         3.56        3.88           0.545
+   ``core_clk``  ss, fresh       3.16         3.37        3.67           0.513
+   ``core_clk``  ff                                                      0.210
+   ``core_clk``  tt and ff                                2.14           0.296
+   ``ring_clk``  ss, aged        2.44                     2.58           0.136
+   ``ring_clk``  ff                                                      0.016
+   ============  ==============  ===========  ==========  =============  =========
+
+The least arrival at ss, fresh is the largest less the skew. The run recorded
+the tt and ff figures of ``core_clk`` only as the largest over both corners,
+and gave no mean at those corners or for ``ring_clk``. The clock tree's limits
+at ss, aged are 3.5 ns of insertion and 0.6 ns of skew, and the insertion
+misses its limit (see Status). The clock tree is being reworked, so these
+figures will change with the next run.
+
+Sign-off takes the mean clock arrival at the registers of ``core_clk`` as
+3.29 ns at ss in the same run, and the port budgets below count from that
+arrival. The mean of 3.56 ns above is the project's clock check, taken over
+every register and SRAM clock pin. The two figures are not taken over the same
+pins, and the difference between them has not been traced.
+
+Port budgets and loads
+----------------------
+
+A budget is the largest delay outside the block, counted from the mean clock
+arrival at the block's registers. The parent's path from its launching
+register, or to its capturing register, must fit in it at every corner when
+the parent's registers are clocked at that mean arrival. Every minimum delay
+is 0. Setup uncertainty is 0.375 ns and hold uncertainty 0.05 ns on both
+clocks in every mode.
+
+.. table:: Budgets by mode, from the functional and scan-shift constraints
+
+   =============================  ===  ============  ===========================  ============  ==============
+   Ports                          Dir  Clock         Functional                   Shift         Driver or load
+   =============================  ===  ============  ===========================  ============  ==============
+   ``core_clk``                   in                 12.5 ns period               50 ns period  ``clkbuf_8``
+   ``ring_clk``                   in                 50 ns period                 50 ns period  ``clkbuf_8``
+   ``hit_valid``, ``hit_data``    in   ``core_clk``  4.5 ns                       20 ns         ``buf_4``
+   ``hit_ready``                  out  ``core_clk``  4.5 ns                       20 ns         10 fF
+   ``cand_ready``                 in   ``core_clk``  6.5 ns                       20 ns         ``buf_4``
+   ``cand_valid``, ``cand_data``  out  ``core_clk``  6.5 ns                       20 ns         20 fF
+   ``ring_in``, ``ring_update``   in   ``ring_clk``  20 ns                        20 ns         ``buf_4``
+   ``ring_out``                   out  ``ring_clk``  20 ns                        20 ns         10 fF
+   ``core_rst_n``                 in   ``core_clk``  asynchronous, 12.5 ns bound  20 ns         ``buf_4``
+   ``ring_rst_n``                 in   ``ring_clk``  asynchronous, 50 ns bound    20 ns         ``buf_4``
+   ``scan_in[6:0]``               in   ``core_clk``  held at 0                    20 ns         ``buf_4``
+   ``scan_in[7]``                 in   ``ring_clk``  held at 0                    20 ns         ``buf_4``
+   ``scan_out[6:0]``              out  ``core_clk``  false path                   20 ns         10 fF
+   ``scan_out[7]``                out  ``ring_clk``  false path                   20 ns         10 fF
+   ``scan_en``, ``scan_mode``     in                 held at 0                    held at 1     ``buf_4``
+   =============================  ===  ============  ===========================  ============  ==============
+
+The reset bound is a maximum delay from the pin to the reset synchronizer
+with no hold check, because the reset is released through the synchronizer.
+In shift the resets bypass their synchronizers and are timed inputs with
+recovery and removal checks. ``scan_en`` and ``scan_mode`` are constant in
+both modes, so no mode times a change of either (see Scan).
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through a
+synchronizer on its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 34 40
+
+   * - Reset
+     - Domain
+     - Release
+     - Cleared and kept
+   * - ``core_rst_n``
+     - ``core_clk``
+     - The core acts from the fourth rising ``core_clk`` edge after the pin
+       rises. The pin must stay low for at least three rising edges, because
+       the registers that drive the table pins take their reset at the second
+       or third edge after it falls.
+     - Clears the pipelines, queues, counters and configuration registers,
+       enable included, then sweeps every bank for 512 cycles. The table
+       contents and the ring node are kept.
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - The ring node acts from the third rising ``ring_clk`` edge after the
+       pin rises. The first update must come at least 16 ``ring_clk`` cycles
+       after the release to find the handshake idle.
+     - Clears the ring segment, request and state. The core's configuration
+       and the tables are kept.
+
+After power-up, and after every core reset, the block takes hits only once
+the sweep is done and a write of enable = 1 has been sent over the ring. The
+order is:
+
+#. Hold ``scan_mode`` and ``scan_en`` low, and run both clocks.
+#. Assert both resets, ``core_rst_n`` for at least three ``core_clk`` edges.
+#. Release both resets, in either order.
+#. Once the core is out of reset and 16 ``ring_clk`` cycles have passed since
+   the ring reset was released, write every table word that a hit can
+   address, then the threshold and the fit coefficients. After a core reset
+   alone the tables are kept and only the registers need writing.
+#. Write enable = 1. ``hit_ready`` can rise once the 512-cycle sweep is done.
+
+A table write answered with status 00 was cut off by a core reset and must be
+sent again.
+
+Supply
+------
+
+``VPWR`` and ``VGND`` are the only supply nets. The SRAM supplies join them
+inside the block. The supply pins are the ends of the met5 straps, 21 for each
+net on each of the west and east edges (see Pins). Sign-off feeds the grid at
+every one of these pins and at no other point, because the configuration sets
+no feed points of its own. The parent must connect every pin on both edges,
+because the drop budget takes each met5 strap as fed from both ends, and a
+strap fed from one end drops four times as much at its far end.
+
+The block's share of the static drop is 3% of the supply on each rail,
+measured from its own supply pins. The drop in the parent's grid up to those
+pins is not part of it. The specification splits the share by layer for
+48 mV at 1.60 V.
+
+==================================  ===========
+Part of the block's grid            Budget
+==================================  ===========
+met5 straps                         24 mV
+met4 straps and vias to met5        12 mV
+met1 rails and vias to met4         12 mV
+total per rail                      48 mV
+==================================  ===========
+
+.. table:: Power and static drop on the workload, run ``signoff_fresh_balance``
+
+   ======================================  ======================================
+   Figure                                  Value
+   ======================================  ======================================
+   power                                   93.9 mW, about 52 mA at 1.80 V
+   static drop, worst rail                 0.65% (11.7 mV)
+   ======================================  ======================================
+
+Both figures are estimates. Sign-off runs them at its typical corner
+(1.80 V), with 3 mW counted for each SRAM because the SRAM has no power view.
+Current density in the straps and pins is not judged by sign-off and was not
+checked.
+
+SRAM timing
+-----------
+
+The SRAM has a typical timing view only (``TT_1p8V_25C``). The flow, sign-off
+and the hand-off views use it at every corner with its own derates, so every
+figure on a path into or out of an SRAM is an estimate.
+
+.. table:: SRAM derates by mode
+
+   ========  =============  =============
+   Aging     Early          Late
+   ========  =============  =============
+   fresh     0.90           1.10
+   aged      0.90           1.166
+   ========  =============  =============
+
+.. table:: Figures that rest in part on the SRAM view, run ``signoff_fresh_balance``
+
+   ===========================================  ================================
+   Figure                                       Value
+   ===========================================  ================================
+   read register ahead of its macro's clock     +0.012 ns least (tt, fresh)
+   setup slack, worst of the block              +1.228 ns (``func_aged``, ss)
+   hold slack, worst of the block               +0.061 ns (``func_aged``, ff)
+   SRAM share of power and drop                 3 mW for each of the ten
+   ===========================================  ================================
+
+SRAM read data goes invalid during the precharge after the next rising edge at
+the macro's clock pin, and no Liberty arc shows it. Each read register is
+therefore clocked no later than its macro, and the project's clock check
+measures the margin at every corner on the typical view. The SRAM view also
+limits its address and mask pins to 0.04 ns of transition, which no cell meets
+at ss, and those pins are held to 0.1 ns instead. A gate-level simulation with
+the SRAM model's hold time at 0 was not run.
+
+No timing path joins a port and an SRAM pin, as the timing graph of the
+layout rebuilt on ``28b4822`` shows. The port arcs of the hand-off views
+therefore do not rest on the SRAM view, and only the slack inside the block
+does.
+
+Scan
+----
+
+In the functional modes ``scan_mode`` and ``scan_en`` must be held low and
+``scan_in`` should be held low, as the constraints assume. ``scan_out``
+carries nothing outside shift.
+
+Every flop is a scan flop. Seven chains run on ``core_clk`` and one on
+``ring_clk``, and no chain mixes the clocks. In shift both clocks run at
+20 MHz, ``scan_en`` and ``scan_mode`` are high, ``scan_mode`` holds every SRAM
+chip select inactive, and the resets reach the flops directly. A bit driven
+on ``scan_in[i]`` in cycle *k* appears on ``scan_out[i]`` in cycle *k* + *N*
+for a chain of *N* flops. The chain lengths below come from the stitch report
+(``build/flow/scan_chains.txt``) of the same rebuild. The run
+``signoff_fresh_balance`` shifted every chain through the final netlist, with
+730 or 731 flops in each ``core_clk`` chain and 102 in the ``ring_clk``
+chain.
+
+.. include:: scan_chain_table.inc
+
+Scan mode is entered and left under reset, so that no table write is cut off
+and no register that still holds scan data drives a table pin. The order that
+the testbench checks (run ``scan_reset``) is:
+
+#. Assert ``core_rst_n`` and ``ring_rst_n``, then raise ``scan_mode``.
+#. Shift and capture as the test requires.
+#. Lower ``scan_en`` and give at least two rising ``core_clk`` edges with
+   ``scan_en`` low and ``core_rst_n`` still low. These edges reset the
+   registers that drive the table pins.
+#. Lower ``scan_mode``.
+#. Release ``ring_rst_n`` and ``core_rst_n``, and load the block as after
+   power-up. The tables are kept.
+
+No mode times a change of ``scan_en``, because it is held at 0 in the
+functional modes and at 1 in shift. The tester must let it settle before the
+next clock edge.
+
+Limits of the block
+-------------------
+
+Pacing of short events
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block accepts at most one hit every four cycles. An event is scanned for
+512 cycles after its last hit, and a word with ``last`` is accepted only once
+the scan of the previous event has issued its read of cell 252, so transfers
+with ``last`` are at least 516 cycles apart. Events of 129 hits or more
+therefore run at one hit every four cycles. A shorter event is paced to one event every
+516 cycles. While its ``last`` word waits, ``hit_ready`` stays low and the
+receiver must hold the word and absorb the back-pressure.
+
+====================  ========================  ==============================
+Event length (hits)   Least cycles per hit      Least spacing of ``last``
+====================  ========================  ==============================
+129 or more           4                         4 *n* cycles
+*n* below 129         516 / *n*                 516 cycles
+20                    25.8                      516 cycles
+====================  ========================  ==============================
+
+The latency limit of 560 cycles is counted from the transfer of the last hit,
+not from its first offer, and the time that a ``last`` word waits at the port
+is outside it. With a 512-cycle scan and two halves, events shorter than 129
+hits cannot have both one hit every four cycles and 560 cycles from the offer
+of their last hit (design review, finding R4). The design presents the first
+candidate at most 543 cycles after that transfer. While ``cand_ready`` is low
+the output queue, the fit, the peak queue and the next scan stall in turn,
+and the next ``last`` word waits for as long as the stall lasts.
+
+.. table:: Rate and latency on the workload, run ``signoff_fresh_balance``
+
+   =============================  =====================  =================
+   Figure                         Limit                  Result
+   =============================  =====================  =================
+   sustained rate                 4.0 cycles per hit     4.0
+   latency, last hit to word      560 cycles             543
+   =============================  =====================  =================
+
+Status
+~~~~~~
+
+The run ``signoff_fresh_balance`` ended ``SIGNOFF OPEN``. Every sign-off check
+passed but routing, whose one failing item was the top routing layer. The
+clock trunk runs on met5 by design, and the locked limits of that run ended
+clock routing at met4. The limits have since been changed to allow met5
+(commit ``28b4822``), and no sign-off run on them has been recorded. The
+project's clock check failed on the insertion delay at ss (3.88 ns aged and
+3.67 ns fresh against 3.5 ns). Both items stand in the open items of the
+sign-off configuration, and the views must be taken as not signed off until a
+release run clears them.
