@@ -81,31 +81,52 @@ The parent balances its own registers that talk to the block against the
 arrival of the clock at the block's registers, taken from the pin. Both
 clocks must run during and after a reset.
 
-.. table:: Clock insertion from the pin and skew over every register and SRAM clock pin, run ``signoff_fresh_balance``
+The insertion of ``core_clk`` is taken from the pin to every register and
+SRAM clock pin by the project's clock check (``make check-clocks``). The
+figures below are those of the layout rebuilt on commit ``28b4822``
+(``build/checks/clocks/clocks.rpt``). They equal those of the run
+``signoff_fresh_balance`` wherever that run recorded them (ss fresh and aged,
+the largest insertion and skew at tt, and the skew at ff).
 
-   ============  ==============  ===========  ==========  =============  =========
-   Clock         Corner          Least (ns)   Mean (ns)   Largest (ns)   Skew (ns)
-   ============  ==============  ===========  ==========  =============  =========
-   ``core_clk``  ss, aged        3.33         3.56        3.88           0.545
-   ``core_clk``  ss, fresh       3.16         3.37        3.67           0.513
-   ``core_clk``  ff                                                      0.210
-   ``core_clk``  tt and ff                                2.14           0.296
-   ``ring_clk``  ss, aged        2.44                     2.58           0.136
-   ``ring_clk``  ff                                                      0.016
-   ============  ==============  ===========  ==========  =============  =========
+.. table:: ``core_clk`` insertion from the pin, layout rebuilt on ``28b4822``
 
-The least arrival at ss, fresh is the largest less the skew. The run recorded
-the tt and ff figures of ``core_clk`` only as the largest over both corners,
-and gave no mean at those corners or for ``ring_clk``. The clock tree's limits
-at ss, aged are 3.5 ns of insertion and 0.6 ns of skew, and the insertion
-misses its limit (see Status). The clock tree is being reworked, so these
-figures will change with the next run.
+   =======  =====  ===========  ==========  =============  =========
+   Corner   Aging  Least (ns)   Mean (ns)   Largest (ns)   Skew (ns)
+   =======  =====  ===========  ==========  =============  =========
+   ss       aged   3.334        3.558       3.879          0.545
+   ss       fresh  3.156        3.366       3.669          0.513
+   tt       aged   1.840        1.946       2.136          0.296
+   tt       fresh  1.742        1.842       2.022          0.279
+   ff       aged   1.229        1.307       1.440          0.210
+   ff       fresh  1.164        1.238       1.363          0.199
+   =======  =====  ===========  ==========  =============  =========
 
-Sign-off takes the mean clock arrival at the registers of ``core_clk`` as
-3.29 ns at ss in the same run, and the port budgets below count from that
-arrival. The mean of 3.56 ns above is the project's clock check, taken over
-every register and SRAM clock pin. The two figures are not taken over the same
-pins, and the difference between them has not been traced.
+``ring_clk`` reaches its registers 2.44 to 2.58 ns after its pin at ss, aged,
+with 0.136 ns of skew (0.016 ns at ff), in the run ``signoff_fresh_balance``.
+The clock tree's limits at ss, aged are 3.5 ns of insertion and 0.6 ns of
+skew, and the insertion misses its limit at ss (see Status). The clock tree
+is being reworked, so these figures will change with the next run.
+
+The port budgets count from sign-off's mean clock arrival at the registers,
+which it takes from the register nearest the mean at every corner. Its port
+skew, the figure for the registers on port paths, is 0.123 ns.
+
+.. table:: Mean clock arrival from the pin in the functional modes, sign-off on the layout rebuilt on ``28b4822``
+
+   ============  =====  ===========  ===========  ===========
+   Clock         Aging  ss (ns)      tt (ns)      ff (ns)
+   ============  =====  ===========  ===========  ===========
+   ``core_clk``  aged   3.294        1.847        1.254
+   ``core_clk``  fresh  3.199        1.795        1.219
+   ``ring_clk``  aged   2.332        1.317        0.875
+   ``ring_clk``  fresh  2.266        1.281        0.851
+   ============  =====  ===========  ===========  ===========
+
+The run ``signoff_fresh_balance`` recorded the first of these, 3.29 ns. The
+shift modes give the same arrivals. Sign-off's arrival lies below the clock
+check's mean at every corner, and for ``ring_clk`` below the least arrival
+given above. The two are not taken over the same pins or in the same way,
+and the difference has not been traced.
 
 Port budgets and loads
 ----------------------
@@ -197,11 +218,14 @@ Supply
 
 ``VPWR`` and ``VGND`` are the only supply nets. The SRAM supplies join them
 inside the block. The supply pins are the ends of the met5 straps, 21 for each
-net on each of the west and east edges (see Pins). Sign-off feeds the grid at
-every one of these pins and at no other point, because the configuration sets
-no feed points of its own. The parent must connect every pin on both edges,
-because the drop budget takes each met5 strap as fed from both ends, and a
-strap fed from one end drops four times as much at its far end.
+net on each of the west and east edges (see Pins). The DEF and the abstract
+carry two overlapping shapes at each of them, one 3.2 um and one 1.6 um deep
+from the die edge, so sign-off counts 84 pin shapes for each net. Sign-off
+feeds the grid at every one of these pins and at no other point, because the
+configuration sets no feed points of its own. The parent must connect every
+pin on both edges, because the drop budget takes each met5 strap as fed from
+both ends, and a strap fed from one end drops four times as much at its far
+end.
 
 The block's share of the static drop is 3% of the supply on each rail,
 measured from its own supply pins. The drop in the parent's grid up to those
