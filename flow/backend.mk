@@ -4,7 +4,7 @@ BACKEND_COMMON = flow/load.tcl flow/stage_common.tcl flow/clock_balance.tcl flow
 	$(ROUTER_HOOKS)
 STREAM = $(or $(PYTHON_EXE),python3) flow/stream.py
 
-.PHONY: cts route finish handoff handoff-check handoff-check-fault
+.PHONY: cts route finish handoff handoff-check handoff-check-fault integration-tables
 
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
@@ -37,6 +37,12 @@ $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def flow/routed_picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/routed_picture.tcl > $(FLOW_LOGS)/routed_picture.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/routed_picture.log; exit 1; }
 	@test -s $@
+
+# pin and scan chain tables of the integration notes, committed with the notes
+INTEGRATION_DEF ?= $(FLOW_BUILD)/final.def
+INTEGRATION_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+integration-tables: $(INTEGRATION_DEF) $(INTEGRATION_CHAINS) flow/integration_tables.py
+	python3 flow/integration_tables.py $(INTEGRATION_DEF) $(INTEGRATION_CHAINS) doc
 
 # hand-off views
 # Every view that chip integration receives is built from the routed layout,
