@@ -84,7 +84,8 @@ Figure             Taken as                                        Bar
 insertion          mean and largest late arrival                   max 3.5 ns
 skew               largest less smallest late arrival              0.6 ns
 read register      arrival at the macro's pin less the arrival     0 ns or more
-                   at the register
+                   at the register, less the register's hold time
+                   and the hold uncertainty
 =================  ==============================================  ============
 
 Skew is taken between arrivals of one kind, so it leaves out the on-chip
@@ -97,6 +98,9 @@ taken against the macro's clock pin of the same port. The netlist holds 352:
 port 0 of each table. Read data goes invalid during the precharge after the
 next rising edge at the macro's pin, which no Liberty arc shows, so a register
 clocked later than its macro can capture invalid data (design review R8). The
+hold time is the one that the timer applies at the register's ``D`` pin at
+that corner and aging, and the uncertainty is the constraints' hold
+uncertainty, both read from the timer's worst hold check at that pin. The
 read register margins are estimates, because the SRAM has a typical view only.
 The check fails if it finds no read register at a macro.
 

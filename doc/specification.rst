@@ -615,9 +615,17 @@ limit           3.5 ns         0.6 ns
 Budgets are at ss, aged, over all registers and SRAM clock pins.
 
 SRAM read data is driven invalid during the precharge that follows the next
-rising edge at the macro's clock pin, and no Liberty arc shows this. Each read
-register is therefore on its macro's leaf and never clocked later than the
-macro's pin, and a script of the project checks that at every corner as an
+rising edge at the macro's clock pin, and no Liberty arc shows this. The
+read register must have taken its data, hold time included, before that edge
+reaches the macro, because the precharge delay is not characterised and the
+data is taken as unknown from the macro's edge (the SRAM model with its
+``T_HOLD`` at 0). At every corner, fresh and aged, the macro's clock pin must
+therefore trail the clock pin of each of its read registers by the register's
+hold time at that corner plus the hold uncertainty of the constraints
+(0.05 ns), which stands for the variation between the two clock paths. The
+hold times of the read registers at the slews of the tree are negative (about
+−0.04 ns at ff and −0.14 ns at ss), so the requirement is about 0.01 ns at ff
+and none at ss. A script of the project checks it at every corner as an
 estimate. ``ring_clk`` enters on the north edge and gets a small local tree
 there. The trunk check reads the routed database and fails if any trunk
 segment lies off met4 and met5 or is narrower than double width.

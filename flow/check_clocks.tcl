@@ -151,6 +151,19 @@ proc late_arrival {pin scene edge} {
   error "no arrival of $::clock $edge at [get_full_name $pin] in $scene: [string trim $text]"
 }
 
+# hold time and hold uncertainty at a register's D pin, from the timer's
+# worst hold check there
+proc hold_requirement {pin corner} {
+  set ends [find_timing_paths -path_delay min -to [get_pins [string map {[ \\[ ] \\]} $pin]] -corner $corner -group_path_count 1]
+  if {[llength $ends] != 1} {
+    error "no hold check at $pin in $corner"
+  }
+  set end [lindex $ends 0]
+  set hold [expr {[$end margin] * 1e9}]
+  set uncertainty [expr {([$end data_required_time] - [$end target_clk_arrival] - [$end margin] - [$end check_crpr]) * 1e9}]
+  return [list $hold $uncertainty]
+}
+
 set failures 0
 proc verdict {name ok detail} {
   if {$ok} {
@@ -187,17 +200,24 @@ foreach aging {fresh aged} {
       [format "%-20s %.3f ns (%.3f to %.3f), limit %.1f" $where $skew $earliest $latest $skew_limit]
 
     # read registers against their macro
+    # The macro pin must trail the register by the register's hold time at
+    # this corner and the hold uncertainty of the constraints, because the
+    # read data is taken as unknown from the macro's clock edge.
     set worst {}
     set late_registers 0
     dict for {register macro_pin} $read_registers {
-      set margin [expr {[dict get $arrivals $macro_pin] - [dict get $arrivals $register]}]
+      lassign [hold_requirement [string range $register 0 end-4]/D $corner] hold uncertainty
+      set trail [expr {[dict get $arrivals $macro_pin] - [dict get $arrivals $register]}]
+      set margin [expr {$trail - $hold - $uncertainty}]
       if {$margin < 0} { incr late_registers }
-      if {$worst eq {} || $margin < [lindex $worst 0]} { set worst [list $margin $register $macro_pin] }
+      if {$worst eq {} || $margin < [lindex $worst 0]} {
+        set worst [list $margin $register $macro_pin $trail $hold $uncertainty]
+      }
     }
-    lassign $worst margin register macro_pin
+    lassign $worst margin register macro_pin trail hold uncertainty
     verdict read_register [expr {$late_registers == 0}] \
-      [format "%-20s %d of %d clocked after their macro, least margin %+.3f ns at %s against %s (estimate)" \
-        $where $late_registers [dict size $read_registers] $margin $register $macro_pin]
+      [format "%-20s %d of %d short of their requirement, least margin %+.3f ns at %s against %s (trails by %+.3f, hold %+.3f, uncertainty %.3f, estimate)" \
+        $where $late_registers [dict size $read_registers] $margin $register $macro_pin $trail $hold $uncertainty]
     puts $report [format "%-14s %-6s %8.3f %8.3f %8.3f %8.3f %+10.3f" $corner $aging $mean $latest $earliest $skew $margin]
   }
 }
