@@ -623,10 +623,10 @@ data is taken as unknown from the macro's edge (the SRAM model with its
 therefore trail the clock pin of each of its read registers by the register's
 hold time at that corner plus the hold uncertainty of the constraints
 (0.05 ns), which stands for the variation between the two clock paths. The
-hold times of the read registers at the slews of the tree are negative (about
-−0.04 ns at ff and −0.14 ns at ss), so the requirement is about 0.01 ns at ff
-and none at ss. A script of the project checks it at every corner as an
-estimate. ``ring_clk`` enters on the north edge and gets a small local tree
+hold times of the read registers at the slews of the tree are negative at
+every corner, −0.05 to −0.04 ns at ff and lower at tt and ss, so the
+requirement is at most about 0.01 ns. A script of the project checks it at
+every corner as an estimate. ``ring_clk`` enters on the north edge and gets a small local tree
 there. The trunk check reads the routed database and fails if any trunk
 segment lies off met4 and met5 or is narrower than double width.
 
