@@ -106,7 +106,7 @@ The only parameter is COLUMNS (6 to 8, default 8).
      - in
      - 1
      -
-     - 20 ns (shift)
+     - not timed
      - shift enable of every chain and clock gate
    * - ``scan_mode``
      - in
@@ -133,6 +133,13 @@ the mean clock arrival at the registers, with a minimum of 0. Inputs are driven
 by ``sky130_fd_sc_hd__buf_4`` and the clocks by ``sky130_fd_sc_hd__clkbuf_8``.
 Outputs see 10 fF, and the candidate outputs 20 fF. Pin edges are given in the
 specification.
+
+``scan_en`` has no budget. The constraints hold it at 0 in the functional
+modes and at 1 in shift, so no mode times a change of it. Neither the delay
+from the pin to the scan enables of the flops and clock gates nor its arrival
+ahead of a clock edge is checked. The tester must let it settle before the
+next edge of either clock, and the time that this takes has not been
+measured.
 
 Hit stream
 ----------
@@ -372,11 +379,16 @@ Requests that meet
 Integration notes
 -----------------
 
-* To leave scan mode, ``core_rst_n`` must be low and at least two rising
-  edges of ``core_clk`` must come with ``scan_en`` low before ``scan_mode``
-  falls. ``scan_mode`` holds the chip selects inactive only while it is high,
-  and those edges reset the registers that drive the table pins, which
-  otherwise still hold scan data and could write a table word.
+* To leave scan mode after a shift, ``core_rst_n`` and ``ring_rst_n`` must
+  both be low, and at least two rising edges of ``core_clk`` must come with
+  ``scan_en`` low before ``scan_mode`` falls. ``scan_mode`` holds the chip
+  selects inactive only while it is high, and those edges reset the registers
+  that drive the table pins, which otherwise still hold scan data and could
+  write a table word. The flops of the ring node hold scan data as well, and
+  the ring reset returns them to their reset values before the node can act.
+  The testbench releases the resets after ``scan_mode`` has fallen,
+  ``ring_rst_n`` first, and no other order has been tested. The integration
+  notes (section Scan) give the whole order step by step.
 * A ring command that answers 00 in place of 01 or 10 was cut off by a core
   reset and must be sent again.
 * The receiver must hold a hit word stable while ``hit_valid`` is high and
@@ -386,6 +398,8 @@ Integration notes
   Register ring, counted from the release of ``ring_rst_n`` too, and pulse
   ``ring_update`` for one cycle. A read is answered at the next update, so a
   read is followed by a nop (or any command) to fetch its word.
-* The tables and registers are loaded and then enable is set, after power-up
-  and after every core reset.
+* After power-up the tables and registers are loaded and then enable is
+  set. A core reset keeps the tables and clears the registers, so after it
+  only the threshold, the two slopes and enable are written again, together
+  with any table write that was answered 00.
 * ``core_clk`` must run during and after a core reset for the sweep to finish.
