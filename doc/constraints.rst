@@ -120,6 +120,13 @@ In shift, ``scan_mode`` passes each reset straight to the flops of its domain,
 and the tester drives the resets as timed inputs with their recovery and
 removal checks.
 
+``scan_en`` and ``scan_mode`` are constants in every mode, so no mode times a
+change of either. For ``scan_en`` this leaves out the delay of its buffer tree
+to the scan enables of the flops and the test enables of the clock gates, and
+its arrival ahead of the first shift edge or of a capture edge. No capture
+mode is timed, and the 20 ns shift budget of the other ports does not apply
+to ``scan_en``.
+
 Exceptions
 ----------
 
