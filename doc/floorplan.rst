@@ -9,8 +9,9 @@ Each bank's logic lies in the channels at its own macro's pins, and the peak
 finder, which gathers the scan words of all eight banks, lies in the spine
 between them. The floorplan, power grid, scan and placement are scripts in
 ``flow/``, one for each stage, and every size below is derived in them from
-the netlist and ``flow/settings.mk``. The figures quoted are those of the run
-``place_wide_spine``.
+the netlist and ``flow/settings.mk``. The outline and strip figures are
+those of the floorplan stage of the layout rebuilt on ``28b4822``, and the
+placement figures those of the run ``place_wide_spine``.
 
 Stages
 ------
@@ -76,13 +77,27 @@ and the core is a 3:2 rectangle of that area, rounded to whole sites and rows.
 Item                                   Figure
 =====================================  ================
 10 SRAMs of 683.1 x 416.54 um (*M*)    2.845 mm2
-cells before scan (*C*)                0.174 mm2
+cells before scan (*C*)                0.175 mm2
 macros with keep-outs (*H*)            3.024 mm2
-core (*A*)                             6.850 mm2
-core                                   3205.28 x 2137.92 um
-die (margins of 10.12 and 10.88 um)    3225.52 x 2159.68 um
+core (*A*)                             6.851 mm2
+core                                   3205.74 x 2137.92 um
+die (margins of 10.12 and 10.88 um)    3225.98 x 2159.68 um
 utilization after taps and endcaps     45.26%
 =====================================  ================
+
+The figures are from the floorplan log (``build/flow/logs/1_floorplan.log``)
+of the layout rebuilt on ``28b4822``, whose routed DEF gives the same die
+(``DIEAREA`` 3225.98 x 2159.68 um). The RTL, synthesis, floorplan script and
+settings are the same at ``8358efa``, and the run ``signoff_fresh_balance``
+recorded the same die area, 6,967,084 um2.
+
+The run ``place_wide_spine`` had a core one site (0.46 um) narrower,
+3205.28 um, and a die 3225.52 um wide. The floorplan script and its settings
+have not changed since that run, but the RTL changed at ``9268e52``, and the
+core follows the cell area of the synthesized netlist. The sign-off records
+show the step, with 6,966,091 um2 of die in the run ``signoff_final``
+(``b3dae4c``) and 6,967,084 um2 from the run ``signoff_trunk_first``
+(``ab79247``), the first after that change.
 
 The synthesized netlist holds 15,058 cells, fewer than the 34,000 of the
 plan, and its cell area is smaller than the 0.45 mm2 planned for them, so the die is smaller than 3.31 x 2.21 mm. Scan, repair and the
@@ -149,7 +164,7 @@ west bank column                           683.1 um
 spine                                      500 um
 east bank column                           683.1 um
 channel east of the banks                  100 um
-east strip                                 356.0 um
+east strip                                 356.4 um
 =========================================  ========
 
 The spine is wide because the peak finder settles there. At 240 um it filled
