@@ -73,10 +73,13 @@ timed on a global route with the flow's routing layers, because the placement
 estimate takes every clock wire as met3.
 
 The sinks are the clock pins of every edge-triggered register of ``core_clk``
-and both clock pins of every SRAM, 5,130 pins on the current netlist. The late
-arrival of the active edge is read at each pin from ``report_arrival``, pin by
-pin, because ``report_clock_skew`` pairs only the registers of timed paths. At
-each corner and aging:
+and both clock pins of every SRAM. The check counts 5,132 of them on the
+layout rebuilt on ``28b4822``, as in the run ``signoff_fresh_balance``, which
+are the 5,112 flops of the seven ``core_clk`` chains and the 20 clock pins of
+the ten SRAMs. The clock gates are not counted. The late arrival of the
+active edge is read at each pin from ``report_arrival``, pin by pin, because
+``report_clock_skew`` pairs only the registers of timed paths. At each corner
+and aging:
 
 =================  ==============================================  ============
 Figure             Taken as                                        Bar
