@@ -19,36 +19,63 @@ build and name their source.
 Hand-off views
 --------------
 
-``make handoff`` writes the views to ``build/handoff``. The timing views are
-of the functional mode unless stated.
+``make handoff`` writes the views to ``build/handoff`` from the routed
+layout, reads each set back in a session of its own and writes
+``listing.txt`` only once every set has passed. The timing views are of the
+functional mode.
 
-=====================  =========================  =======================================
-View                   File                       Contents
-=====================  =========================  =======================================
-layout                 ``trk_top.gds``            final layout with the cell and SRAM
-                                                  layouts merged in
-abstract               ``trk_top.lef``            outline, pins and obstructions
-timing, ss aged        ``trk_top_ss_aged.lib``    ss, 1.60 V, 100 C, aged derates
-timing, ss fresh       ``trk_top_ss_fresh.lib``   ss, 1.60 V, 100 C, fresh derates
-timing, tt             ``trk_top_tt.lib``         tt, 1.80 V, 25 C
-timing, ff fresh       ``trk_top_ff_fresh.lib``   ff, 1.95 V, -40 C, fresh derates
-timing, ff aged        ``trk_top_ff_aged.lib``    ff, 1.95 V, -40 C, aged derates
-netlist                ``trk_top.v``              final netlist without supply pins
-netlist with supplies  ``trk_top_pg.v``           final netlist with ``VPWR`` and
-                                                  ``VGND``
-parasitics             ``trk_top_max.spef``,      extracted with the PDK's maximum,
-                       ``trk_top_nom.spef``,      nominal and minimum rules (used at ss,
-                       ``trk_top_min.spef``       tt and ff)
-constraints            ``trk_top_func.sdc``,      functional and scan-shift modes
-                       ``trk_top_shift.sdc``
-=====================  =========================  =======================================
+======================  ======================================  =======================================
+View                    File                                    Contents
+======================  ======================================  =======================================
+layout                  ``trk_top.gds``                         the block's own cell tree, with the
+                                                                cell and SRAM layouts merged in
+abstract                ``trk_top.lef``                         outline, pins and obstructions
+timing, ss aged         ``trk_top_ss_aged.lib``                 ss, 1.60 V, 100 C, slow SPEF
+timing, ss fresh        ``trk_top_ss_fresh.lib``                ss, 1.60 V, 100 C, slow SPEF
+timing, tt aged         ``trk_top_tt_aged.lib``                 tt, 1.80 V, 25 C, typical SPEF
+timing, ff fresh        ``trk_top_ff_fresh.lib``                ff, 1.95 V, -40 C, fast SPEF
+timing, ff aged         ``trk_top_ff_aged.lib``                 ff, 1.95 V, -40 C, fast SPEF
+netlist                 ``trk_top.v``                           final netlist without supply pins
+netlist with supplies   ``trk_top_pg.v``                        final netlist with ``VPWR`` and
+                                                                ``VGND``
+parasitics              ``trk_top_slow.spef``,                  extracted with the PDK's maximum,
+                        ``trk_top_typical.spef``,               nominal and minimum rules
+                        ``trk_top_fast.spef``
+constraints             ``trk_top_func.sdc``,                   functional and scan-shift modes
+                        ``trk_top_shift.sdc``
+derates and limits      ``grade/derate_aged.sdc``,              the grade step's derates and limits,
+                        ``grade/derate_fresh.sdc``,             read by both SDC files
+                        ``grade/limits.sdc``
+grade step              ``grade/grade.tcl``,                    the grade step's scripts and the
+                        ``grade/npc_padding.py``,               locked limits that it reads
+                        ``grade/signoff/trk_top.limits.toml``
+PDK checksums           ``grade/kit.md5``                       checksums of the PDK files that the
+                                                                grade step reads, for ``md5sum -c``
+                                                                under ``PDK_ROOT``
+listing                 ``listing.txt``                         every view with its size
+======================  ======================================  =======================================
 
-The timing views are extracted from the routed layout with the clock tree
-propagated, so their arcs are referred to the clock pins and already hold the
-block's insertion delay. Paths through the SRAMs in them rest on the SRAM's
-typical view (see SRAM timing). The constraints read the derates and limits
-that the grade step writes to ``build/grade``, and sign-off's helper for the
-mean clock arrival, so they do not stand alone.
+No recorded run has built this set yet, and it was not built for these
+notes. The layout rebuilt on ``28b4822`` carries the earlier hand-off of one
+slow and one fast Liberty view, their SPEF and one SDC file.
+
+Each Liberty view is written with its corner alone, from the routed layout
+with the clock tree propagated, so its arcs are referred to the clock pins
+and hold the block's insertion delay. The views carry the derates in the
+block's setup, hold and pulse-width arcs, but not in its clock-to-output arcs,
+which include the clock tree. The parent therefore applies the grade step's
+cell derates (``grade/derate_aged.sdc`` or ``grade/derate_fresh.sdc``) to
+the block instance, as the read-back does. Paths through the SRAMs rest on
+the SRAM's typical view (see SRAM timing).
+
+The SDC files read the derates and limits from ``grade/`` beside them. Both
+also source sign-off's helper (``/opt/signoff/sdc.tcl``) by its absolute
+path for ``at_mean_arrival``, which sets every port budget, and the helper is
+not a hand-off view. A parent that reads the SDC files needs that file at
+that path, or a procedure ``at_mean_arrival`` of its own that returns the
+clock and the reference register for the port delays (see Clocks). The
+files also name ``sky130_fd_sc_hd`` cells as port drivers, and they read the
+aged derates unless ``AGING`` is set to ``fresh``.
 
 Pins
 ----
@@ -107,9 +134,13 @@ The clock tree's limits at ss, aged are 3.5 ns of insertion and 0.6 ns of
 skew, and the insertion misses its limit at ss (see Status). The clock tree
 is being reworked, so these figures will change with the next run.
 
-The port budgets count from sign-off's mean clock arrival at the registers,
-which it takes from the register nearest the mean at every corner. Its port
-skew, the figure for the registers on port paths, is 0.123 ns.
+The port budgets count from sign-off's mean clock arrival at the registers.
+Sign-off's helper takes it over the clock pins of the clock's registers,
+leaving out the SRAM macros and the clock gates, with each pin's arrival
+taken midway between its early and its late arrival. For the port delays the
+helper names the register whose arrival lies nearest that mean at every
+corner, and the budgets count from that register's clock pin. Its port skew,
+the figure for the registers on port paths, is 0.123 ns.
 
 .. table:: Mean clock arrival from the pin in the functional modes, sign-off on the layout rebuilt on ``28b4822``
 
@@ -125,8 +156,11 @@ skew, the figure for the registers on port paths, is 0.123 ns.
 The run ``signoff_fresh_balance`` recorded the first of these, 3.29 ns. The
 shift modes give the same arrivals. Sign-off's arrival lies below the clock
 check's mean at every corner, and for ``ring_clk`` below the least arrival
-given above. The two are not taken over the same pins or in the same way,
-and the difference has not been traced.
+given above, because the two are taken differently. The clock check takes the
+late arrival alone, over every ``core_clk`` register and the 20 SRAM clock
+pins. Sign-off takes the midpoint of the early and late arrivals, which the
+derates hold apart, and leaves the SRAM pins out. How much of the difference
+comes from each has not been measured.
 
 Port budgets and loads
 ----------------------
@@ -229,8 +263,8 @@ end.
 
 The block's share of the static drop is 3% of the supply on each rail,
 measured from its own supply pins. The drop in the parent's grid up to those
-pins is not part of it. The specification splits the share by layer for
-48 mV at 1.60 V.
+pins is not part of it. The specification sets the share at ss, 1.60 V, and
+splits its 48 mV by layer.
 
 ==================================  ===========
 Part of the block's grid            Budget
@@ -241,7 +275,7 @@ met1 rails and vias to met4         12 mV
 total per rail                      48 mV
 ==================================  ===========
 
-.. table:: Power and static drop on the workload, run ``signoff_fresh_balance``
+.. table:: Power and static drop on the workload at tt, 1.80 V, run ``signoff_fresh_balance``
 
    ======================================  ======================================
    Figure                                  Value
@@ -250,10 +284,13 @@ total per rail                      48 mV
    static drop, worst rail                 0.65% (11.7 mV)
    ======================================  ======================================
 
-Both figures are estimates. Sign-off runs them at its typical corner
-(1.80 V), with 3 mW counted for each SRAM because the SRAM has no power view.
-Current density in the straps and pins is not judged by sign-off and was not
-checked.
+Both figures are at tt, 1.80 V, 25 C, not at the ss corner of the budget.
+Sign-off computes the power and the drop at its typical corner only, and the
+0.65% is a share of 1.80 V. The 11.7 mV stands against the 48 mV of the
+budget, and no drop at ss, 1.60 V has been computed. Both figures are
+estimates, with 3 mW counted for each SRAM because the SRAM has no power
+view. Current density in the straps and pins is not judged by sign-off and
+was not checked.
 
 SRAM timing
 -----------
@@ -315,22 +352,41 @@ chain.
 
 .. include:: scan_chain_table.inc
 
-Scan mode is entered and left under reset, so that no table write is cut off
-and no register that still holds scan data drives a table pin. The order that
-the testbench checks (run ``scan_reset``) is:
+Scan mode is entered and left under both resets, so that no table write is
+cut off, no register that still holds scan data drives a table pin, and the
+ring node does not act on scan data. The order that the testbench checks
+(run ``scan_reset``) is:
 
 #. Assert ``core_rst_n`` and ``ring_rst_n``, then raise ``scan_mode``.
-#. Shift and capture as the test requires.
-#. Lower ``scan_en`` and give at least two rising ``core_clk`` edges with
-   ``scan_en`` low and ``core_rst_n`` still low. These edges reset the
-   registers that drive the table pins.
-#. Lower ``scan_mode``.
-#. Release ``ring_rst_n`` and ``core_rst_n``, and load the block as after
-   power-up. The tables are kept.
+#. Shift and capture as the test requires. In scan mode the resets reach the
+   flops directly, so a flop with an asynchronous reset shifts only while its
+   reset is released.
+#. With both resets low, lower ``scan_en`` and give at least two rising
+   ``core_clk`` edges with ``scan_en`` low. These edges reset the registers
+   that drive the table pins.
+#. Lower ``scan_mode``, with both resets still low.
+#. Release ``ring_rst_n``, then ``core_rst_n``, and load the block as after
+   a core reset. The tables are kept.
+
+The run holds both resets low from before ``scan_mode`` rises until after it
+falls, while ``scan_en`` and ``scan_in`` change at random for 600 cycles, and
+then reads back every table word that it had loaded. It passed on the RTL
+and on the synthesized and final netlists in the run
+``signoff_fresh_balance``. In the final netlist the flops without an
+asynchronous reset, the table pin registers among them, shift while
+``scan_en`` is high. A shift with the resets released followed by a return to
+reset, an exit with ``ring_rst_n`` high, and a release of ``core_rst_n``
+first have not been tested.
+
+The same run also raises ``scan_mode`` without a shift while the block is out
+of reset. A table write sent then is not done, and ``scan_mode`` falls after
+two rising ``core_clk`` edges with ``core_rst_n`` low and ``ring_rst_n`` high.
 
 No mode times a change of ``scan_en``, because it is held at 0 in the
-functional modes and at 1 in shift. The tester must let it settle before the
-next clock edge.
+functional modes and at 1 in shift. Neither the delay of its buffer tree to
+the flops and clock gates nor its arrival ahead of a shift or capture edge is
+checked, and no capture mode is timed. The tester must let it settle before
+the next clock edge, and the time that this takes has not been measured.
 
 Limits of the block
 -------------------
