@@ -455,9 +455,10 @@ No port accepts a transfer while the logic behind it is in reset: ``hit_ready``
 is low during a core reset and the sweep, ``cand_valid`` is low during a core
 reset, and ring updates are ignored during a ring reset. Every SRAM chip select
 is held inactive by logic while ``scan_mode`` is high. To leave scan mode,
-``core_rst_n`` is held low and at least two ``core_clk`` edges are given with
-``scan_en`` low, which reset the table pin registers from their scan contents,
-before ``scan_mode`` falls.
+``core_rst_n`` and ``ring_rst_n`` are held low and at least two ``core_clk``
+edges are given with ``scan_en`` low, which reset the table pin registers
+from their scan contents, before ``scan_mode`` falls. The resets are released
+after ``scan_mode`` has fallen.
 
 Clocks and modes
 ----------------
