@@ -122,7 +122,7 @@ proc group_last {group} {
 # root is delayed no further than puts its macro pin at the target, because
 # the pin trails its registers by up to 0.3 ns at ss and would otherwise
 # become the latest pin after the balance. Registers whose macro pin hangs on
-# another root of their port stay SRAM_READ_LEAD ahead of that pin.
+# a root of its own stay SRAM_READ_LEAD ahead of that pin.
 # With a window, leaves that end within it of the target are left alone, and
 # the others are aimed at the middle of the window. This is for the balance
 # on extracted timing, whose cells take up to 0.1 ns more once routed and
@@ -133,20 +133,13 @@ proc balance_clock {clock passes {window 0.0}} {
   set target [tcl::mathfunc::max {*}[lmap {key group} $groups {group_last $group}]]
   for {set pass 0} {$pass < $passes} {incr pass} {
     set changed 0
-    set macro_pins {}
-    dict for {key group} $groups {
-      if {[regexp {^clk_sram_root_driver_(\d+)_} $key -> port] && [dict exists $group macros]} {
-        dict set macro_pins $port [tcl::mathfunc::max {*}[dict get $group macros]]
-      }
-    }
     dict for {key group} $groups {
       set gap [expr {$target - [group_end $group]}]
       if {$gap < $window} continue
       if {[string match clk_sram_root_driver_* $key]} {
         set gap [expr {min($gap - $::env(SRAM_READ_LEAD), $target - [group_last $group])}]
-        if {[regexp {^clk_sram_root_driver_(\d+)_r} $key -> port] && ![dict exists $group macros]
-            && [dict exists $macro_pins $port]} {
-          set pin_arrival [dict get $macro_pins $port]
+        if {[dict exists $groups ${key}_pin]} {
+          set pin_arrival [group_last [dict get $groups ${key}_pin]]
           set gap [expr {min($gap, $pin_arrival - [group_end $group] - $::env(SRAM_READ_LEAD))}]
         }
       } else {
@@ -162,14 +155,7 @@ proc balance_clock {clock passes {window 0.0}} {
       set driver [dict get $group driver]
       lassign [term_xy [lindex [[$block findInst $driver] getITerms] 0]] x y
       if {[string match clk_sram_root_driver_* $key]} {
-        # Cells go behind an SRAM root, because its input is a trunk net. A
-        # root that drives more than one cell gets a leaf buffer first.
-        set load_pins [get_pins -of_objects [get_nets -of_objects [get_pins $key/X]] -filter "direction == input"]
-        if {[llength $load_pins] != 1 || ![regexp {^(clk_balance|clk_sram_pin_delay)} \
-            [get_full_name [get_property [lindex $load_pins 0] instance]]]} {
-          if {$gap < $::env(LEAF_DELAY)} continue
-          set chosen $::env(LEAF_BUFFER)
-        }
+        set load_pins [get_pins $key/A]
         lassign [term_xy [lindex [[$block findInst $key] getITerms] 0]] x y
       } elseif {[dict get $group loads] == [llength [dict get $group pins]] && [llength [get_pins -of_objects [get_cells $driver] -filter "direction == input"]] == 1} {
         set load_pins [get_pins -of_objects [get_cells $driver] -filter "direction == input"]

@@ -130,34 +130,13 @@ proc cluster {places size} {
 }
 
 # SRAM leaves
-# Each SRAM port with read registers gets a branch of the trunk of its own.
-# Its registers are split into groups no wider than SRAM_GROUP_REACH, each
-# with a root at its centre, and the macro's clock pin is driven through a
-# delay cell, from a root beside the pin where no group root is within
-# SRAM_PIN_REACH of it. The roots stand where their loads are, not on the
-# arm line, because a root on the arm line drove 300 to 900 um of leaf wire
-# and made the SRAM leaves the latest of the tree.
-proc reach_groups {places reach} {
-  for {set count 1} {$count <= [llength $places]} {incr count} {
-    set groups [cluster $places [expr {int(ceil([llength $places] / double($count)))}]]
-    set widest 0.0
-    foreach group $groups {
-      lassign $group centre members
-      lassign $centre centre_x centre_y
-      foreach member $members {
-        lassign [lindex $places $member] x y
-        set widest [expr {max($widest, abs($x - $centre_x) + abs($y - $centre_y))}]
-      }
-    }
-    if {$widest <= $reach} { return $groups }
-  }
-  return $groups
-}
-
+# Each SRAM port with read registers gets a leaf tree of its own, with a root
+# on the trunk, which clocks those registers and, through a delay cell, the
+# macro's clock pin. The delay cell keeps the pin behind every register of
+# the tree at every corner.
 set clock_port [$block findBTerm core_clk]
 set clock_net [$clock_port getNet]
 set arm_loads {}
-set sram_ports {}
 set leaf_nets {}
 foreach sram [$block getInsts] {
   if {![[$sram getMaster] isBlock]} continue
@@ -170,123 +149,44 @@ foreach sram [$block getInsts] {
       }
     }
     if {![llength $registers]} continue
-    set index [llength $sram_ports]
+    set index [llength $leaf_nets]
     set pin [$sram findITerm clk$port]
+    set net [make_net clk_sram_leaf_$index]
     set pin_net [make_net clk_sram_pin_$index]
     foreach term [concat $registers [list $pin]] { $term disconnect }
+    foreach term $registers { $term connect $net }
     $pin connect $pin_net
     lassign [term_xy $pin] pin_x pin_y
-    set places [lmap term $registers {term_xy $term}]
-    set loads {}
-    set nearest {}
-    set nearest_distance 1e9
-    set sub 0
-    foreach group [reach_groups $places $::env(SRAM_GROUP_REACH)] {
-      lassign $group centre members
-      lassign $centre x y
-      set net [make_net clk_sram_leaf_${index}_$sub]
-      foreach member $members { [lindex $registers $member] connect $net }
-      lappend loads [list clk_sram_root_driver_${index}_r$sub $x $y $net]
-      lappend leaf_nets [$net getName]
-      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-      if {$distance < $nearest_distance} {
-        set nearest $net
-        set nearest_distance $distance
-      }
-      incr sub
-    }
-    set delay_input $nearest
-    if {$nearest_distance > $::env(SRAM_PIN_REACH)} {
+    lassign [lindex [cluster [lmap term $registers {term_xy $term}] [llength $registers]] 0 0] x y
+    lappend arm_loads [list tap clk_sram_root_driver_$index $::env(TRUNK_BUFFER) $x $y $net]
+
+    # A pin far from its registers gets a root of its own, because the placer
+    # can put read registers far from their macro.
+    set delay_input $net
+    if {abs($pin_x - $x) + abs($pin_y - $y) > $::env(SRAM_PIN_REACH)} {
       set delay_input [make_net clk_sram_pin_root_$index]
-      lappend loads [list clk_sram_root_driver_${index}_pin $pin_x $pin_y $delay_input]
+      lappend arm_loads [list tap clk_sram_root_driver_${index}_pin $::env(TRUNK_BUFFER) $pin_x $pin_y $delay_input]
     }
     make_buffer clk_sram_pin_delay_$index $::env(SRAM_PIN_DELAY) $pin_x $pin_y $delay_input $pin_net
-    lassign [lindex [cluster $places [llength $places]] 0 0] anchor_x anchor_y
-    lappend sram_ports [list $anchor_x $anchor_y $loads]
+    lappend leaf_nets [$net getName]
   }
 }
-report_figure sram_ports [llength $sram_ports]
+report_figure sram_leaves [llength $leaf_nets]
 
 # clock gates
 # Every gate is set to the strongest cell of its kind, because it drives the
 # root of its own tree, and hangs on the trunk without a tap.
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 set registers {}
-set gates {}
 foreach term [$clock_net getITerms] {
   set inst [$term getInst]
   if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
     $inst swapMaster $gate_master
-    lappend gates $inst
+    lassign [term_xy $term] x y
+    lappend arm_loads [list gate $term {} $x $y {}]
   } else {
     lappend registers $term
   }
-}
-
-# gate clones
-# A gate with more than CLONE_SINKS registers is cloned, one copy for each
-# k-means group of that size, placed at the group's centre with the enable
-# and test-enable nets of the original. Every gate is moved to the centre
-# of its registers. A gate driving its leaves through
-# roots ended 0.3 to 0.5 ns after the register taps, and a gate driving more
-# than two leaves across its group needed a repair buffer.
-set clones 0
-foreach inst $gates {
-  set gated [[$inst findITerm GCLK] getNet]
-  set flops [lmap term [$gated getITerms] { if {[$term isOutputSignal]} continue; set term }]
-  if {[llength [lsearch -all -inline [lmap term $flops {[[$term getInst] getMaster] getName}] *sdlclkp*]]} continue
-  if {[llength $flops] <= $::env(CLONE_SINKS)} {
-    $inst setLocation {*}[lmap value [lindex [cluster [lmap term $flops {term_xy $term}] [llength $flops]] 0 0] {
-      expr {round($value * $dbu)}
-    }]
-    continue
-  }
-  lassign [term_xy [$inst findITerm GCLK]] gate_x gate_y
-  set groups [cluster [lmap term $flops {term_xy $term}] $::env(CLONE_SINKS)]
-  set nearest 0
-  set nearest_distance 1e12
-  set index 0
-  foreach group $groups {
-    lassign [lindex $group 0] x y
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $index
-      set nearest_distance $distance
-    }
-    incr index
-  }
-  set index 0
-  foreach group $groups {
-    if {$index == $nearest} {
-      $inst setLocation {*}[lmap value [lindex $group 0] {expr {round($value * $dbu)}}]
-    } else {
-      lassign $group centre members
-      set name [$inst getName]_clone_$index
-      place_inst -name $name -cell $::env(CLOCK_GATE_CELL) -location $centre -status PLACED
-      set clone [$block findInst $name]
-      foreach term [$inst getITerms] {
-        if {![$term isInputSignal] || [[$term getMTerm] getName] eq "CLK" || [$term getNet] eq "NULL"} continue
-        [$clone findITerm [[$term getMTerm] getName]] connect [$term getNet]
-      }
-      set net [odb::dbNet_create $block [$gated getName]_clone_$index]
-      $net setSigType CLOCK
-      [$clone findITerm GCLK] connect $net
-      foreach member $members {
-        set term [lindex $flops $member]
-        $term disconnect
-        $term connect $net
-      }
-      lappend gates $clone
-      incr clones
-    }
-    incr index
-  }
-}
-report_figure gate_clones $clones
-foreach inst $gates {
-  set term [$inst findITerm CLK]
-  lassign [term_xy $term] x y
-  lappend arm_loads [list gate $term {} $x $y {}]
 }
 foreach term [$clock_net getITerms] { $term disconnect }
 
@@ -309,8 +209,7 @@ foreach group [cluster [lmap term $registers {term_xy $term}] $::env(TAP_SINKS)]
 # all the arm drivers. The feed runs FEED_OFFSET from the spine, in the next band between
 # the met5 straps, because the west arms fill the spine's own band. Drivers at
 # the middle take the west and east halves of the spine and the north and
-# south ribs, one for every ARM_WEIGHT of loads, a clock gate weighing 1 and
-# a buffer 2, for its input capacitance, so that each half is a bundle of
+# south ribs, one for every ARM_LOADS loads, so that each half is a bundle of
 # parallel wires.
 set trunk_master $::env(TRUNK_BUFFER)
 set feed_master $::env(FEED_CELL)
@@ -327,7 +226,7 @@ set segments [expr {max(1, int(ceil($run / $::env(FEED_SEGMENT))))}]
 if {[regexp {__(clk)?inv_} $feed_master] && $segments % 2 == 0} {
   incr segments
 }
-for {set index 1} {$index < $segments} {incr index} {
+for {set index 1} {$index <= $segments} {incr index} {
   set x [expr {$pin_x + ($index - 1) * $run / $segments}]
   set next [make_net clk_trunk_feed_$index]
   make_buffer clk_trunk_feed_repeater_$index $feed_master $x [expr {$spine_y + $::env(FEED_OFFSET)}] $feed $next
@@ -335,59 +234,19 @@ for {set index 1} {$index < $segments} {incr index} {
   set feed $next
 }
 
-# The last feed stage is split into FEED_BRANCHES repeaters side by side,
-# each driving its share of the arm drivers, because one inverter with all
-# of them took their input slew from 0.26 to 0.37 ns.
-set x [expr {$pin_x + ($segments - 1) * $run / $segments}]
-set feeds {}
-for {set branch 0} {$branch < $::env(FEED_BRANCHES)} {incr branch} {
-  set suffix [expr {$branch ? "${segments}_$branch" : $segments}]
-  set next [make_net clk_trunk_feed_$suffix]
-  make_buffer clk_trunk_feed_repeater_$suffix $feed_master $x \
-    [expr {$spine_y + $::env(FEED_OFFSET) - 6 * $branch}] $feed $next
-  lappend trunk_nets $next
-  lappend feeds $next
-}
-
-# Taps stand on the line of their arm, and their own nets carry the wire out
-# to their groups. Gates stay where they were placed.
-proc arm_of {x y} {
-  global middle_x spine_y rib_x
-  if {abs($y - $spine_y) <= abs($x - $rib_x)} {
-    return [list [expr {$x < $middle_x ? "spine_west" : "spine_east"}] [expr {abs($x - $middle_x)}]]
-  }
-  return [list [expr {$y > $spine_y ? "rib_north" : "rib_south"}] [expr {abs($y - $spine_y)}]]
-}
-
-proc along_arm {arm x y} {
-  global middle_x spine_y tap_feed_x
-  if {$arm eq "feed_west"} { return [expr {abs($x - $tap_feed_x)}] }
-  return [expr {[string match spine_* $arm] ? abs($x - $middle_x) : abs($y - $spine_y)}]
-}
-
-# west feed taps
-# Loads of the west spine within FEED_TAP_REACH of the end of the first feed
-# segment hang on parts driven from that segment, whose clock has the polarity
-# of the pin, because through the middle of the die they ended 0.6 ns after
-# the feed had passed them.
-set tap_feed [lindex $trunk_nets 1]
-set tap_feed_x [expr {$pin_x + $run / $segments}]
-set tap_feed_limit [expr {$tap_feed_x + $::env(FEED_TAP_REACH)}]
-proc arm_of_load {x y} {
-  global tap_feed_x tap_feed_limit
-  lassign [arm_of $x $y] arm along
-  if {$arm eq "spine_west" && $x <= $tap_feed_limit} {
-    return [list feed_west [expr {abs($x - $tap_feed_x)}]]
-  }
-  return [list $arm $along]
-}
-
+# Taps and SRAM roots stand on the line of their arm, and their own nets
+# carry the wire out to their groups. Gates stay where they were placed.
 set by_arm {}
 foreach load $arm_loads {
   lassign $load kind name master x y net
-  lassign [arm_of_load $x $y] arm along
-  if {$kind eq "tap"} {
-    if {[string match rib_* $arm]} { set x $rib_x } else { set y $spine_y }
+  if {abs($y - $spine_y) <= abs($x - $rib_x)} {
+    set arm [expr {$x < $middle_x ? "spine_west" : "spine_east"}]
+    set along [expr {abs($x - $middle_x)}]
+    if {$kind eq "tap"} { set y $spine_y }
+  } else {
+    set arm [expr {$y > $spine_y ? "rib_north" : "rib_south"}]
+    set along [expr {abs($y - $spine_y)}]
+    if {$kind eq "tap"} { set x $rib_x }
   }
   dict lappend by_arm $arm [list $along $kind $name $master $x $y $net]
 }
@@ -397,109 +256,51 @@ foreach load $arm_loads {
 # the run out to them is a wire with one load and the part itself stays short.
 # With every repeater at ARM_REACH, the parts beyond it ran in parallel
 # through the west channel, and the router took them down to met1 and met3.
-# The arm drivers stand in a grid of HUB_COLUMNS at the middle of the die,
-# with room between them for their double-width wires, because forty of them
-# packed 8 by 3 um apart left the router with shorts between trunk nets. Each
-# feed branch takes a block of adjacent columns, so that its net stays small.
 set offset 0
-set feed_taps 0
-proc arm_part {arm index part} {
-  global offset feed_taps trunk_nets feeds middle_x spine_y rib_x trunk_master tap_feed tap_feed_x
-  set arm_net [make_net clk_trunk_${arm}_$index]
-  if {$arm eq "feed_west"} {
-    make_buffer clk_trunk_${arm}_${index}_driver $trunk_master [expr {$tap_feed_x - 20 + 8 * $feed_taps}] \
-      [expr {$spine_y + $::env(FEED_OFFSET) + 6}] $tap_feed $arm_net
-    incr feed_taps
-  } else {
-    set column [expr {$offset % $::env(HUB_COLUMNS) - ($::env(HUB_COLUMNS) - 1) / 2.0}]
-    set row [expr {$offset / $::env(HUB_COLUMNS)}]
-    set row [expr {$row % 2 ? -($row + 1) / 2 : $row / 2}]
-    make_buffer clk_trunk_${arm}_${index}_driver $trunk_master [expr {$middle_x + $::env(HUB_PITCH_X) * $column}] \
-      [expr {$spine_y + $::env(HUB_PITCH_Y) * $row}] \
-      [lindex $feeds [expr {($offset % $::env(HUB_COLUMNS)) * [llength $feeds] / $::env(HUB_COLUMNS)}]] $arm_net
-    incr offset
-  }
-  lappend trunk_nets $arm_net
-  set part [lsort -real -index 0 $part]
-  set start [lindex $part 0 0]
-  if {$start > $::env(ARM_REACH)} {
-    set start [expr {min($start, $::env(ARM_HOP))}]
-    set far_net [make_net clk_trunk_${arm}_${index}_far]
-    switch $arm {
-      spine_west { set place [list [expr {$middle_x - $start}] $spine_y] }
-      spine_east { set place [list [expr {$middle_x + $start}] $spine_y] }
-      rib_north { set place [list $rib_x [expr {$spine_y + $start}]] }
-      rib_south { set place [list $rib_x [expr {$spine_y - $start}]] }
-      feed_west {
-        set side [expr {[lindex $part 0 4] < $tap_feed_x ? -1 : 1}]
-        set place [list [expr {$tap_feed_x + $side * $start}] $spine_y]
-      }
-    }
-    # an SRAM branch leaves the arm line, so its repeater stands at its first load
-    if {[lindex $part 0 1] eq "sram"} { set place [lrange [lindex $part 0] 4 5] }
-    make_buffer clk_trunk_${arm}_${index}_repeater $trunk_master {*}$place $arm_net $far_net
-    lappend trunk_nets $far_net
-    set arm_net $far_net
-  }
-  foreach load $part {
-    lassign $load along kind name master x y net
-    if {$kind eq "gate"} {
-      $name connect $arm_net
-    } else {
-      make_buffer $name $master $x $y $arm_net $net
-    }
-  }
-  report_figure [$arm_net getName] [format "%d loads from %.0f to %.0f um" [llength $part] $start [lindex $part end 0]]
-}
-
-set part_count {}
-proc next_part {arm} {
-  global part_count
-  set index [expr {[dict exists $part_count $arm] ? [dict get $part_count $arm] : 0}]
-  dict set part_count $arm [expr {$index + 1}]
-  return $index
-}
-
 dict for {arm loads} $by_arm {
   set loads [lsort -real -index 0 $loads]
   set parts {}
   set part {}
-  set weight 0
   foreach load $loads {
-    set load_weight [expr {[lindex $load 1] eq "gate" ? 1 : 2}]
-    if {[llength $part] && ($weight + $load_weight > $::env(ARM_WEIGHT)
+    if {[llength $part] && ([llength $part] >= $::env(ARM_LOADS)
         || [lindex $load 0] - [lindex $part 0 0] > $::env(ARM_REACH))} {
       lappend parts $part
       set part {}
-      set weight 0
     }
     lappend part $load
-    incr weight $load_weight
   }
   lappend parts $part
+  set index 0
   foreach part $parts {
-    arm_part $arm [next_part $arm] $part
-  }
-}
-
-# SRAM branches
-# Each SRAM port has parts of its own, k-means groups of roots no wider than
-# SRAM_BRANCH_REACH, on the arm of its registers' centre. A port whose centre
-# lies more than SRAM_RIB_OFFSET off the spine takes a rib, because the
-# branches of the bank ports filled the met5 tracks of the spine's band.
-foreach sram_port $sram_ports {
-  lassign $sram_port anchor_x anchor_y loads
-  set arm [lindex [arm_of_load $anchor_x $anchor_y] 0]
-  if {[string match spine_* $arm] && abs($anchor_y - $spine_y) > $::env(SRAM_RIB_OFFSET)} {
-    set arm [expr {$anchor_y > $spine_y ? "rib_north" : "rib_south"}]
-  }
-  set branch {}
-  foreach load $loads {
-    lassign $load name x y net
-    lappend branch [list [along_arm $arm $x $y] sram $name $::env(TRUNK_BUFFER) $x $y $net]
-  }
-  foreach group [reach_groups [lmap load $branch {lrange $load 4 5}] $::env(SRAM_BRANCH_REACH)] {
-    arm_part $arm [next_part $arm] [lmap member [lindex $group 1] {lindex $branch $member}]
+    set arm_net [make_net clk_trunk_${arm}_$index]
+    make_buffer clk_trunk_${arm}_${index}_driver $trunk_master [expr {$middle_x - 20 + 8 * ($offset % 6)}] \
+      [expr {$spine_y - 6 + 3 * ($offset / 6)}] $feed $arm_net
+    lappend trunk_nets $arm_net
+    incr offset
+    set start [lindex $part 0 0]
+    if {$start > $::env(ARM_REACH)} {
+      set start [expr {min($start, $::env(ARM_HOP))}]
+      set far_net [make_net clk_trunk_${arm}_${index}_far]
+      switch $arm {
+        spine_west { set place [list [expr {$middle_x - $start}] $spine_y] }
+        spine_east { set place [list [expr {$middle_x + $start}] $spine_y] }
+        rib_north { set place [list $rib_x [expr {$spine_y + $start}]] }
+        rib_south { set place [list $rib_x [expr {$spine_y - $start}]] }
+      }
+      make_buffer clk_trunk_${arm}_${index}_repeater $trunk_master {*}$place $arm_net $far_net
+      lappend trunk_nets $far_net
+      set arm_net $far_net
+    }
+    foreach load $part {
+      lassign $load along kind name master x y net
+      if {$kind eq "gate"} {
+        $name connect $arm_net
+      } else {
+        make_buffer $name $master $x $y $arm_net $net
+      }
+    }
+    report_figure [$arm_net getName] [format "%d loads from %.0f to %.0f um" [llength $part] $start [lindex $part end 0]]
+    incr index
   }
 }
 global_connect
