@@ -1,8 +1,9 @@
 Honeybee-TRK clock tree
 =======================
 
-``core_clk`` enters at the southwest corner and reaches 5,130 clock pins: the
-registers, 47 clock gates and the twenty SRAM clock pins. A scripted trunk on
+``core_clk`` enters at the southwest corner and reaches 5,132 clock pins,
+those of the 5,112 registers and the twenty SRAM clock pins, through 47
+clock gates. A scripted trunk on
 double-width met4 and met5 carries it from the pin to the middle of the die,
 where drivers split it into the two halves of a horizontal spine and two
 vertical ribs. Taps, clock gates and SRAM leaves hang on the trunk, and the
@@ -235,6 +236,29 @@ Without balance cells the SRAM macro pins end about 3.8 ns after the clock
 pin and most registers between 2.8 and 3.1 ns, so every other branch is
 delayed to the macro pins, by 1.2 ns on average. A lower insertion needs
 shorter SRAM leaves or macro pins on shallower trees.
+
+A fifth attempt, in which each SRAM port was reached by trunk parts of its
+own with roots at its register groups and beside its macro pin (run record
+``cts_sram_branches``), was set this budget at ss, aged, before its first
+run:
+
+==========================================  ==========
+Stage                                       Budget
+==========================================  ==========
+feed and arm drivers                        1.75 ns
+repeater of a branch beyond 600 um          0.35 ns
+branch wire to the roots                    0.15 ns
+group root and one tree level               0.60 ns
+pin root and delay cell                     0.80 ns
+macro pin, before balance                   3.05 ns
+latest pin after balance                    3.30 ns
+==========================================  ==========
+
+Its SRAM pins met the budget on the global route (2.7 to 3.5 ns before
+balance), and with cloned clock gates and the west loads on the first feed
+segment its clock tree stage ended at 3.03 to 3.71 ns, against 3.44 to
+3.98 ns. Routed and extracted, its latest unpadded pin was 3.81 ns against
+3.72 ns, so it was not adopted.
 
 The skew is set by the SRAM ports. A macro pin ends 0.18 to 0.33 ns after
 its registers at ss, and a port whose pin is near the latest arrival keeps
