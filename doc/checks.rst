@@ -170,7 +170,9 @@ the parasitics that sign-off extracted, the constraints and the mode variables
 (``AGING``). It runs in sign-off's own timer, whose whole-mode slacks then
 equal sign-off's. As in sign-off, one corner is loaded to a session, the SPEF
 is read before the constraints, clocks are propagated, and on-chip variation,
-recovery and removal and clock gating checks are on.
+recovery and removal and clock gating checks are on. The report also gives
+the worst transition at a clock pin and at any other pin of that session,
+against the constraints' limits of 0.5 ns and 0.75 ns.
 
 =====================  ===========================================================
 Group                  Paths

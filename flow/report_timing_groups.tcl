@@ -76,6 +76,23 @@ foreach delay {max min} {
   close $channel
 }
 
+# worst transitions
+# Clock pins are those that a clock reaches as a clock; the limits are the
+# constraints' own, 0.5 ns on clock nets and 0.75 ns elsewhere.
+foreach kind {clock data} {
+  set worst($kind) [list -1 none]
+}
+foreach pin [get_pins -hierarchical *] {
+  set kind [expr {[llength [get_property $pin clocks]] ? "clock" : "data"}]
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > [lindex $worst($kind) 0]} { set worst($kind) [list $slew [get_full_name $pin]] }
+}
+foreach kind {clock data} {
+  lassign $worst($kind) slew pin
+  if {$slew < 0} { error "no $kind pin with a transition" }
+  puts $summary [format "transition %s %.4f %s" $kind $slew $pin]
+}
+
 # paths again in another aging
 # Each line of TIMING_PATHS is a group, a check and the report_checks options
 # that pin one path down.

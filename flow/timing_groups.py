@@ -277,6 +277,11 @@ def summary(folder):
             if not match:
                 raise Unparsed(f"{path}: unparsed line: {line}")
             values[f"worst_{match.group(1)}"] = float(match.group(2))
+        elif key == "transition":
+            match = re.fullmatch(rf"(clock|data) ({NUMBER}) (\S+)", value)
+            if not match:
+                raise Unparsed(f"{path}: unparsed line: {line}")
+            values[f"transition_{match.group(1)}"] = (float(match.group(2)), match.group(3))
         else:
             values[key] = value
     for key in ("aging", "root", "layout", "parasitics", "libraries", "constraints", "worst_max", "worst_min"):
@@ -390,6 +395,17 @@ def command_rst(arguments):
              f"{signoff_figures['hold']:+.3f}" if "hold" in signoff_figures else "not read"]]
     lines += table(["Worst slack", "Aged", "Fresh", "Sign-off, aged"], rows)
     lines += [""]
+
+    rows = []
+    for kind, limit in (("clock", 0.5), ("data", 0.75)):
+        key = f"transition_{kind}"
+        if key not in aged_summary or key not in fresh_summary:
+            raise Unparsed(f"no worst {kind} transition in the summaries")
+        slew, pin = aged_summary[key]
+        rows.append([f"{kind} pins", f"{slew:.3f}", literal(pin), f"{fresh_summary[key][0]:.3f}", f"{limit:.2f}"])
+    lines += table(["Worst transition", "Aged (ns)", "Pin", "Fresh (ns)", "Limit (ns)"], rows)
+    lines += ["", "Clock pins are those that a clock reaches as a clock. The SRAM address and mask pins are held "
+              "to 0.1 ns as macro pins, which sign-off's electrical check judges.", ""]
 
     heading = "Groups"
     lines += [heading, "-" * len(heading), ""]
