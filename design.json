@@ -33,7 +33,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=core_reset+handshake_reset +ring_phase_ns=7.3",
+      "+test=core_reset+handshake_reset+acknowledge_reset +ring_phase_ns=7.3",
       "+test=ring_reset +ring_phase_ns=31.9",
       "+test=backpressure+stall_release +ring_phase_ns=3.1",
       "+test=many_peaks +ring_phase_ns=18.4",

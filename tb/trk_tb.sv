@@ -1095,6 +1095,7 @@ module trk_tb;
       "random": run_random();
       "stall_release": run_stall_release();
       "handshake_reset": run_handshake_reset();
+      "acknowledge_reset": run_acknowledge_reset();
       default: $fatal(1, "BENCH FAIL unknown test %s", name);
     endcase
   endtask
@@ -2060,6 +2061,65 @@ module trk_tb;
       known_low[write_address] = 1'b1;
     end
     watchdog_start = $realtime;
+  endtask
+
+  // A core reset just after the ring node has taken the acknowledge of a finished command, while that
+  // acknowledge still stands in the ring's synchronizer: the command answers as usual, never 00.
+  task automatic run_acknowledge_reset();
+    bit [8:0] address;
+    int delays[3] = '{2, 25, 48};
+    address = {1'b0, 8'(planner.free_pair())};
+    start_up();
+    ring_write(SPACE_LOW, {2'b0, address}, 32'h5a5a_c3c3);
+    ring_flush();
+    for (int kind = 0; kind < 2; kind++)
+      foreach (delays[i]) begin
+        bit [47:0] command;
+        if (kind == 0) command = make_segment(OP_WRITE, SPACE_REGISTERS, REG_THRESHOLD, 32'(21 + i));
+        else command = make_segment(OP_READ, SPACE_LOW, {2'b0, address}, 32'b0);
+        acknowledge_case(command, delays[i]);
+      end
+  endtask
+
+  // core edge that raises the acknowledge of a request raised at a ring edge: two edges through the
+  // request synchronizer, one into the load state, the next edge that ends an even phase, and three more
+  function automatic realtime acknowledge_time(realtime update_time);
+    longint access_edge;
+    access_edge = longint'($floor(update_time / core_period + 0.5)) + 4;
+    if ((access_edge - reset_release_cycle) % 2 != 0) access_edge++;
+    return (access_edge + 3 - 0.5) * core_period;
+  endfunction
+
+  task automatic acknowledge_case(bit [47:0] command, real delay_ns);
+    realtime acknowledge_at, taken_at;
+    step($sformatf("%s, core reset %0.1f ns after the ring takes the acknowledge", segment_text(command), delay_ns));
+    ring_shift(command);
+    ring_update = 1'b1;
+    @(posedge ring_clk);
+    acknowledge_at = acknowledge_time($realtime);
+    fork
+      begin
+        ring_step();
+        ring_update = 1'b0;
+      end
+      begin
+        // the ring samples the acknowledge at the first edge after it rises and drops the request two edges later
+        do @(posedge ring_clk); while ($realtime < acknowledge_at);
+        if ($realtime - acknowledge_at < 0.5) fail("bench error: ring edge on the acknowledge edge");
+        repeat (2) @(posedge ring_clk);
+        taken_at = $realtime;
+        #(delay_ns);
+        assert_core_reset();
+        ring_pending_cut = CUT_NONE;
+      end
+    join
+    if (ring_edge - ring_pending_edge >= RING_IDLE_EDGES) fail("bench error: reset after the idle minimum");
+    release_core_reset_at($realtime + planner.range(1, 6) * core_period);
+    ring_idle(RING_IDLE_EDGES);
+    ring_flush();
+    if (ring_seen[47:46] != command[47:46])
+      fail($sformatf("status %b for a command whose acknowledge the ring took %0.1f ns before the core reset",
+                     ring_seen[47:46], delay_ns));
   endtask
 
   // ties of the maximum rule on table words of the bench's own, one shape to an event and then together
