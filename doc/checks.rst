@@ -2,10 +2,12 @@ Honeybee-TRK own checks
 =======================
 
 Sign-off judges the netlists, the timing, the electrical limits and the layout
-of ``trk_top``. Three checks of the project's own cover the targets that it
+of ``trk_top``. Four checks of the project's own cover the targets that it
 does not measure: the scan chains are shifted in simulation, the clock tree is
 measured for insertion delay, skew and the clocking of the SRAM read
-registers, and the routed clock trunk is held to its layers and width. That no
+registers, the routed netlist is simulated with the delays of the routed
+layout and read data that goes invalid at the macro's clock edge, and the
+routed clock trunk is held to its layers and width. That no
 net exceeds its transition limit at the aged slow corner is judged by
 sign-off's electrical check in the mode ``func_aged`` at ss, so the trunk check
 does not repeat it. Each check is a make target
@@ -20,7 +22,10 @@ Target                  Script                        Reads
                                                       ``build/flow/scan_chains.txt``
 ``check-clocks``        ``flow/check_clocks.tcl``     ``build/flow/4_cts.odb`` (``CLOCK_LAYOUT``)
 ``check-trunk``         ``flow/check_trunk.tcl``      ``build/flow/5_route.odb`` (``TRUNK_LAYOUT``)
-``own-checks``                                        all three and their bad inputs
+``sram-read-sim``       ``tests/sram_read_model.v``   ``build/flow/final.v`` (``SRAM_READ_NETLIST``)
+                        and ``tb/trk_tb.sv``          and ``build/flow/5_route.odb`` (``SDF_LAYOUT``)
+``own-checks``                                        scan, clock and trunk checks and their bad
+                                                      inputs
 ======================  ============================  ===============================================
 
 The make variables in parentheses name another netlist or layout, such as
@@ -95,6 +100,31 @@ The check fails if it finds no read register at a macro.
 
 The figures of every corner are written to ``build/checks/clocks/clocks.rpt``.
 
+SRAM read registers in simulation
+---------------------------------
+
+The clock check compares arrival times only. This check runs the testbench
+(run ``readback``) on the final netlist with the delays of the routed layout,
+against an SRAM model written for it, so that a read register clocked after
+its macro takes an unknown word and the bench reports the result.
+
+The delays are written as SDF by ``flow/write_sdf.tcl`` from the routed
+layout and the router's extraction, at ss (1.60 V, 100 C) and ff (1.95 V,
+-40 C), with the SRAM's typical view at both. The derates of the constraints
+are not in the SDF. The SRAM rows keep their wires and timing checks and lose
+their clock-to-output delays, because the model sets its own read timing:
+
+* inputs are taken at the rising edge of each port's clock pin,
+* writes and reads happen at the falling edge, and read data appears 2 ns
+  later,
+* read data is unknown from the rising edge on, with no hold time,
+* memory words start at random values.
+
+The cells run with the PDK's timing models and the SDF timing checks, which
+are reported and do not change a value. A run passes when the bench ends with
+``BENCH PASS``, every row of the SDF was applied and no timing check failed at
+a read register. Both corners must pass.
+
 Clock trunk
 -----------
 
@@ -127,18 +157,21 @@ rule, so that it still shows the fault while the layout itself fails. The copy w
 no signal wires, because a routed layout with one unrouted net cannot be
 extracted, so it is timed on a global route.
 
-======================  ==========================================  ============================================
-Target                  Bad input                                   Change
-======================  ==========================================  ============================================
-``scan-sim-fault``      ``tests/cases/scan_cut_link.sed``           ``SCD`` of ``u_core_reset_sync.second`` tied
-                                                                    low in a copy of the netlist
-``check-clocks-fault``  ``tests/cases/late_read_register.tcl``      a ``clkdlybuf4s50_1`` put before the clock
-                                                                    pin of ``u_lookup.u_table_low.read_data1[0]``
-                                                                    in a copy of the layout without signal wires
-``check-trunk-fault``   ``tests/cases/trunk_narrowed.sed``          one met4 or met5 wire of the first trunk net
-                                                                    set to the default width (DEF ``TAPER``) in a
-                                                                    copy of the routed DEF
-======================  ==========================================  ============================================
+========================  ==========================================  ============================================
+Target                    Bad input                                   Change
+========================  ==========================================  ============================================
+``scan-sim-fault``        ``tests/cases/scan_cut_link.sed``           ``SCD`` of ``u_core_reset_sync.second`` tied
+                                                                      low in a copy of the netlist
+``check-clocks-fault``    ``tests/cases/late_read_register.tcl``      a ``clkdlybuf4s50_1`` put before the clock
+                                                                      pin of ``u_lookup.u_table_low.read_data1[0]``
+                                                                      in a copy of the layout without signal wires
+``check-trunk-fault``     ``tests/cases/trunk_narrowed.sed``          one met4 or met5 wire of the first trunk net
+                                                                      set to the default width (DEF ``TAPER``) in a
+                                                                      copy of the routed DEF
+``sram-read-sim-fault``   ``tests/cases/late_read_register.sdf.sed``  the clock wire of
+                                                                      ``gen_bank[6].u_bank.u_sram.read_data1[0]``
+                                                                      set to 1.0 ns in a copy of the SDF at ss
+========================  ==========================================  ============================================
 
 Results
 -------
@@ -170,6 +203,18 @@ The clock check fails on insertion at ss only. The trunk check passes, with
 inputs failed as intended on the routed layout: the delay buffer put its
 register 0.26 to 0.60 ns after its macro, and the narrowed wire left 1 of 224
 trunk wires off the rule.
+
+``sram-read-sim`` passed at ss and at ff on the final netlist of the layout
+of ``28b4822`` (run ``function_survivors``), with every SDF row applied and no
+timing check failed anywhere in the block. Its bad input failed as intended:
+the late register took unknown words, and ``hit_ready`` and ``cand_valid``
+went unknown once the first event was scanned. The model with read data
+unknown 1 ns before the rising edge (``+sram_early_invalid_ns=1``) failed the
+same way. The run shows every read register that the bench uses taking its
+word, with its hold time met, before the unknown value from its macro's clock
+edge reaches ``D``, at the underated delays of two corners. It does not show
+the aged derate or on-chip variation, which the clock check covers as an
+estimate.
 
 On the flow's first clock tree and routed layout both checks had failed, with
 a largest insertion of 4.90 ns, skew of 0.64 to 0.90 ns and 83 of 370 trunk

@@ -51,3 +51,16 @@ check-trunk-fault: $(TRUNK_DEF) flow/check_trunk.tcl $(TRUNK_FAULT)
 	@before=$$(grep -cE $(OFF_RULE) $(CHECKS_BUILD)/trunk/fault/unchanged.rpt); \
 		after=$$(grep -cE $(OFF_RULE) $(CHECKS_BUILD)/trunk/fault/trunk.rpt); \
 		echo "wires off the trunk rule: $$before in the layout, $$after with one narrowed"; test $$after -gt $$before
+
+# delays of the routed layout at ss and ff for the SRAM read-register simulation
+SDF_LAYOUT ?= $(FLOW_BUILD)/5_route.odb
+SDF_BUILD = $(CHECKS_BUILD)/sram_read
+
+$(SDF_BUILD)/trk_top_slow.sdf $(SDF_BUILD)/trk_top_fast.sdf &: $(SDF_LAYOUT) flow/write_sdf.tcl
+	@mkdir -p $(SDF_BUILD)
+	SDF_LAYOUT=$(SDF_LAYOUT) SDF_OUT=$(SDF_BUILD)/trk_top AGING=aged $(PNR) flow/write_sdf.tcl > $(SDF_BUILD)/sdf.log 2>&1 \
+		|| { tail -5 $(SDF_BUILD)/sdf.log; exit 1; }
+
+sdf: $(SDF_BUILD)/trk_top_slow.sdf $(SDF_BUILD)/trk_top_fast.sdf
+
+.PHONY: sdf

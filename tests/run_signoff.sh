@@ -16,6 +16,8 @@ step clock_tree make check-clocks CLOCK_LAYOUT=build/flow/5_route.odb
 step clock_tree_bad_input make check-clocks-fault CLOCK_LAYOUT=build/flow/5_route.odb
 step trunk make check-trunk TRUNK_LAYOUT=build/flow/5_route.odb
 step trunk_bad_input make check-trunk-fault TRUNK_LAYOUT=build/flow/5_route.odb
+step sram_read make sram-read-sim
+step sram_read_bad_input make sram-read-sim-fault
 
 grep -h '^SIGNOFF' "$LOGS/signoff.log" || true
 summary
