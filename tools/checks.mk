@@ -56,3 +56,52 @@ model-test-fault: model/trk_model_pkg.sv tb/trk_model_test.sv $(MODEL_TEST_FAULT
 	@grep -m 3 'BENCH FAIL' $(MODEL_TEST_BUILD)/fault/sim.log
 
 .PHONY: model-test-fault
+
+# SRAM read registers on the routed netlist, with the delays of the routed layout at ss and ff
+# Poppy times a module without a specify block at its pins from the SDF. The SRAM rows lose their
+# IOPATH lines so that the bench model's own read timing stands, and keep their wires and checks.
+SRAM_READ_NETLIST ?= $(FLOW_BUILD)/final.v
+SRAM_READ_BUILD = $(BUILD)/checks/sram_read
+SRAM_READ_TEST = +test=readback +period_ns=12.5
+SRAM_READ_FAULT = tests/cases/late_read_register.sdf.sed
+
+$(SRAM_READ_BUILD)/read_%.sdf: $(SRAM_READ_BUILD)/trk_top_%.sdf
+	awk '/\(CELLTYPE/ { sram = /$(SRAM_CELL)/ } !(sram && /IOPATH/)' $< > $@
+
+define sram_read_sim
+	$(SIM) sim --threads $(THREADS) --build-threads $(THREADS) --cache $(SRAM_READ_BUILD)/cache --timescale 1ns/1ps \
+		--top trk_tb -v tests/sram_read_model.v $(addprefix -v ,$(CELL_MODELS)) $(SRAM_READ_NETLIST) \
+		model/trk_model_pkg.sv tb/trk_tb.sv -sdf max:trk_tb.dut=$(1) +neg_tchk -tchk_report $(2).tchk \
+		$(SRAM_READ_TEST) > $(2).log 2>&1
+endef
+
+# A run passes on BENCH PASS with every SDF row applied and no timing check missed at a read register.
+define sram_read_judge
+	{ grep -qE '^\[sdf\] .* cells ([0-9]+)/\1 matched .* INTERCONNECT/PORT [0-9]+ \([0-9]+ applied, 0 unresolved\).* parse errors 0' $(1).log \
+		|| { echo "$(1): SDF not fully applied"; false; }; } && \
+	{ grep -qx 'BENCH PASS' $(1).log && ! grep -q 'BENCH FAIL' $(1).log \
+		|| { echo "$(1): bench failed"; grep -m 5 'BENCH FAIL' $(1).log; false; }; } && \
+	{ test -f $(1).tchk || { echo "$(1): no timing check report"; false; }; } && \
+	{ ! grep -P '^\d+\t\S*read_data' $(1).tchk || { echo "$(1): timing check missed at a read register"; false; }; } && \
+	echo "$(1): bench passed, $$(($$(wc -l < $(1).tchk) - 1)) timing check rows, none at a read register"
+endef
+
+sram-read-sim: $(SRAM_READ_BUILD)/read_slow.sdf $(SRAM_READ_BUILD)/read_fast.sdf $(SRAM_READ_NETLIST) tests/sram_read_model.v tb/trk_tb.sv
+	@mkdir -p $(SRAM_READ_BUILD)/ss $(SRAM_READ_BUILD)/ff
+	-$(call sram_read_sim,$(SRAM_READ_BUILD)/read_slow.sdf,$(SRAM_READ_BUILD)/ss/sim)
+	-$(call sram_read_sim,$(SRAM_READ_BUILD)/read_fast.sdf,$(SRAM_READ_BUILD)/ff/sim)
+	@$(call sram_read_judge,$(SRAM_READ_BUILD)/ss/sim)
+	@$(call sram_read_judge,$(SRAM_READ_BUILD)/ff/sim)
+
+# the run must fail with one bank read register clocked 1 ns late at ss
+sram-read-sim-fault: $(SRAM_READ_BUILD)/read_slow.sdf $(SRAM_READ_NETLIST) tests/sram_read_model.v tb/trk_tb.sv $(SRAM_READ_FAULT)
+	@mkdir -p $(SRAM_READ_BUILD)/fault
+	sed -f $(SRAM_READ_FAULT) $(SRAM_READ_BUILD)/read_slow.sdf > $(SRAM_READ_BUILD)/fault/late.sdf
+	@test $$(diff $(SRAM_READ_BUILD)/read_slow.sdf $(SRAM_READ_BUILD)/fault/late.sdf | grep -c '^>') -eq 1 \
+		|| { echo "$(SRAM_READ_FAULT) did not change exactly one row"; exit 1; }
+	-$(call sram_read_sim,$(SRAM_READ_BUILD)/fault/late.sdf,$(SRAM_READ_BUILD)/fault/sim)
+	@if ($(call sram_read_judge,$(SRAM_READ_BUILD)/fault/sim)) > /dev/null 2>&1; then \
+		echo "the simulation passed a read register clocked late"; exit 1; fi
+	@grep -m 3 'BENCH FAIL' $(SRAM_READ_BUILD)/fault/sim.log
+
+.PHONY: sram-read-sim sram-read-sim-fault
