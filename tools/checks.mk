@@ -105,3 +105,22 @@ sram-read-sim-fault: $(SRAM_READ_BUILD)/read_slow.sdf $(SRAM_READ_NETLIST) tests
 	@grep -m 3 'BENCH FAIL' $(SRAM_READ_BUILD)/fault/sim.log
 
 .PHONY: sram-read-sim sram-read-sim-fault
+
+# sequential equivalence of a mutated RTL with the RTL, for a surviving mutant of sign-off
+# MUTANT names its patch in tests/mutants; BUDGET bounds the search in seconds.
+MUTANT ?= mutant_109_row_tag_every_row
+BUDGET ?= 1800
+
+mutant-proof: $(RTL_FILES) $(GRADE_SRAM_LIB) tests/mutants/$(MUTANT).patch tools/mutant_proof.sh
+	THREADS=$(THREADS) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(GRADE_SRAM_LIB) BUDGET=$(BUDGET) \
+		tools/mutant_proof.sh tests/mutants/$(MUTANT).patch $(BUILD)/proofs/$(MUTANT) $(RTL_FILES)
+
+.PHONY: mutant-proof
+
+# the proof must find the difference that a deliberate fault makes at ring_out
+mutant-proof-fault: $(RTL_FILES) $(GRADE_SRAM_LIB) tests/mutants/ring_out_bit_46.patch tools/mutant_proof.sh
+	@status=0; THREADS=$(THREADS) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(GRADE_SRAM_LIB) BUDGET=600 \
+		tools/mutant_proof.sh tests/mutants/ring_out_bit_46.patch $(BUILD)/proofs/ring_out_bit_46 $(RTL_FILES) || status=$$?; \
+		test $$status -eq 1 || { echo "the proof did not find the fault at ring_out (exit $$status)"; exit 1; }
+
+.PHONY: mutant-proof-fault
