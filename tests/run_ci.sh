@@ -29,6 +29,7 @@ tables_refused() {
 
 step tables_bad_input tables_refused
 step grade make grade
+step mutant_proof_bad_input make mutant-proof-fault
 step synthesis make synth
 step floorplan make floorplan pdn scan
 step placement make place
