@@ -2091,7 +2091,7 @@ module trk_tb;
   endfunction
 
   task automatic acknowledge_case(bit [47:0] command, real delay_ns);
-    realtime acknowledge_at, taken_at;
+    realtime acknowledge_at;
     step($sformatf("%s, core reset %0.1f ns after the ring takes the acknowledge", segment_text(command), delay_ns));
     ring_shift(command);
     ring_update = 1'b1;
@@ -2107,7 +2107,6 @@ module trk_tb;
         do @(posedge ring_clk); while ($realtime < acknowledge_at);
         if ($realtime - acknowledge_at < 0.5) fail("bench error: ring edge on the acknowledge edge");
         repeat (2) @(posedge ring_clk);
-        taken_at = $realtime;
         #(delay_ns);
         assert_core_reset();
         ring_pending_cut = CUT_NONE;
