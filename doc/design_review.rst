@@ -98,8 +98,12 @@ covered, the row says what is missing.
      - The clock check (``make check-clocks``) on the routed layout at every
        corner, fresh and aged: every read register ahead of its macro's pin,
        least margin +0.012 ns at tt, fresh (run ``signoff_fresh_balance``, an
-       estimate on the typical-only SRAM view). A gate-level run with the SRAM
-       model's hold time at 0 was not made.
+       estimate on the typical-only SRAM view). The gate-level run
+       ``make sram-read-sim`` of the final netlist with the routed layout's
+       delays at ss and ff, against an SRAM model whose read data is unknown
+       from the clock edge with no hold time: bench run ``readback`` passes at
+       both corners, and fails with one bank read register clocked 1 ns late
+       (run ``function_survivors``). The derates are not in that run.
    * - R9
      - serious
      - Cell sums of count, x and x times wire give one word for a track on
@@ -231,6 +235,9 @@ the other two were fixed in the RTL.
        write, a threshold write, a table write and a table read, with the
        core reset 0 to 38 core edges after the update, then the answer, the
        registers, the table word and hits offered after the sweep.
+       ``acknowledge_reset`` (same run): a threshold write and a table read,
+       each with the core reset 2, 25 and 48 ns after the ring edge at which
+       the node takes the acknowledge, must answer 01 or 10.
    * - S4
      - serious
      - The plan names a maximum rule but not what equal neighbours do. Two
@@ -244,4 +251,61 @@ the other two were fixed in the RTL.
        by side, diagonal, anti-diagonal, 2 by 2 and a V of three cells), and
        ``many_peaks`` with the same shapes, ties across cells 255 and 0 and
        a column of equal counts all round, through the RTL.
+
+Mutants left standing
+---------------------
+
+Sign-off's mutants check leaves a few mutants that no bench run catches. Each
+is answered here with a test that catches it, or with the reason why it
+cannot change a port and the state of its proof. The numbers are those of the
+first draw of run ``function_survivors``. In its second draw mutant 109 is
+108, and 105 is not drawn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 40 23
+
+   * - Mutant
+     - Change
+     - Why no run caught it
+     - Outcome
+   * - 4
+     - ``request`` stuck at 1 in ``request & acknowledge_sync`` of the ring
+       node's status
+     - A short core reset that clears the done mark while the acknowledge
+       still stands in the ring's synchronizer, after the node has dropped
+       its request, turns the answer 01 or 10 into 00. The bench accepted
+       either answer for every reset within 16 ring edges of the update.
+     - Caught by ``acknowledge_reset``, which works out the ring edge that
+       takes the acknowledge and requires 01 or 10 for a reset after it.
+   * - 1
+     - clock of the gate of the peak finder's new-row registers inverted
+     - The registers take their row at the falling edge inside the cycle
+       that ``row_valid`` marks. Row, cell and tag stand for two cycles, so
+       they take the same word, and every reader of them is qualified by
+       ``new_valid``, which is low in that half cycle.
+     - Not caught. Changes no port in a zero-delay simulation. The
+       equivalence proof ended with no answer after 600 s.
+   * - 6
+     - the lookup's half register loads at every edge
+     - The half reaches the transport register one edge early, in the cycle
+       after an even edge, when the banks read at the scan address and load
+       no fill address.
+     - Not caught. Changes no port. The equivalence proof ended with no
+       answer after 600 s.
+   * - 105
+     - the scan half loads the pending event's half at every scan edge that
+       neither continues nor starts a scan
+     - The scan half differs only while no scan reads, when it reaches the
+       bank SRAMs' address pins with their chip selects inactive. A scan
+       always starts by loading the same half.
+     - Not caught. The equivalence proof finds the difference at a bank
+       SRAM's ``addr1[8]``, which it compares with the chip select inactive
+       too, so the mutant is argued, not proved, to change idle pins only.
+   * - 109
+     - the row tag loads on every row, not only on row 0
+     - The peak finder keeps the tag of row 2 only, and the scan tag changes
+       only when the next scan starts, after row 255 has been read.
+     - Not caught. Changes no port. The equivalence proof
+       (``make mutant-proof``) ended with no answer after 1,200 s.
 

@@ -1,0 +1,169 @@
+function_survivors
+==================
+
+The surviving mutants of sign-off's mutants check, and the gate-level run of
+design review R8, on the RTL of ``28b4822`` and the layout that the flow
+builds from it. Sign-off's run ``--only lock,design,bench,coverage,mutants``
+was made before and after the bench change.
+
+Mutant 4
+--------
+
+Mutant 4 holds ``request`` at 1 in ``request & acknowledge_sync``, the
+condition under which the ring node clears its request and, for a command cut
+off by a core reset, sets the status to 00. After the node has taken the
+acknowledge and dropped its request, the acknowledge still stands in the
+ring's synchronizer for two more edges. A core reset in that window clears
+the done mark, and the mutant then answers 00 for a command that had
+completed. The interface requires 01 or 10 there, but the bench allowed
+either answer for every core reset within 16 ring edges of an update.
+
+The new test ``acknowledge_reset`` works out, from the update edge, the core
+phase and the reset release, the core edge that raises the acknowledge: two
+edges through the request synchronizer, one into the load state, the next
+edge that ends an even phase, and three more. The ring edge that takes it is
+the second ring edge after the first one past it. A threshold write and a
+table read each get a core reset 2, 25 and 48 ns after that edge and must
+answer 01 or 10. The test was first run with resets 45, 30 and 10 ns before
+that edge as well, which answered 00, 00 and 01 on the RTL as the count
+predicts, so the edge is worked out exactly. The test is part of the run
+``+test=core_reset+handshake_reset+acknowledge_reset +ring_phase_ns=7.3``.
+
+::
+
+   BENCH FAIL acknowledge_reset cycle 1325 (16557000): ring response op 00 space 0 address 0 data 00000000, expected op 01 space 2 address 1 data 00000015
+   BENCH FAIL acknowledge_reset cycle 1329 (16607000): status 00 for a command whose acknowledge the ring took 2.0 ns before the core reset
+
+All six cases fail with the mutant and pass without it.
+
+Mutants 1, 6, 105 and 109
+-------------------------
+
+These change no port in the bench's zero-delay simulation:
+
+* Mutant 1 inverts the clock into the gate of the peak finder's new-row
+  registers. They take their row at the falling edge inside the cycle that
+  ``row_valid`` marks, and row, cell and tag stand for two cycles, so they
+  take the same word. Every reader of them is qualified by ``new_valid``,
+  which is low in that half cycle, or reads the saved rows instead.
+* Mutant 6 loads the lookup's half register at every edge. The half reaches
+  the transport register one edge early, in the cycle after an even edge,
+  when the banks read at the scan address and load no fill address.
+* Mutant 105 loads the scan half from the pending event at every scan edge
+  that neither continues nor starts a scan. It differs only while no scan
+  reads, at the bank SRAMs' address pins with their chip selects inactive,
+  and a scan always starts by loading the same half.
+* Mutant 109 loads the row tag on every row. The peak finder keeps the tag of
+  row 2 only, and the scan tag changes only when the next scan starts.
+
+Each has a patch in ``tests/mutants``, and ``make mutant-proof MUTANT=NAME``
+tries to prove the mutated RTL equal to the RTL from both resets. None was
+proved:
+
+==========  ===========  ========================================================
+Mutant      Budget       Verdict
+==========  ===========  ========================================================
+109         1,200 s      INCONCLUSIVE (exit 2), no relation between the registers
+                         found
+6           600 s        INCONCLUSIVE (exit 2), the designs differ unless both
+                         clocks tick in step at first
+1           600 s        INCONCLUSIVE (exit 2), no relation between the registers
+                         found
+105         300 s        NOT-EQUIVALENT (exit 1), difference at the SRAM pin
+                         ``gen_bank[0].u_bank.u_sram.u_macro.addr1[8]``
+==========  ===========  ========================================================
+
+::
+
+   diagnosis: suspect: u_event_ctrl.row_tag_reg[0] ($_DFFE_PP_) net at its data
+   diagnosis: no trace: runs made paired registers differ, but no port showed it; 3986 registers of the golden stayed unknown
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 808 s; no-proof no relation between the registers was found
+
+The difference that mutant 105 shows is at a macro pin, which the proof
+compares whether or not its chip select is active. The proof does not tell
+whether the pin differs only while ``csb1`` is high. From the RTL it does:
+``addr1`` takes ``scan_target`` only in cycles that are not fill cycles, and
+then ``csb1`` follows ``scan_request``, which is 0 wherever the mutant has
+changed ``scan_target``. Sign-off sets such mutants aside by rule, as it did
+mutant 110 of the second draw, but gave no verdict of that kind on this one.
+
+A first attempt on the event control and peak finder alone ended without an
+answer after 300 s and was not kept. The deliberate fault
+``tests/mutants/ring_out_bit_46.patch`` is found in 8 s (``NOT-EQUIVALENT
+(exit 1)``, difference at ``ring_out``), so the proof runs and finds a
+difference at a port, but it finds no relation for a register that is loaded
+at other times.
+
+Mutants check before and after
+------------------------------
+
+The draw of control logic changed between the two runs, because a mutant that
+a proof shows to change nothing is replaced and the proofs that finished
+differed. Mutant 109 of the first draw is mutant 108 of the second, and the
+second draws in place of 105 a mutant that sign-off set aside for changing
+only a RAM's idle pins.
+
+=====================  ================  ================
+Figure                 Before            After
+=====================  ================  ================
+caught, all            27 of 30          28 of 30
+caught, control        18 of 20          19 of 20
+survivors, all         1, 4, 6           1, 6
+survivors, control     105, 109          108
+bench runs             12                12
+bench time, all runs   10.2 s            8.0 s
+=====================  ================  ================
+
+Bench time is the sum of the wall times of sign-off's twelve bench runs, which
+the machine's load moves; the first run shared the machine with a layout
+build. Every run passes without a mutant, and coverage passes (3 of 3 items).
+With the new bench, all 12 runs still pass on mutants 1, 6, 105 and 109 of the
+first draw.
+
+::
+
+   PASS  bench        16 of 16 items passed, 472 s
+   PASS  coverage     3 of 3 items passed, 472 s
+   PASS  mutants      2 of 2 items passed, 601 s
+         note: survivor 1 (all): rtl/trk_clock_gate.sv:8: u_peak.u_queue.g_entry[0].u_gate.clk inverted at pin CLK of u_peak.u_new_gate.u_cell
+         note: survivor 6 (all): rtl/trk_lookup.sv:102: u_lookup.lookup_half stuck at 1 in 'if (!phase_odd) begin', in the logic of u_lookup.lookup_half
+         note: survivor 108 (control): rtl/trk_event_ctrl.sv:158: 'issued_cell == 8'd0' stuck at 1, in the logic of u_event_ctrl.row_tag
+
+SRAM read registers (R8)
+------------------------
+
+``make sdf`` wrote the SDF of ``5_route`` at ss and ff, and
+``make sram-read-sim`` ran the bench run ``readback`` (545 hits, 4 events, 24
+words, 168 ring updates) on ``final.v`` with it, against the bench SRAM model
+whose read data is unknown from the rising edge of its clock pin. The
+routed layout rebuilt in this worktree is identical, byte for byte, to that of
+the main build.
+
+::
+
+   [sdf] build/checks/sram_read/read_slow.sdf (Max, scope trk_tb.dut): cells 25220/25220 matched (0 not found, 0 CELLTYPE mismatch); IOPATH 47361 (47361 applied); INTERCONNECT/PORT 60779 (60736 applied, 0 unresolved); TIMINGCHECK 75417 (75417 applied); ... parse errors 0
+   build/checks/sram_read/ss/sim: bench passed, 0 timing check rows, none at a read register
+   build/checks/sram_read/ff/sim: bench passed, 0 timing check rows, none at a read register
+
+=====================================  ======================================
+Run                                    Result
+=====================================  ======================================
+ss                                     pass, no timing check failed
+ff                                     pass, no timing check failed
+ss, bank 6 read register 1 ns late     fail, ``hit_ready`` or ``cand_valid``
+                                       unknown from cycle 20681
+ss, read data unknown 1 ns before      fail, the same
+the edge (``+sram_early_invalid_ns``)
+ss, table read register bit 0 1 ns     pass, with 568 setup violations at
+late                                   that register
+=====================================  ======================================
+
+The last row was a first choice of bad input. That bit is the fine bit of
+column 0, which no hit of the run updates, so the unknown word it took never
+reached a port, and the bad input was moved to a bank register. The run
+covers the read registers that ``readback`` uses. A register whose bits no
+hit of the run reaches can take an unknown word unseen, and the run reports
+that only as a failed timing check. The delays are those of the timer at
+each corner without the derates, and the SRAM's own clock-to-output delay is
+replaced by the model's. The check is not in CI, which builds no routed
+layout, and takes about 2 minutes after the SDF.

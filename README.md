@@ -22,7 +22,7 @@ The trunk check passes since the trunk nets are routed alone on met4 and met5 be
 | Testbench on the RTL (12 runs) | all pass | 12 of 12 pass | `signoff_fresh_balance`, 8358efa |
 | Testbench on the synthesized and final netlists | all pass from random starts | 24 of 24 pass | `signoff_fresh_balance`, 8358efa |
 | Line and branch coverage | 90% | 99.7% of lines, 99.2% of branches | `signoff_fresh_balance`, 8358efa |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | `signoff_fresh_balance`, 8358efa |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20) | `function_survivors`, f4e56b8 |
 | Reference model against hand-computed words | all pass | passes | `make model-test`, CI of 8358efa |
 | Sustained rate | at most 4.0 cycles per hit | 4.0 | bench run `workload`, 8358efa |
 | Latency, last hit to first candidate | at most 560 cycles | 543 | bench run `workload`, 8358efa |
@@ -35,6 +35,7 @@ The trunk check passes since the trunk nets are routed alone on met4 and met5 be
 | Clock insertion at ss, aged | 3.5 ns | 3.33 to 3.88 ns (open) | `make check-clocks`, `signoff_fresh_balance`, 8358efa |
 | Clock skew at ss, aged | 0.6 ns | 0.545 ns | `make check-clocks`, `signoff_fresh_balance`, 8358efa |
 | SRAM read registers ahead of their macro (estimate) | every one | +0.012 ns least, at tt | `make check-clocks`, `signoff_fresh_balance`, 8358efa |
+| SRAM read registers on the routed netlist, read data unknown from the clock edge | bench passes at ss and ff | passes at both | `make sram-read-sim`, `function_survivors`, 4a5343b |
 | Trunk on met4 and met5 at double width | every segment | 0 of 224 wires off, 407 pieces of pin access | `make check-trunk`, `signoff_fresh_balance`, 8358efa |
 | Static IR drop per rail | 3% | 0.65% (11.7 mV), an estimate | `signoff_fresh_balance`, 8358efa |
 | DRC, LVS, antennas | clean | DRC 0 markers, LVS clean, no antenna violation | `signoff_fresh_balance`, 8358efa |
