@@ -122,8 +122,8 @@ their clock-to-output delays, because the model sets its own read timing:
 
 The cells run with the PDK's timing models and the SDF timing checks, which
 are reported and do not change a value. A run passes when the bench ends with
-``BENCH PASS``, every row of the SDF was applied and no timing check failed at
-a read register. Both corners must pass.
+``BENCH PASS``, every cell of the SDF was matched with no wire left
+unresolved, and no timing check failed at a read register. Both corners must pass.
 
 Clock trunk
 -----------
@@ -205,8 +205,8 @@ register 0.26 to 0.60 ns after its macro, and the narrowed wire left 1 of 224
 trunk wires off the rule.
 
 ``sram-read-sim`` passed at ss and at ff on the final netlist of the layout
-of ``28b4822`` (run ``function_survivors``), with every SDF row applied and no
-timing check failed anywhere in the block. Its bad input failed as intended:
+of ``28b4822`` (run ``function_survivors``), with every SDF cell matched and
+no timing check failed anywhere in the block. Its bad input failed as intended:
 the late register took unknown words, and ``hit_ready`` and ``cand_valid``
 went unknown once the first event was scanned. The model with read data
 unknown 1 ns before the rising edge (``+sram_early_invalid_ns=1``) failed the

@@ -21,12 +21,13 @@ either answer for every core reset within 16 ring edges of an update.
 The new test ``acknowledge_reset`` works out, from the update edge, the core
 phase and the reset release, the core edge that raises the acknowledge: two
 edges through the request synchronizer, one into the load state, the next
-edge that ends an even phase, and three more. The ring edge that takes it is
-the second ring edge after the first one past it. A threshold write and a
+edge that ends an even phase, and three more. The ring node samples it at the
+next ring edge and drops its request two ring edges later. A threshold write and a
 table read each get a core reset 2, 25 and 48 ns after that edge and must
-answer 01 or 10. The test was first run with resets 45, 30 and 10 ns before
-that edge as well, which answered 00, 00 and 01 on the RTL as the count
-predicts, so the edge is worked out exactly. The test is part of the run
+answer 01 or 10. The test was first run at four ring phases with resets 45,
+30 and 10 ns before that edge as well. The RTL answered 00, 00 or 01, and 01,
+because the done mark clears two to three core edges after the reset, so the
+edge is worked out exactly. The test is part of the run
 ``+test=core_reset+handshake_reset+acknowledge_reset +ring_phase_ns=7.3``.
 
 ::
@@ -65,8 +66,10 @@ Mutant      Budget       Verdict
 ==========  ===========  ========================================================
 109         1,200 s      INCONCLUSIVE (exit 2), no relation between the registers
                          found
-6           600 s        INCONCLUSIVE (exit 2), the designs differ unless both
-                         clocks tick in step at first
+6           600 s        INCONCLUSIVE (exit 2), with the note that the designs
+                         differ if the two clocks do not tick in step at first,
+                         and that the job's reset ticks count only under one
+                         clock
 1           600 s        INCONCLUSIVE (exit 2), no relation between the registers
                          found
 105         300 s        NOT-EQUIVALENT (exit 1), difference at the SRAM pin
@@ -154,16 +157,33 @@ ss, bank 6 read register 1 ns late     fail, ``hit_ready`` or ``cand_valid``
                                        unknown from cycle 20681
 ss, read data unknown 1 ns before      fail, the same
 the edge (``+sram_early_invalid_ns``)
-ss, table read register bit 0 1 ns     pass, with 568 setup violations at
-late                                   that register
+ss, table read register bit 0 1 ns     bench passes, with 568 setup
+late                                   violations at that register, on which
+                                       the check fails
 =====================================  ======================================
 
-The last row was a first choice of bad input. That bit is the fine bit of
-column 0, which no hit of the run updates, so the unknown word it took never
-reached a port, and the bad input was moved to a bank register. The run
-covers the read registers that ``readback`` uses. A register whose bits no
-hit of the run reaches can take an unknown word unseen, and the run reports
-that only as a failed timing check. The delays are those of the timer at
-each corner without the derates, and the SRAM's own clock-to-output delay is
-replaced by the model's. The check is not in CI, which builds no routed
-layout, and takes about 2 minutes after the SDF.
+The last two rows were run by hand, on the first SDF, which was written
+without the timer's unused arcs and had two setup violations at the first
+clock edge of the run. The last row was a first choice of bad input. That bit
+is the fine bit of column 0, which no hit of the run updates, so the unknown
+word it took never reached a port, and the bad input was moved to a bank
+register. The bench sees the read registers whose words ``readback`` uses.
+Any other read register is seen only through its timing checks, so one
+clocked after its macro by more than its setup time would pass unseen. The
+delays are those of the timer at each corner without the derates, and the
+SRAM's own clock-to-output delay is replaced by the model's. The check is not
+in CI, which builds no routed layout, and takes about 2 minutes after the
+SDF.
+
+Gate level
+----------
+
+Sign-off's gate-level check ran the changed bench on the synthesized and
+final netlists of this layout (``--only gatesim``, on ``1746658``):
+
+::
+
+   PASS  gatesim      24 of 24 items passed, 362 s
+
+The full sign-off run, and the own checks other than ``sram-read-sim``, were
+not repeated for this change.
