@@ -78,12 +78,12 @@ endef
 # A run passes on BENCH PASS with every SDF row applied and no timing check missed at a read register.
 define sram_read_judge
 	{ grep -qE '^\[sdf\] .* cells ([0-9]+)/\1 matched .* INTERCONNECT/PORT [0-9]+ \([0-9]+ applied, 0 unresolved\).* parse errors 0' $(1).log \
-		|| { echo "$(1): SDF not fully applied"; false; }; } && \
+		|| { echo "fail sram_read $(1): SDF not fully applied"; false; }; } && \
 	{ grep -qx 'BENCH PASS' $(1).log && ! grep -q 'BENCH FAIL' $(1).log \
-		|| { echo "$(1): bench failed"; grep -m 5 'BENCH FAIL' $(1).log; false; }; } && \
-	{ test -f $(1).tchk || { echo "$(1): no timing check report"; false; }; } && \
-	{ ! grep -P '^\d+\t\S*read_data' $(1).tchk || { echo "$(1): timing check missed at a read register"; false; }; } && \
-	echo "$(1): bench passed, $$(($$(wc -l < $(1).tchk) - 1)) timing check rows, none at a read register"
+		|| { echo "fail sram_read $(1): bench failed"; grep -m 5 'BENCH FAIL' $(1).log; false; }; } && \
+	{ test -f $(1).tchk || { echo "fail sram_read $(1): no timing check report"; false; }; } && \
+	{ ! grep -P '^\d+\t\S*read_data' $(1).tchk || { echo "fail sram_read $(1): timing check missed at a read register"; false; }; } && \
+	echo "pass sram_read $(1): bench passed, $$(($$(wc -l < $(1).tchk) - 1)) timing check rows, none at a read register"
 endef
 
 sram-read-sim: $(SRAM_READ_BUILD)/read_slow.sdf $(SRAM_READ_BUILD)/read_fast.sdf $(SRAM_READ_NETLIST) tests/sram_read_model.v tb/trk_tb.sv
