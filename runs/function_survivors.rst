@@ -143,8 +143,8 @@ the main build.
 
 ::
 
-   build/checks/sram_read/ss/sim: bench passed, 0 timing check rows, none at a read register
-   build/checks/sram_read/ff/sim: bench passed, 0 timing check rows, none at a read register
+   pass sram_read build/checks/sram_read/ss/sim: bench passed, 0 timing check rows, none at a read register
+   pass sram_read build/checks/sram_read/ff/sim: bench passed, 0 timing check rows, none at a read register
 
 At both corners all 25,220 cells of the SDF were matched and no wire was left
 unresolved.
