@@ -5,11 +5,13 @@ Sign-off judges the netlists, the timing, the electrical limits and the layout
 of ``trk_top``. Four checks of the project's own cover the targets that it
 does not measure: the scan chains are shifted in simulation, the clock tree is
 measured for insertion delay, skew and the clocking of the SRAM read
-registers, the routed clock trunk is held to its layers and width, and every
-other net is held below met5. Sign-off's routing limit allows met5 to every
-net, because the trunk needs it, so the last check carries the rest of the
-layer rule. A timing report by path group is written from sign-off's own
-parasitics beside the checks. That no
+registers, the routed netlist is simulated with the delays of the routed
+layout and read data that goes invalid at the macro's clock edge, the routed
+clock trunk is held to its layers and width, and every other net is held
+below met5. Sign-off's routing limit allows met5 to every net, because the
+trunk needs it, so the last check carries the rest of the layer rule. A
+timing report by path group is written from sign-off's own parasitics beside
+the checks. That no
 net exceeds its transition limit at the aged slow corner is judged by
 sign-off's electrical check in the mode ``func_aged`` at ss, so the trunk check
 does not repeat it. Each check is a make target
@@ -25,7 +27,9 @@ Target                  Script                              Reads
 ``check-clocks``        ``flow/check_clocks.tcl``           ``build/flow/4_cts.odb`` (``CLOCK_LAYOUT``)
 ``check-trunk``         ``flow/check_trunk.tcl``            ``build/flow/5_route.odb`` (``TRUNK_LAYOUT``)
 ``check-layers``        ``flow/check_layers.tcl``           ``build/flow/5_route.odb`` (``TRUNK_LAYOUT``)
-``own-checks``                                              all four and their bad inputs
+``sram-read-sim``       ``tests/sram_read_model.v``         ``build/flow/final.v`` (``SRAM_READ_NETLIST``)
+                        and ``tb/trk_tb.sv``                and ``build/flow/5_route.odb`` (``SDF_LAYOUT``)
+``own-checks``                                              the checks above and their bad inputs
 ``report-timing``       ``flow/report_timing_groups.tcl``   ``build/signoff/trk_top`` (``TIMING_RUN``)
                         and ``flow/timing_groups.py``
 ======================  ==================================  ===============================================
@@ -108,6 +112,31 @@ read register margins are estimates, because the SRAM has a typical view only.
 The check fails if it finds no read register at a macro.
 
 The figures of every corner are written to ``build/checks/clocks/clocks.rpt``.
+
+SRAM read registers in simulation
+---------------------------------
+
+The clock check compares arrival times only. This check runs the testbench
+(run ``readback``) on the final netlist with the delays of the routed layout,
+against an SRAM model written for it, so that a read register clocked after
+its macro takes an unknown word and the bench reports the result.
+
+The delays are written as SDF by ``flow/write_sdf.tcl`` from the routed
+layout and the router's extraction, at ss (1.60 V, 100 C) and ff (1.95 V,
+-40 C), with the SRAM's typical view at both. The derates of the constraints
+are not in the SDF. The SRAM rows keep their wires and timing checks and lose
+their clock-to-output delays, because the model sets its own read timing:
+
+* inputs are taken at the rising edge of each port's clock pin,
+* writes and reads happen at the falling edge, and read data appears 2 ns
+  later,
+* read data is unknown from the rising edge on, with no hold time,
+* memory words start at random values.
+
+The cells run with the PDK's timing models and the SDF timing checks, which
+are reported and do not change a value. A run passes when the bench ends with
+``BENCH PASS``, every cell of the SDF was matched with no wire left
+unresolved, and no timing check failed at a read register. Both corners must pass.
 
 Clock trunk
 -----------
@@ -232,6 +261,9 @@ Target                     Bad input                                   Change
                                                                        signal net moved to met5 in a copy of the
                                                                        routed DEF, and the placed DEF
                                                                        (``PLACED_DEF``) as it is
+``sram-read-sim-fault``    ``tests/cases/late_read_register.sdf.sed``  the clock wire of
+                                                                       ``gen_bank[6].u_bank.u_sram.read_data1[0]``
+                                                                       set to 1.0 ns in a copy of the SDF at ss
 ``report-timing-fault``    the reports of ``report-timing``            the ring's setup report emptied, and the cell
                                                                        cut off the first ``Q`` pin of the register
                                                                        to register report
@@ -281,6 +313,18 @@ The clock check fails on insertion at ss only. The trunk check passes, with
 inputs failed as intended on the routed layout: the delay buffer put its
 register 0.26 to 0.60 ns after its macro, and the narrowed wire left 1 of 224
 trunk wires off the rule.
+
+``sram-read-sim`` passed at ss and at ff on the final netlist of the layout
+of ``28b4822`` (run ``function_survivors``), with every SDF cell matched and
+no timing check failed anywhere in the block. Its bad input failed as intended:
+the late register took unknown words, and ``hit_ready`` and ``cand_valid``
+went unknown once the first event was scanned. The model with read data
+unknown 1 ns before the rising edge (``+sram_early_invalid_ns=1``) failed the
+same way. The run shows every read register that the bench uses taking its
+word, with its hold time met, before the unknown value from its macro's clock
+edge reaches ``D``, at the underated delays of two corners. It does not show
+the aged derate or on-chip variation, which the clock check covers as an
+estimate.
 
 On the flow's first clock tree and routed layout both checks had failed, with
 a largest insertion of 4.90 ns, skew of 0.64 to 0.90 ns and 83 of 370 trunk

@@ -12,7 +12,8 @@ PLACED_DEF ?= $(FLOW_BUILD)/3_place.def
 
 .PHONY: own-checks check-clocks check-clocks-fault check-trunk check-trunk-fault check-layers check-layers-fault
 
-own-checks: scan-sim scan-sim-fault check-clocks check-clocks-fault check-trunk check-trunk-fault check-layers check-layers-fault
+own-checks: scan-sim scan-sim-fault check-clocks check-clocks-fault check-trunk check-trunk-fault check-layers check-layers-fault \
+	sram-read-sim sram-read-sim-fault
 
 # insertion, skew and SRAM read registers at every corner, fresh and aged
 check-clocks: $(CLOCK_LAYOUT) flow/check_clocks.tcl
@@ -135,3 +136,15 @@ report-timing-fault: flow/timing_groups.py
 		--out $(TIMING_FAULT_BUILD)/cut.rst 2> $(TIMING_FAULT_BUILD)/cut.log; then \
 		echo "the report passed a line it cannot read"; exit 1; fi
 	@grep 'unparsed line' $(TIMING_FAULT_BUILD)/cut.log
+# delays of the routed layout at ss and ff for the SRAM read-register simulation
+SDF_LAYOUT ?= $(FLOW_BUILD)/5_route.odb
+SDF_BUILD = $(CHECKS_BUILD)/sram_read
+
+$(SDF_BUILD)/trk_top_slow.sdf $(SDF_BUILD)/trk_top_fast.sdf &: $(SDF_LAYOUT) flow/write_sdf.tcl
+	@mkdir -p $(SDF_BUILD)
+	SDF_LAYOUT=$(SDF_LAYOUT) SDF_OUT=$(SDF_BUILD)/trk_top AGING=aged $(PNR) flow/write_sdf.tcl > $(SDF_BUILD)/sdf.log 2>&1 \
+		|| { tail -5 $(SDF_BUILD)/sdf.log; exit 1; }
+
+sdf: $(SDF_BUILD)/trk_top_slow.sdf $(SDF_BUILD)/trk_top_fast.sdf
+
+.PHONY: sdf

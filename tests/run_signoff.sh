@@ -21,6 +21,8 @@ step routing_layers make check-layers TRUNK_LAYOUT=build/flow/final.def
 step routing_layers_bad_input make check-layers-fault TRUNK_LAYOUT=build/flow/final.def
 step timing_groups make report-timing ${RUN_NAME:+RUN_NAME=$RUN_NAME}
 step timing_groups_bad_input make report-timing-fault
+step sram_read make sram-read-sim
+step sram_read_bad_input make sram-read-sim-fault
 
 grep -h '^SIGNOFF' "$LOGS/signoff.log" || true
 summary
