@@ -29,3 +29,4 @@ signoff_trunk_first,ab79247,signoff,1.164,0.000,0.106,0,0,283712
 route_fresh_balance,0b9d6f6,route,1.084,0.000,0.069,0,0,275841
 signoff_fresh_balance,8358efa,signoff,1.228,0.000,0.061,0,0,275841
 cts_sram_branches,20ec8c2,cts,1.322,0.000,0.083,,,262643
+signoff_closing,e996989,signoff,1.228,0.000,0.061,0,0,275841
