@@ -6,44 +6,57 @@ The block is one flat level on sky130 (`sky130_fd_sc_hd` and ten `sky130_sram_2k
 
 ![Routed trk_top: eight bank SRAMs in two columns of four, the two table SRAMs at the west, the peak finder and fit in the central spine](runs/routed.png)
 
-The specification, interface, constraints, floorplan, clock tree, own checks and review table are in [doc/](doc/index.rst). The tools that run each step, their versions and their commands are in [tools/](tools/README.rst).
+The specification, interface, integration notes, constraints, floorplan, clock tree, own checks and review table are in [doc/](doc/index.rst). The tools that run each step, their versions and their commands are in [tools/](tools/README.rst).
+
+## Release
+
+**Release 1.0** of `trk_top` to chip integration is declared here, at the commit that first carries this section. Its views are built by `make handoff` (see Build and test) and described in the integration notes. Its sign-off runs from a clean checkout of that commit are recorded in [runs/](runs/) as `signoff_release` (`make signoff`) and `release_bars` (`signoff run signoff/trk_top.toml --release`).
 
 ## Status
 
-**Not signed off.** The block is routed and streamed at full size, and the last sign-off run (`signoff_fresh_balance`, `make signoff` from a clean checkout of 8358efa) gives `SIGNOFF OPEN`: 28 checks pass, and routing is open on its one pending item. The own checks pass but one. The open items stand in [signoff/pending](signoff/pending) with their figures:
+**Signed off, with one target of the specification open.** `make signoff` from a clean checkout of e996989 (run record `signoff_closing`) gives `SIGNOFF PASS`: all 29 sign-off checks pass, among them routing with the clock trunk on met5, which the corrected locked limit now allows. Lock, frozen, rebuilt, levels and record have nothing to judge in a clean checkout; `signoff lock` passes in the working checkout. The project's own clock check, which measures what sign-off does not, misses the clock insertion cap at ss, and 16 of the 17 steps of `make signoff` pass.
 
-- The locked limit `[routing] top_layer = "met4"` bars clock nets from met5, while the specification routes the clock trunk on met4 and met5 at double width. The trunk is kept as specified, and the item stays open until the limit and the specification agree.
-- Clock insertion at ss, aged, is 3.33 to 3.88 ns against 3.5 ns, after four attempts since the first tree (run records `cts_insertion_attempt2`, `cts_attempt3`, `cts_taps_at_groups`, `route_fresh_balance`).
+Open, in [signoff/pending](signoff/pending):
 
-The trunk check passes since the trunk nets are routed alone on met4 and met5 before the other nets (`route_trunk_first`). The RTL was frozen at 06a9e27 and changed at 9268e52 for two cases of a second review of the plan: the registers that drive the table pins are reset at clock edges, and a ring command cut off by a core reset is answered 00 and not executed ([doc/design_review.rst](doc/design_review.rst)).
+- **Clock insertion** at ss, aged, is 3.33 to 3.88 ns against the 3.5 ns cap, measured by the own clock check over every register and SRAM clock pin. Five attempts were made after the first tree (run records `cts_insertion_attempt2`, `cts_attempt3`, `cts_taps_at_groups`, `route_fresh_balance`, `cts_sram_branches`). What limits it is the path from the clock pin at the southwest corner to the far loads: 1.3 ns of feed over 2.6 mm, 0.55 ns in an arm driver at the middle, 0.45 ns in a repeater for loads beyond 600 um, and two or three cells in the leaf, with the SRAM macro pins and their read registers the latest at 3.72 ns before balance. The SRAM branch attempt brought those pins to 2.7 to 3.5 ns on the global route, but its latest pin once routed was 3.81 ns, and it was not adopted. Skew (0.545 ns) meets its 0.6 ns.
+- **Surviving mutants** 1, 6, 105 and 109 change no port in the bench's simulation and are argued from the RTL; their equivalence proofs ended without an answer (1, 6, 109) or found a difference only at an SRAM address pin with its chip select inactive (105). Sign-off's mutant bars are met (93% of 30, 95% of 20 in control logic). Run record `function_survivors`.
+
+Closed in this release: the locked routing limit now allows met5 for the clock trunk, and the own layer check holds every other net below met5 on the routed layout; the read-register rule of design review R8 has a stated margin (the register's hold time and the hold uncertainty) that the clock check holds at every corner, and the gate-level run with read data unknown from the macro's clock edge passes at ss and ff; mutant 4 is caught by the bench.
+
+Latency is counted from the transfer of the last hit, as design review finding R4 settles: events shorter than 129 hits cannot have both one hit every four cycles and 560 cycles from the first offer of their last hit, so the block paces them to one `last` every 516 cycles and holds the stream with `hit_ready`, and the receiver absorbs the back-pressure (integration notes, Limits of the block).
+
+The block holds about 15,000 cells (15,048 after synthesis) and ten SRAMs, in place of the 34,000 of the plan. The function needs no more, and nothing was added to reach the planned size.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Testbench on the RTL (12 runs) | all pass | 12 of 12 pass | `signoff_fresh_balance`, 8358efa |
-| Testbench on the synthesized and final netlists | all pass from random starts | 24 of 24 pass | `signoff_fresh_balance`, 8358efa |
-| Line and branch coverage | 90% | 99.7% of lines, 99.2% of branches | `signoff_fresh_balance`, 8358efa |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20) | `function_survivors`, f4e56b8 |
-| Reference model against hand-computed words | all pass | passes | `make model-test`, CI of 8358efa |
-| Sustained rate | at most 4.0 cycles per hit | 4.0 | bench run `workload`, 8358efa |
-| Latency, last hit to first candidate | at most 560 cycles | 543 | bench run `workload`, 8358efa |
-| Cells (synthesized) | planned 34,000; at most 1.5 x 68,000 | 15,048 and 10 SRAMs, COLUMNS = 8 | `signoff_fresh_balance`, 8358efa |
-| Setup slack, func_aged at ss (aged slow corner) | not negative | +1.228 ns | `signoff_fresh_balance`, 8358efa |
-| Hold slack, every mode and corner | not negative | +0.061 ns worst (ff, aged) | `signoff_fresh_balance`, 8358efa |
-| Setup slack, every mode and corner | not negative | +1.228 ns worst (func_aged at ss) | `signoff_fresh_balance`, 8358efa |
-| Slew, capacitance, fanout | 0.75 ns data, 0.5 ns clock, 16 | no miss (220 SRAM address and mask pins held to 0.1 ns) | `signoff_fresh_balance`, 8358efa |
-| Clock-domain crossings | every one listed and of its scheme | 8 of 8 items pass | `signoff_fresh_balance`, 8358efa |
-| Clock insertion at ss, aged | 3.5 ns | 3.33 to 3.88 ns (open) | `make check-clocks`, `signoff_fresh_balance`, 8358efa |
-| Clock skew at ss, aged | 0.6 ns | 0.545 ns | `make check-clocks`, `signoff_fresh_balance`, 8358efa |
-| SRAM read registers ahead of their macro (estimate) | every one | +0.012 ns least, at tt | `make check-clocks`, `signoff_fresh_balance`, 8358efa |
-| SRAM read registers on the routed netlist, read data unknown from the clock edge | bench passes at ss and ff | passes at both | `make sram-read-sim`, `function_survivors`, 4a5343b |
-| Trunk on met4 and met5 at double width | every segment | 0 of 224 wires off, 407 pieces of pin access | `make check-trunk`, `signoff_fresh_balance`, 8358efa |
-| Static IR drop per rail | 3% | 0.65% (11.7 mV), an estimate | `signoff_fresh_balance`, 8358efa |
-| DRC, LVS, antennas | clean | DRC 0 markers, LVS clean, no antenna violation | `signoff_fresh_balance`, 8358efa |
-| Scan shift through every chain | all 8 chains | passes on the final netlist | `make scan-sim`, `signoff_fresh_balance`, 8358efa |
-| Outline | about 3:2, 45% starting utilization | 3225.5 x 2159.7 um die, 45.26% at the floorplan | `runs/place_wide_spine.rst`, b6506c2 |
-| Placed setup slack at ss, aged (trial netlist) | at least -0.625 ns | +1.455 ns | `runs/place_wide_spine.rst`, b6506c2 |
+| Testbench on the RTL (12 runs) | all pass | 12 of 12 pass | `signoff_closing`, e996989 |
+| Testbench on the synthesized and final netlists | all pass from random starts | 24 of 24 pass | `signoff_closing`, e996989 |
+| Line and branch coverage | 90% | 99.7% of lines, 99.2% of branches | `signoff_closing`, e996989 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20); survivors argued, not proved | `signoff_closing`, e996989; `function_survivors` |
+| Reference model against hand-computed words | all pass | passes | `make model-test`, CI of 3c29b4f |
+| Sustained rate | at most 4.0 cycles per hit | 4.0 | bench run `workload`, `signoff_closing`, e996989 |
+| Latency, last hit transferred to first candidate | at most 560 cycles | 543 | bench run `workload`, `signoff_closing`, e996989 |
+| Cells (synthesized) | locked `cells` = 68,000; the synthesized netlist at most 1.5 x 68,000 = 102,000 | 15,048 and 10 SRAMs, COLUMNS = 8 | `signoff_closing`, e996989 |
+| Setup slack, func_aged at ss, 1.60 V, 100 C (aged slow corner) | not negative | +1.228 ns; by path group in [runs/timing_func_aged.rst](runs/timing_func_aged.rst) | `signoff_closing`, e996989 |
+| Setup slack, every mode and corner, fresh and aged | not negative | +1.228 ns worst (func_aged at ss) | `signoff_closing`, e996989 |
+| Hold slack, every mode and corner, fresh and aged | not negative | +0.061 ns worst (func_aged at ff) | `signoff_closing`, e996989 |
+| Trunk: every `clk_trunk_*` wire on met4 or met5 at double width | every wire | 0 of 224 wires off, 407 pieces of pin access | `make check-trunk`, `signoff_closing`, e996989 |
+| Trunk: no other net above met4 | none | 0 of 25,996 routed nets | `make check-layers`, `signoff_closing`, e996989 |
+| Transition at ss, aged | 0.75 ns data, 0.5 ns clock | no net over; worst clock pin 0.450 ns, worst data pin 0.626 ns | electrical check and `make report-timing`, `signoff_closing`, e996989 |
+| Capacitance and fanout | Liberty limits, fanout 16 | no miss (220 SRAM address and mask pins held to 0.1 ns of transition) | `signoff_closing`, e996989 |
+| Clock-domain crossings | every one listed and of its scheme | 8 of 8 items pass | `signoff_closing`, e996989 |
+| Clock insertion at ss, aged | 3.5 ns | 3.33 to 3.88 ns (open) | `make check-clocks`, `signoff_closing`, e996989 |
+| Clock skew at ss, aged | 0.6 ns | 0.545 ns | `make check-clocks`, `signoff_closing`, e996989 |
+| SRAM read registers (estimate) | macro pin later by the register's hold time and the hold uncertainty | +0.015 ns least margin (ff, fresh), all 352 | `make check-clocks`, `signoff_closing`, e996989 |
+| SRAM read registers on the routed netlist, read data unknown from the clock edge | bench passes at ss and ff | passes at both | `make sram-read-sim`, `signoff_closing`, e996989 |
+| Static IR drop per rail | 3% | 0.65% (11.7 mV at tt, 1.80 V), an estimate | `signoff_closing`, e996989 |
+| DRC, LVS, antennas | clean | DRC 0 markers, LVS clean, no antenna violation | `signoff_closing`, e996989 |
+| Scan shift through every chain | all 8 chains | passes on the final netlist | `make scan-sim`, `signoff_closing`, e996989 |
+| Die area | at most 7,000,000 um2 | 6,967,084 um2 (3225.98 x 2159.68 um) | `signoff_closing`, e996989 |
+| Hand-off views | every view built and read back | 21 files, read back | `make handoff`, `signoff_closing`, e996989 |
+| Placed setup slack at ss, aged (trial netlist) | at least -0.625 ns | +1.455 ns | `place_wide_spine`, b6506c2 |
 
-Figures on paths into and out of the SRAMs rest on their typical-only timing view and are estimates, and so is the SRAM's share of power and IR drop (3 mW each, as the specification counts it). Flat timing across a hierarchy does not apply: the block is one flat level. The measured size of about 15,000 cells replaces the planned 34,000, and nothing was added to reach it.
+Figures on paths into and out of the SRAMs rest on their typical-only timing view and are estimates, and so is the SRAM's share of power and IR drop (3 mW each, as the specification counts it). Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Build and test
 
@@ -51,12 +64,13 @@ The build needs the installed tools named in [tools/](tools/README.rst), the sky
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, as CI runs it: the testbench, coverage and mutants on the RTL by sign-off, the reference model's self-test and its bad input, the table generator and its bad input, the grade step, synthesis, the flow through placement, equivalence of the placed netlist, sign-off's early run on the placed layout, the floorplan and scan targets, the scan shift and four-state simulations, each own check on its bad input |
-| `make signoff` | the layout rebuilt to GDS and the hand-off views, the whole sign-off run, and the own checks on the final netlist and routed layout |
+| `make ci` | the test command, as CI runs it: the testbench, coverage and mutants on the RTL by sign-off, the reference model's self-test and its bad input, the table generator and its bad input, the mutant proof's bad input, the grade step, synthesis, the flow through placement, equivalence of the placed netlist, sign-off's early run on the placed layout, the floorplan and scan targets, the scan shift and four-state simulations, each own check on its bad input |
+| `make signoff` | the layout rebuilt to GDS and the hand-off views with their read-back, the whole sign-off run, the own checks on the final netlist and routed layout with their bad inputs, and the timing report by path group |
 | `make synth` | synthesis to `build/synth/trk_top.v` |
 | `make place` | floorplan, power grid, scan insertion and stitching, placement to `build/flow/3_place.{odb,def,v}` |
 | `make finish` | clock tree, routing, clock balance, ECO, final DEF, netlist and GDS in `build/flow/` |
-| `make handoff` | GDS, LEF, Liberty and SPEF for the slow and fast corners, netlist and SDC in `build/handoff/` |
+| `make handoff` | GDS, abstract LEF, netlists with and without supply pins, SPEF (slow, typical, fast), Liberty for ss aged and fresh, tt aged and ff fresh and aged, both SDC files with the grade step's files, read back into `build/handoff/listing.txt` |
+| `make report-timing` | the report of `func_aged` at ss by path group, from a finished sign-off run, in `build/timing/` |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 
 ## Layout of the repository
@@ -66,11 +80,11 @@ The build needs the installed tools named in [tools/](tools/README.rst), the sky
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | reference model (SystemVerilog package) and the table generator |
 | `tb/` | self-checking top-level testbench and the model's self-test |
-| `tests/` | generated tables and bad inputs (`cases/`), fault patches, own testbenches, the CI and sign-off scripts |
+| `tests/` | generated tables and bad inputs (`cases/`), mutant patches, fault patches, own testbenches and the bench SRAM model, the CI and sign-off scripts |
 | `constraints/` | functional and scan-shift SDC |
 | `grade/` | grade step: derates, limits, trunk widths and placement padding generated from the kit |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and check scripts, settings by stage |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, hand-off and check scripts, settings by stage |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
-| `runs/` | table of runs, run records and the layout pictures |
+| `runs/` | table of runs, run records, sign-off excerpts and the layout pictures |
 | `doc/` | reference documents |
 | `tools/` | tool commands, synthesis script, versions |
