@@ -10,7 +10,7 @@ The specification, interface, integration notes, constraints, floorplan, clock t
 
 ## Release
 
-**Release 1.0** of `trk_top` to chip integration is declared here, at the commit that first carries this section. Its views are built by `make handoff` (see Build and test) and described in the integration notes. Its sign-off runs from a clean checkout of that commit are recorded in [runs/](runs/) as `signoff_release` (`make signoff`) and `release_bars` (`signoff run signoff/trk_top.toml --release`).
+**Release 1.0** of `trk_top` to chip integration is declared in this README. Its views are built by `make handoff` (see Build and test) and described in the integration notes. The release commit and its sign-off runs from a clean checkout of it are recorded in [runs/](runs/) as `signoff_release` (`make signoff`) and `release_bars` (`signoff run signoff/trk_top.toml --release`).
 
 ## Status
 
