@@ -10,11 +10,15 @@ eight scan chains. The ports and their protocols are given in the interface
 reference, and the rules behind them in the specification. These notes give
 what the parent level needs to place, clock, supply and time the block.
 
-Figures of the layout name the run that made them. The current ones come from
-the run ``signoff_fresh_balance`` (``make signoff`` from a clean checkout of
-``8358efa``), whose verdict is ``SIGNOFF OPEN``. The block is therefore not
-signed off (see Status). The pin and scan chain tables are generated from the
-build and name their source.
+Figures of the layout name the run that made them. Most come from the run
+``signoff_closing`` (``make signoff`` from a clean checkout of ``e996989``),
+whose verdict is ``SIGNOFF PASS``. Its routed and final DEFs are
+byte-identical to those of the run ``signoff_fresh_balance`` (``8358efa``)
+and of the layout rebuilt on ``28b4822``, so the few figures that only those
+recorded still hold and keep their run's name. The ``core_clk`` insertion
+misses the project's own 3.5 ns target at ss, and the parent must balance to
+the larger figure given in Clocks (see Status). The pin and scan chain tables
+are generated from the build and name their source.
 
 Hand-off views
 --------------
@@ -55,9 +59,22 @@ PDK checksums           ``grade/kit.md5``                       checksums of the
 listing                 ``listing.txt``                         every view with its size
 ======================  ======================================  =======================================
 
-No recorded run has built this set yet, and it was not built for these
-notes. The layout rebuilt on ``28b4822`` carries the earlier hand-off of one
-slow and one fast Liberty view, their SPEF and one SDC file.
+The run ``signoff_closing`` built this whole set and read every view back.
+The read-back passed, and ``listing.txt`` lists 21 files, 214 MB in all.
+
+.. table:: Sizes in ``listing.txt``, run ``signoff_closing``
+
+   ======================  ========================================
+   Views                   Size
+   ======================  ========================================
+   layout                  85.5 MB
+   parasitics              37.7 to 40.8 MB each
+   netlists                4.0 MB, and 5.7 MB with supplies
+   timing                  185 to 216 kB each
+   abstract                45.7 kB
+   constraints             3.8 kB (shift) and 4.6 kB (functional)
+   grade step              0.3 to 12.3 kB each
+   ======================  ========================================
 
 Each Liberty view is written with its corner alone, from the routed layout
 with the clock tree propagated, so its arcs are referred to the clock pins
@@ -82,10 +99,10 @@ Pins
 
 The pins are placed at the floorplan and do not move in later stages, and the
 placed and routed DEFs give the same positions. The tables below are generated
-by ``make integration-tables`` from the routed DEF (``build/flow/final.def``)
-of the layout rebuilt on commit ``28b4822``. The flow and its inputs are the
-same as on ``8358efa``, so they hold for the layout of
-``signoff_fresh_balance``. Positions are pin centres in the block's own
+by ``make integration-tables`` from the final DEF (``build/flow/final.def``)
+and the scan stitch report of the layout rebuilt on commit ``28b4822``. Both
+files are byte-identical to those of the run ``signoff_closing``, so the
+tables hold for its layout. Positions are pin centres in the block's own
 coordinates.
 
 .. include:: pin_table.inc
@@ -110,12 +127,10 @@ clocks must run during and after a reset.
 
 The insertion of ``core_clk`` is taken from the pin to every register and
 SRAM clock pin by the project's clock check (``make check-clocks``). The
-figures below are those of the layout rebuilt on commit ``28b4822``
-(``build/checks/clocks/clocks.rpt``). They equal those of the run
-``signoff_fresh_balance`` wherever that run recorded them (ss fresh and aged,
-the largest insertion and skew at tt, and the skew at ff).
+figures below are those of the run ``signoff_closing``
+(``build/checks/clocks/clocks.rpt``), over 5132 clock pins.
 
-.. table:: ``core_clk`` insertion from the pin, layout rebuilt on ``28b4822``
+.. table:: ``core_clk`` insertion from the pin, run ``signoff_closing``
 
    =======  =====  ===========  ==========  =============  =========
    Corner   Aging  Least (ns)   Mean (ns)   Largest (ns)   Skew (ns)
@@ -128,11 +143,16 @@ the largest insertion and skew at tt, and the skew at ff).
    ff       fresh  1.164        1.238       1.363          0.199
    =======  =====  ===========  ==========  =============  =========
 
+The clock tree's targets at ss, aged are 3.5 ns of insertion and 0.6 ns of
+skew. The skew is met at every corner. The insertion is not met at ss, where
+the latest pin is 3.879 ns aged and 3.669 ns fresh, and the aged mean of
+3.558 ns is above the target as well (see Status). The parent must balance to
+the figures in the table, not to the 3.5 ns target.
+
 ``ring_clk`` reaches its registers 2.44 to 2.58 ns after its pin at ss, aged,
 with 0.136 ns of skew (0.016 ns at ff), in the run ``signoff_fresh_balance``.
-The clock tree's limits at ss, aged are 3.5 ns of insertion and 0.6 ns of
-skew, and the insertion misses its limit at ss (see Status). The clock tree
-is being reworked, so these figures will change with the next run.
+The clock check does not cover ``ring_clk``, and the run ``signoff_closing``
+did not record these figures.
 
 The port budgets count from sign-off's mean clock arrival at the registers.
 Sign-off's helper takes it over the clock pins of the clock's registers,
@@ -142,7 +162,7 @@ helper names the register whose arrival lies nearest that mean at every
 corner, and the budgets count from that register's clock pin. Its port skew,
 the figure for the registers on port paths, is 0.123 ns.
 
-.. table:: Mean clock arrival from the pin in the functional modes, sign-off on the layout rebuilt on ``28b4822``
+.. table:: Mean clock arrival from the pin in the functional modes, run ``signoff_closing``
 
    ============  =====  ===========  ===========  ===========
    Clock         Aging  ss (ns)      tt (ns)      ff (ns)
@@ -153,8 +173,7 @@ the figure for the registers on port paths, is 0.123 ns.
    ``ring_clk``  fresh  2.266        1.281        0.851
    ============  =====  ===========  ===========  ===========
 
-The run ``signoff_fresh_balance`` recorded the first of these, 3.29 ns. The
-shift modes give the same arrivals. Sign-off's arrival lies below the clock
+The shift modes give the same arrivals. Sign-off's arrival lies below the clock
 check's mean at every corner, and for ``ring_clk`` below the least arrival
 given above, because the two are taken differently. The clock check takes the
 late arrival alone, over every ``core_clk`` register and the 20 SRAM clock
@@ -275,7 +294,7 @@ met1 rails and vias to met4         12 mV
 total per rail                      48 mV
 ==================================  ===========
 
-.. table:: Power and static drop on the workload at tt, 1.80 V, run ``signoff_fresh_balance``
+.. table:: Power and static drop on the workload at tt, 1.80 V, run ``signoff_closing``
 
    ======================================  ======================================
    Figure                                  Value
@@ -308,12 +327,12 @@ figure on a path into or out of an SRAM is an estimate.
    aged      0.90           1.166
    ========  =============  =============
 
-.. table:: Figures that rest in part on the SRAM view, run ``signoff_fresh_balance``
+.. table:: Figures that rest in part on the SRAM view, run ``signoff_closing``
 
    ===========================================  ================================
    Figure                                       Value
    ===========================================  ================================
-   read register ahead of its macro's clock     +0.012 ns least (tt, fresh)
+   read register ahead of its macro's clock     +0.015 ns least (ff, fresh)
    setup slack, worst of the block              +1.228 ns (``func_aged``, ss)
    hold slack, worst of the block               +0.061 ns (``func_aged``, ff)
    SRAM share of power and drop                 3 mW for each of the ten
@@ -324,8 +343,18 @@ the macro's clock pin, and no Liberty arc shows it. Each read register is
 therefore clocked no later than its macro, and the project's clock check
 measures the margin at every corner on the typical view. The SRAM view also
 limits its address and mask pins to 0.04 ns of transition, which no cell meets
-at ss, and those pins are held to 0.1 ns instead. A gate-level simulation with
-the SRAM model's hold time at 0 was not run.
+at ss, and those pins are held to 0.1 ns instead. Every other pin is held to
+0.5 ns on a clock path and 0.75 ns elsewhere (``grade/limits.sdc``). In
+``func_aged`` at ss the worst transitions are 0.450 ns at a clock pin and
+0.626 ns at a data pin, as given in the timing report by path group of the
+run ``signoff_closing``.
+
+The run ``signoff_closing`` also simulated the final netlist with the routed
+delays at ss and at ff, against an SRAM model whose read data goes unknown at
+the clock edge with no hold time. Every read register that the testbench uses
+took its word, and no timing check failed. The simulation has no aged derate
+and no on-chip variation (see SRAM read registers in simulation in the own
+checks).
 
 No timing path joins a port and an SRAM pin, as the timing graph of the
 layout rebuilt on ``28b4822`` shows. The port arcs of the hand-off views
@@ -346,9 +375,8 @@ chip select inactive, and the resets reach the flops directly. A bit driven
 on ``scan_in[i]`` in cycle *k* appears on ``scan_out[i]`` in cycle *k* + *N*
 for a chain of *N* flops. The chain lengths below come from the stitch report
 (``build/flow/scan_chains.txt``) of the same rebuild. The run
-``signoff_fresh_balance`` shifted every chain through the final netlist, with
-730 or 731 flops in each ``core_clk`` chain and 102 in the ``ring_clk``
-chain.
+``signoff_closing`` shifted every chain through the final netlist, with 730
+or 731 flops in each ``core_clk`` chain and 102 in the ``ring_clk`` chain.
 
 .. include:: scan_chain_table.inc
 
@@ -371,10 +399,9 @@ ring node does not act on scan data. The order that the testbench checks
 The run holds both resets low from before ``scan_mode`` rises until after it
 falls, while ``scan_en`` and ``scan_in`` change at random for 600 cycles, and
 then reads back every table word that it had loaded. It passed on the RTL
-and on the synthesized and final netlists in the run
-``signoff_fresh_balance``. In the final netlist the flops without an
-asynchronous reset, the table pin registers among them, shift while
-``scan_en`` is high. A shift with the resets released followed by a return to
+and on the synthesized and final netlists in the run ``signoff_closing``. In
+the final netlist the flops without an asynchronous reset, the table pin
+registers among them, shift while ``scan_en`` is high. A shift with the resets released followed by a return to
 reset, an exit with ``ring_rst_n`` high, and a release of ``core_rst_n``
 first have not been tested.
 
@@ -419,7 +446,7 @@ candidate at most 543 cycles after that transfer. While ``cand_ready`` is low
 the output queue, the fit, the peak queue and the next scan stall in turn,
 and the next ``last`` word waits for as long as the stall lasts.
 
-.. table:: Rate and latency on the workload, run ``signoff_fresh_balance``
+.. table:: Rate and latency on the workload, run ``signoff_closing``
 
    =============================  =====================  =================
    Figure                         Limit                  Result
@@ -431,12 +458,17 @@ and the next ``last`` word waits for as long as the stall lasts.
 Status
 ~~~~~~
 
-The run ``signoff_fresh_balance`` ended ``SIGNOFF OPEN``. Every sign-off check
-passed but routing, whose one failing item was the top routing layer. The
-clock trunk runs on met5 by design, and the locked limits of that run ended
-clock routing at met4. The limits have since been changed to allow met5
-(commit ``28b4822``), and no sign-off run on them has been recorded. The
-project's clock check failed on the insertion delay at ss (3.88 ns aged and
-3.67 ns fresh against 3.5 ns). Both items stand in the open items of the
-sign-off configuration, and the views must be taken as not signed off until a
-release run clears them.
+The run ``signoff_closing`` ended ``SIGNOFF PASS``. All 29 sign-off checks
+passed, and five were not applicable (lock, frozen, rebuilt, levels and
+record). The lock had nothing to compare in the clean checkout. Routing passes with the clock trunk on met5, which the locked
+limits now allow.
+
+The project's own clock check fails only on the ``core_clk`` insertion at ss.
+It is 3.33 to 3.88 ns aged (3.16 to 3.67 ns fresh), against the target of
+3.5 ns, while the skew of 0.545 ns meets its 0.6 ns target. Sign-off does not
+check this target, and the verdict does not depend on it. The target is
+missed and stays open, listed in the open items of the sign-off
+configuration as ``clock_insertion``. An attempt to shorten the tree (run
+record ``cts_sram_branches``) was not adopted. The parent must therefore
+balance its registers that talk to the block to the insertion given in
+Clocks, up to 3.88 ns at ss, aged, and not to 3.5 ns.
