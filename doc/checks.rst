@@ -295,7 +295,7 @@ skew, ss, aged                        0.545 ns            0.6 ns
 skew, ss, fresh                       0.513 ns            0.6 ns
 insertion, tt and ff, largest         2.14 ns             3.5 ns
 skew, tt and ff, largest              0.296 ns            0.6 ns
-least read register margin            +0.012 ns (tt)      0 ns
+least read register margin            +0.015 ns (ff)      0 ns
 trunk wires off the rule              0 of 224            0
 ====================================  ==================  =======
 

@@ -161,11 +161,11 @@ about 0.06 ns at ff and 0.12 ns at ss, where ``clkdlybuf4s15`` after
 ``clkbuf_2`` adds 0.11 and 0.28 ns, so a pin a few ps short at ff is not
 moved far behind its registers at ss.
 
-=========================================  =============
-Figure (run ``signoff_fresh_balance``)     Value
-=========================================  =============
-least margin, macro pin after registers    +0.012 ns
-=========================================  =============
+=========================================  ===========================
+Figure (run ``signoff_closing``)           Value
+=========================================  ===========================
+least margin over the requirement          +0.015 ns (ff, fresh)
+=========================================  ===========================
 
 Balance
 -------

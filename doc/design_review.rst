@@ -96,9 +96,10 @@ covered, the row says what is missing.
      - Each read register is on its macro's clock leaf and never clocked later
        than the macro's pin.
      - The clock check (``make check-clocks``) on the routed layout at every
-       corner, fresh and aged: every read register ahead of its macro's pin,
-       least margin +0.012 ns at tt, fresh (run ``signoff_fresh_balance``, an
-       estimate on the typical-only SRAM view). The gate-level run
+       corner, fresh and aged: the macro's pin later than each read register
+       by the register's hold time and the hold uncertainty, least margin
+       +0.015 ns at ff, fresh (run ``signoff_closing``, an estimate on the
+       typical-only SRAM view). The gate-level run
        ``make sram-read-sim`` of the final netlist with the routed layout's
        delays at ss and ff, against an SRAM model whose read data is unknown
        from the clock edge with no hold time: bench run ``readback`` passes at
