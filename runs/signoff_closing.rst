@@ -15,7 +15,6 @@ DEF are byte-identical to those of the working build.
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed
    PASS  size         2 of 2 items passed
    PASS  structure    6 of 6 items passed
@@ -49,7 +48,7 @@ DEF are byte-identical to those of the working build.
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS trk_top: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
 
-The lock is not applicable in a clean checkout, which has no locked files
+The lock (left out of the lines above) is not applicable in a clean checkout, which has no locked files
 beside it. ``signoff lock`` in the working checkout passes. Routing passes
 with the trunk on met5, now that the limit allows it.
 
