@@ -10,11 +10,11 @@ The specification, interface, integration notes, constraints, floorplan, clock t
 
 ## Release
 
-**Release 1.0** of `trk_top` to chip integration is declared in this README. Its views are built by `make handoff` (see Build and test) and described in the integration notes. The release commit and its sign-off runs from a clean checkout of it are recorded in [runs/](runs/) as `signoff_release` (`make signoff`) and `release_bars` (`signoff run signoff/trk_top.toml --release`).
+**Release 1.0** of `trk_top` to chip integration is declared in this README, at commit 8e0154d. Its views are built by `make handoff` (see Build and test) and described in the integration notes. From clean checkouts of 8e0154d, `make signoff` and `signoff run signoff/trk_top.toml --release` both give `SIGNOFF PASS` (run record [signoff_release](runs/signoff_release.rst)).
 
 ## Status
 
-**Signed off, with one target of the specification open.** `make signoff` from a clean checkout of e996989 (run record `signoff_closing`) gives `SIGNOFF PASS`: all 29 sign-off checks pass, among them routing with the clock trunk on met5, which the corrected locked limit now allows. Lock, frozen, rebuilt, levels and record have nothing to judge in a clean checkout; `signoff lock` passes in the working checkout. The project's own clock check, which measures what sign-off does not, misses the clock insertion cap at ss, and 16 of the 17 steps of `make signoff` pass.
+**Signed off, with one target of the specification open.** `make signoff` from a clean checkout of the release commit 8e0154d (run record `signoff_release`, as `signoff_closing` on e996989 before it) gives `SIGNOFF PASS`: all 29 sign-off checks pass, and the release bars pass too, among them routing with the clock trunk on met5, which the corrected locked limit now allows. Lock, frozen, rebuilt, levels and record have nothing to judge in a clean checkout; `signoff lock` passes in the working checkout. The project's own clock check, which measures what sign-off does not, misses the clock insertion cap at ss, and 16 of the 17 steps of `make signoff` pass.
 
 Open, in [signoff/pending](signoff/pending):
 
@@ -29,31 +29,31 @@ The block holds about 15,000 cells (15,048 after synthesis) and ten SRAMs, in pl
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Testbench on the RTL (12 runs) | all pass | 12 of 12 pass | `signoff_closing`, e996989 |
-| Testbench on the synthesized and final netlists | all pass from random starts | 24 of 24 pass | `signoff_closing`, e996989 |
-| Line and branch coverage | 90% | 99.7% of lines, 99.2% of branches | `signoff_closing`, e996989 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20); survivors argued, not proved | `signoff_closing`, e996989; `function_survivors` |
+| Testbench on the RTL (12 runs) | all pass | 12 of 12 pass | `signoff_release`, 8e0154d |
+| Testbench on the synthesized and final netlists | all pass from random starts | 24 of 24 pass | `signoff_release`, 8e0154d |
+| Line and branch coverage | 90% | 99.7% of lines, 99.2% of branches | `signoff_release`, 8e0154d |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20); survivors argued, not proved | `signoff_release`, 8e0154d; `function_survivors` |
 | Reference model against hand-computed words | all pass | passes | `make model-test`, CI of 3c29b4f |
-| Sustained rate | at most 4.0 cycles per hit | 4.0 | bench run `workload`, `signoff_closing`, e996989 |
-| Latency, last hit transferred to first candidate | at most 560 cycles | 543 | bench run `workload`, `signoff_closing`, e996989 |
-| Cells (synthesized) | locked `cells` = 68,000; the synthesized netlist at most 1.5 x 68,000 = 102,000 | 15,048 and 10 SRAMs, COLUMNS = 8 | `signoff_closing`, e996989 |
-| Setup slack, func_aged at ss, 1.60 V, 100 C (aged slow corner) | not negative | +1.228 ns; by path group in [runs/timing_func_aged.rst](runs/timing_func_aged.rst) | `signoff_closing`, e996989 |
-| Setup slack, every mode and corner, fresh and aged | not negative | +1.228 ns worst (func_aged at ss) | `signoff_closing`, e996989 |
-| Hold slack, every mode and corner, fresh and aged | not negative | +0.061 ns worst (func_aged at ff) | `signoff_closing`, e996989 |
-| Trunk: every `clk_trunk_*` wire on met4 or met5 at double width | every wire | 0 of 224 wires off, 407 pieces of pin access | `make check-trunk`, `signoff_closing`, e996989 |
-| Trunk: no other net above met4 | none | 0 of 25,996 routed nets | `make check-layers`, `signoff_closing`, e996989 |
-| Transition at ss, aged | 0.75 ns data, 0.5 ns clock | no net over; worst clock pin 0.450 ns, worst data pin 0.626 ns | electrical check and `make report-timing`, `signoff_closing`, e996989 |
-| Capacitance and fanout | Liberty limits, fanout 16 | no miss (220 SRAM address and mask pins held to 0.1 ns of transition) | `signoff_closing`, e996989 |
-| Clock-domain crossings | every one listed and of its scheme | 8 of 8 items pass | `signoff_closing`, e996989 |
-| Clock insertion at ss, aged | 3.5 ns | 3.33 to 3.88 ns (open) | `make check-clocks`, `signoff_closing`, e996989 |
-| Clock skew at ss, aged | 0.6 ns | 0.545 ns | `make check-clocks`, `signoff_closing`, e996989 |
-| SRAM read registers (estimate) | macro pin later by the register's hold time and the hold uncertainty | +0.015 ns least margin (ff, fresh), all 352 | `make check-clocks`, `signoff_closing`, e996989 |
-| SRAM read registers on the routed netlist, read data unknown from the clock edge | bench passes at ss and ff | passes at both | `make sram-read-sim`, `signoff_closing`, e996989 |
-| Static IR drop per rail | 3% | 0.65% (11.7 mV at tt, 1.80 V), an estimate | `signoff_closing`, e996989 |
-| DRC, LVS, antennas | clean | DRC 0 markers, LVS clean, no antenna violation | `signoff_closing`, e996989 |
-| Scan shift through every chain | all 8 chains | passes on the final netlist | `make scan-sim`, `signoff_closing`, e996989 |
-| Die area | at most 7,000,000 um2 | 6,967,084 um2 (3225.98 x 2159.68 um) | `signoff_closing`, e996989 |
-| Hand-off views | every view built and read back | 21 files, read back | `make handoff`, `signoff_closing`, e996989 |
+| Sustained rate | at most 4.0 cycles per hit | 4.0 | bench run `workload`, `signoff_release`, 8e0154d |
+| Latency, last hit transferred to first candidate | at most 560 cycles | 543 | bench run `workload`, `signoff_release`, 8e0154d |
+| Cells (synthesized) | locked `cells` = 68,000; the synthesized netlist at most 1.5 x 68,000 = 102,000 | 15,048 and 10 SRAMs, COLUMNS = 8 | `signoff_release`, 8e0154d |
+| Setup slack, func_aged at ss, 1.60 V, 100 C (aged slow corner) | not negative | +1.228 ns; by path group in [runs/timing_func_aged.rst](runs/timing_func_aged.rst) | `signoff_release`, 8e0154d |
+| Setup slack, every mode and corner, fresh and aged | not negative | +1.228 ns worst (func_aged at ss) | `signoff_release`, 8e0154d |
+| Hold slack, every mode and corner, fresh and aged | not negative | +0.061 ns worst (func_aged at ff) | `signoff_release`, 8e0154d |
+| Trunk: every `clk_trunk_*` wire on met4 or met5 at double width | every wire | 0 of 224 wires off, 407 pieces of pin access | `make check-trunk`, `signoff_release`, 8e0154d |
+| Trunk: no other net above met4 | none | 0 of 25,996 routed nets | `make check-layers`, `signoff_release`, 8e0154d |
+| Transition at ss, aged | 0.75 ns data, 0.5 ns clock | no net over; worst clock pin 0.450 ns, worst data pin 0.626 ns | electrical check and `make report-timing`, `signoff_release`, 8e0154d |
+| Capacitance and fanout | Liberty limits, fanout 16 | no miss (220 SRAM address and mask pins held to 0.1 ns of transition) | `signoff_release`, 8e0154d |
+| Clock-domain crossings | every one listed and of its scheme | 8 of 8 items pass | `signoff_release`, 8e0154d |
+| Clock insertion at ss, aged | 3.5 ns | 3.33 to 3.88 ns (open) | `make check-clocks`, `signoff_release`, 8e0154d |
+| Clock skew at ss, aged | 0.6 ns | 0.545 ns | `make check-clocks`, `signoff_release`, 8e0154d |
+| SRAM read registers (estimate) | macro pin later by the register's hold time and the hold uncertainty | +0.015 ns least margin (ff, fresh), all 352 | `make check-clocks`, `signoff_release`, 8e0154d |
+| SRAM read registers on the routed netlist, read data unknown from the clock edge | bench passes at ss and ff | passes at both | `make sram-read-sim`, `signoff_release`, 8e0154d |
+| Static IR drop per rail | 3% | 0.65% (11.7 mV at tt, 1.80 V), an estimate | `signoff_release`, 8e0154d |
+| DRC, LVS, antennas | clean | DRC 0 markers, LVS clean, no antenna violation | `signoff_release`, 8e0154d |
+| Scan shift through every chain | all 8 chains | passes on the final netlist | `make scan-sim`, `signoff_release`, 8e0154d |
+| Die area | at most 7,000,000 um2 | 6,967,084 um2 (3225.98 x 2159.68 um) | `signoff_release`, 8e0154d |
+| Hand-off views | every view built and read back | 21 files, read back | `make handoff`, `signoff_release`, 8e0154d |
 | Placed setup slack at ss, aged (trial netlist) | at least -0.625 ns | +1.455 ns | `place_wide_spine`, b6506c2 |
 
 Figures on paths into and out of the SRAMs rest on their typical-only timing view and are estimates, and so is the SRAM's share of power and IR drop (3 mW each, as the specification counts it). Flat timing across a hierarchy does not apply: the block is one flat level.
