@@ -12,20 +12,7 @@ The specification, interface, integration notes, constraints, floorplan, clock t
 
 **Release 1.0** of `trk_top` to chip integration is declared in this README, at commit 8e0154d. Its views are built by `make handoff` (see Build and test) and described in the integration notes. From clean checkouts of 8e0154d, `make signoff` and `signoff run signoff/trk_top.toml --release` both give `SIGNOFF PASS` (run record [signoff_release](runs/signoff_release.rst)).
 
-## Status
-
-**Signed off, with one target of the specification open.** `make signoff` from a clean checkout of the release commit 8e0154d (run record `signoff_release`, as `signoff_closing` on e996989 before it) gives `SIGNOFF PASS`: all 29 sign-off checks pass, and the release bars pass too, among them routing with the clock trunk on met5, which the corrected locked limit now allows. Lock, frozen, rebuilt, levels and record have nothing to judge in a clean checkout; `signoff lock` passes in the working checkout. The project's own clock check, which measures what sign-off does not, misses the clock insertion cap at ss, and 16 of the 17 steps of `make signoff` pass.
-
-Open, in [signoff/pending](signoff/pending):
-
-- **Clock insertion** at ss, aged, is 3.33 to 3.88 ns against the 3.5 ns cap, measured by the own clock check over every register and SRAM clock pin. Five attempts were made after the first tree (run records `cts_insertion_attempt2`, `cts_attempt3`, `cts_taps_at_groups`, `route_fresh_balance`, `cts_sram_branches`). What limits it is the path from the clock pin at the southwest corner to the far loads: 1.3 ns of feed over 2.6 mm, 0.55 ns in an arm driver at the middle, 0.45 ns in a repeater for loads beyond 600 um, and two or three cells in the leaf, with the SRAM macro pins and their read registers the latest at 3.72 ns before balance. The SRAM branch attempt brought those pins to 2.7 to 3.5 ns on the global route, but its latest pin once routed was 3.81 ns, and it was not adopted. Skew (0.545 ns) meets its 0.6 ns.
-- **Surviving mutants** 1, 6, 105 and 109 change no port in the bench's simulation and are argued from the RTL; their equivalence proofs ended without an answer (1, 6, 109) or found a difference only at an SRAM address pin with its chip select inactive (105). Sign-off's mutant bars are met (93% of 30, 95% of 20 in control logic). Run record `function_survivors`.
-
-Closed in this release: the locked routing limit now allows met5 for the clock trunk, and the own layer check holds every other net below met5 on the routed layout; the read-register rule of design review R8 has a stated margin (the register's hold time and the hold uncertainty) that the clock check holds at every corner, and the gate-level run with read data unknown from the macro's clock edge passes at ss and ff; mutant 4 is caught by the bench.
-
-Latency is counted from the transfer of the last hit, as design review finding R4 settles: events shorter than 129 hits cannot have both one hit every four cycles and 560 cycles from the first offer of their last hit, so the block paces them to one `last` every 516 cycles and holds the stream with `hit_ready`, and the receiver absorbs the back-pressure (integration notes, Limits of the block).
-
-The block holds about 15,000 cells (15,048 after synthesis) and ten SRAMs, in place of the 34,000 of the plan. The function needs no more, and nothing was added to reach the planned size.
+### Targets and results
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
@@ -55,6 +42,21 @@ The block holds about 15,000 cells (15,048 after synthesis) and ten SRAMs, in pl
 | Die area | at most 7,000,000 um2 | 6,967,084 um2 (3225.98 x 2159.68 um) | `signoff_release`, 8e0154d |
 | Hand-off views | every view built and read back | 21 files, read back | `make handoff`, `signoff_release`, 8e0154d |
 | Placed setup slack at ss, aged (trial netlist) | at least -0.625 ns | +1.455 ns | `place_wide_spine`, b6506c2 |
+
+## Status
+
+**Signed off, with one target of the specification open.** `make signoff` from a clean checkout of the release commit 8e0154d (run record `signoff_release`, as `signoff_closing` on e996989 before it) gives `SIGNOFF PASS`: all 29 sign-off checks pass, among them routing with the clock trunk on met5, which the corrected locked limit now allows, and the release bars pass too. Lock, frozen, rebuilt, levels and record have nothing to judge in a clean checkout; `signoff lock` passes in the working checkout. The project's own clock check, which measures what sign-off does not, misses the clock insertion cap at ss, and 16 of the 17 steps of `make signoff` pass.
+
+Open:
+
+- **Clock insertion** (in [signoff/pending](signoff/pending)) at ss, aged, is 3.33 to 3.88 ns against the 3.5 ns cap, measured by the own clock check over every register and SRAM clock pin. Five attempts were made after the first tree (run records `cts_insertion_attempt2`, `cts_attempt3`, `cts_taps_at_groups`, `route_fresh_balance`, `cts_sram_branches`). What limits it is the path from the clock pin at the southwest corner to the far loads: 1.3 ns of feed over 2.6 mm, 0.55 ns in an arm driver at the middle, 0.45 ns in a repeater for loads beyond 600 um, and two or three cells in the leaf, with the SRAM macro pins and their read registers the latest at 3.72 ns before balance. The SRAM branch attempt brought those pins to 2.7 to 3.5 ns on the global route, but its latest pin once routed was 3.81 ns, and it was not adopted. Skew (0.545 ns) meets its 0.6 ns.
+- **Surviving mutants** 1, 6, 105 and 109 change no port in the bench's simulation and are argued from the RTL; their equivalence proofs ended without an answer (1, 6, 109) or found a difference only at an SRAM address pin with its chip select inactive (105). Sign-off's mutant bars are met (93% of 30, 95% of 20 in control logic), so they are listed as misses in the run record `function_survivors` and not as a pending item.
+
+Closed in this release: the locked routing limit now allows met5 for the clock trunk, and the own layer check holds every other net below met5 on the routed layout; the read-register rule of design review R8 has a stated margin (the register's hold time and the hold uncertainty) that the clock check holds at every corner, and the gate-level run with read data unknown from the macro's clock edge passes at ss and ff; mutant 4 is caught by the bench.
+
+Latency is counted from the transfer of the last hit, as design review finding R4 settles: events shorter than 129 hits cannot have both one hit every four cycles and 560 cycles from the first offer of their last hit, so the block paces them to one `last` every 516 cycles and holds the stream with `hit_ready`, and the receiver absorbs the back-pressure (integration notes, Limits of the block).
+
+The block holds about 15,000 cells (15,048 after synthesis) and ten SRAMs, in place of the 34,000 of the plan. The function needs no more, and nothing was added to reach the planned size.
 
 Figures on paths into and out of the SRAMs rest on their typical-only timing view and are estimates, and so is the SRAM's share of power and IR drop (3 mW each, as the specification counts it). Flat timing across a hierarchy does not apply: the block is one flat level.
 
