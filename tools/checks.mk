@@ -124,3 +124,91 @@ mutant-proof-fault: $(RTL_FILES) $(GRADE_SRAM_LIB) tests/mutants/ring_out_bit_46
 		test $$status -eq 1 || { echo "the proof did not find the fault at ring_out (exit $$status)"; exit 1; }
 
 .PHONY: mutant-proof-fault
+
+# testbench runs with the invariant checker of the surviving mutants bound into the dut
+# INVARIANT_SIM_ARGS passes simulator options.
+INVARIANT_BUILD = $(BUILD)/checks/invariants
+INVARIANT_LOGS = $(INVARIANT_BUILD)/rtl
+INVARIANT_CHECKER = tests/trk_invariants.sv
+INVARIANTS = new_row_edge new_row_enable lookup_half_phase scan_half_start row_tag_first_row row_tag_held
+BENCH_RUNS = python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")'
+
+# The SRAM model prints every access, which is left out of the log.
+define invariant_sim
+	$(SIM) sim --threads 1 --build-threads 1 --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= $(INVARIANT_SIM_ARGS) \
+		--top trk_tb -v $(SRAM_MODEL) $(addprefix -v ,$(CELL_MODELS)) $(patsubst rtl/%,$(1)/%,$(RTL_FILES)) \
+		model/trk_model_pkg.sv tb/trk_tb.sv $(INVARIANT_CHECKER) $(2) 2>&1 \
+		| grep -vE '^ +[0-9]+ (Reading|Writing) ' > $(3)
+endef
+
+# A run passes on BENCH PASS with no assertion failed and the checker's counts printed.
+define invariant_judge
+	{ grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1) \
+		|| { echo "fail invariants $(1): bench failed"; grep -m 3 'BENCH FAIL' $(1); false; }; } && \
+	{ ! grep -q '^ERROR' $(1) || { echo "fail invariants $(1): assertion failed"; grep -m 3 -A1 '^ERROR' $(1); false; }; } && \
+	{ test $$(grep -cE '^invariant [a-z_]+: [0-9]+ checks, [0-9]+ changes$$' $(1)) -eq $(words $(INVARIANTS)) \
+		|| { echo "fail invariants $(1): counts of the checker missing"; false; }; }
+endef
+
+mutant-asserts: $(RTL_FILES) $(INVARIANT_CHECKER) model/trk_model_pkg.sv tb/trk_tb.sv design.json
+	@rm -rf $(INVARIANT_LOGS)
+	@mkdir -p $(INVARIANT_LOGS)
+	@set -o pipefail; run=0; failed=0; \
+	while read -r args; do \
+		run=$$((run + 1)); log=$(INVARIANT_LOGS)/run_$$run.log; \
+		if $(call invariant_sim,rtl,$$args,$$log) && $(call invariant_judge,$$log); then \
+			echo "pass invariants run $$run: $$args"; \
+		else \
+			echo "fail invariants run $$run: $$args"; failed=1; \
+		fi; \
+	done < <($(BENCH_RUNS)); \
+	test $$run -gt 0 || { echo "fail invariants: no bench runs in design.json"; exit 1; }; \
+	test $$failed -eq 0
+	@cat $(INVARIANT_LOGS)/run_*.log | awk -v names='$(INVARIANTS)' ' \
+		/^invariant [a-z_]+: [0-9]+ checks, [0-9]+ changes$$/ { \
+			name = substr($$2, 1, length($$2) - 1); checks[name] += $$3; changes[name] += $$5 } \
+		END { \
+			status = 0; count = split(names, list, " "); \
+			for (i = 1; i <= count; i++) { \
+				name = list[i]; \
+				result = (checks[name] > 0 && changes[name] > 0) ? "pass" : "fail"; \
+				if (result == "fail") status = 1; \
+				printf "%s invariant %s: %d checks, %d changes\n", result, name, checks[name], changes[name] } \
+			exit status }'
+
+# a mutant, or a deliberate fault of tests/faults, must fail its own assertion in one of the runs
+INVARIANT_PATCH = $(firstword $(wildcard tests/mutants/$(MUTANT).patch tests/faults/$(MUTANT).patch) tests/mutants/$(MUTANT).patch)
+INVARIANT_OF_mutant_1_new_row_falling_edge = new_row_edge
+INVARIANT_OF_mutant_6_lookup_half_every_edge = lookup_half_phase
+INVARIANT_OF_mutant_105_scan_half_between_scans = scan_half_start
+INVARIANT_OF_mutant_109_row_tag_every_row = row_tag_first_row
+INVARIANT_OF_release_at_cell_248 = row_tag_held
+
+mutant-asserts-fault: $(RTL_FILES) $(INVARIANT_CHECKER) model/trk_model_pkg.sv tb/trk_tb.sv $(INVARIANT_PATCH)
+	@test -n "$(INVARIANT_OF_$(MUTANT))" || { echo "fail invariants: no invariant named for $(MUTANT)"; exit 1; }
+	@rm -rf $(INVARIANT_BUILD)/$(MUTANT)
+	@mkdir -p $(INVARIANT_BUILD)/$(MUTANT)/rtl
+	cp $(RTL_FILES) $(INVARIANT_BUILD)/$(MUTANT)/rtl/
+	cd $(INVARIANT_BUILD)/$(MUTANT) && patch -s -p1 < $(CURDIR)/$(INVARIANT_PATCH)
+	@! diff -rq --exclude='*.orig' rtl $(INVARIANT_BUILD)/$(MUTANT)/rtl > /dev/null \
+		|| { echo "fail invariants: $(INVARIANT_PATCH) changed nothing"; exit 1; }
+	@set -o pipefail; run=0; \
+	while read -r args; do \
+		run=$$((run + 1)); log=$(INVARIANT_BUILD)/$(MUTANT)/run_$$run.log; \
+		$(call invariant_sim,$(INVARIANT_BUILD)/$(MUTANT)/rtl,$$args,$$log) || true; \
+		if grep -m 1 -A1 '^ERROR: .* invariant $(INVARIANT_OF_$(MUTANT)): ' $$log; then \
+			echo "pass invariants: $(MUTANT) fails $(INVARIANT_OF_$(MUTANT)) in run $$run: $$args"; exit 0; \
+		fi; \
+		echo "run $$run: $$args, $(INVARIANT_OF_$(MUTANT)) held"; \
+	done < <($(BENCH_RUNS)); \
+	echo "fail invariants: $(MUTANT) held $(INVARIANT_OF_$(MUTANT)) in all $$run runs"; exit 1
+
+# with the assertions dropped the counts are 0, which must fail the check
+mutant-asserts-unevaluated: $(RTL_FILES) $(INVARIANT_CHECKER) model/trk_model_pkg.sv tb/trk_tb.sv design.json
+	@mkdir -p $(INVARIANT_BUILD)/unevaluated
+	@if $(MAKE) -s mutant-asserts INVARIANT_SIM_ARGS=--no-assert INVARIANT_LOGS=$(INVARIANT_BUILD)/unevaluated/runs \
+		> $(INVARIANT_BUILD)/unevaluated/make.log 2>&1; then \
+		echo "fail invariants: the check passed with no assertion evaluated"; exit 1; fi
+	@grep -E '^fail invariant [a-z_]+: 0 checks' $(INVARIANT_BUILD)/unevaluated/make.log
+
+.PHONY: mutant-asserts mutant-asserts-fault mutant-asserts-unevaluated
