@@ -30,6 +30,12 @@ tables_refused() {
 step tables_bad_input tables_refused
 step grade make grade
 step mutant_proof_bad_input make mutant-proof-fault
+step mutant_asserts make mutant-asserts
+step mutant_asserts_unevaluated make mutant-asserts-unevaluated
+step mutant_1_asserted make mutant-asserts-fault MUTANT=mutant_1_new_row_falling_edge
+step mutant_6_asserted make mutant-asserts-fault MUTANT=mutant_6_lookup_half_every_edge
+step mutant_105_asserted make mutant-asserts-fault MUTANT=mutant_105_scan_half_between_scans
+step release_rule_asserted make mutant-asserts-fault MUTANT=release_at_cell_248
 step synthesis make synth
 step floorplan make floorplan pdn scan
 step placement make place
