@@ -96,6 +96,97 @@ difference at ``ring_out``), so the proof runs and finds a
 difference at a port, but it finds no relation for a register that is loaded
 at other times.
 
+Invariant assertions
+--------------------
+
+The arguments above rest on when four registers load. Each rule is asserted
+by ``tests/trk_invariants.sv``, a checker that is bound into ``trk_top`` only
+for the project's own bench runs, so the sign-off bench and its runs are as
+released. ``make mutant-asserts`` runs all 12 bench runs of ``design.json``
+on the RTL of ``8e0154d`` with the checker bound. ``make mutant-asserts-fault
+MUTANT=NAME`` applies a patch to a copy of the RTL and runs the same runs
+until the assertion named for that patch fails.
+
+=====================  ========================================================
+Assertion              Rule
+=====================  ========================================================
+``new_row_edge``       ``new_cell``, ``new_tag`` and ``new_row`` of ``u_peak``
+                       hold from each falling ``core_clk`` edge to the next
+                       rising one
+``new_row_enable``     the same registers hold across a rising edge at which
+                       ``row_valid`` is low
+``lookup_half_phase``  ``u_lookup.lookup_half`` holds across an edge at which
+                       ``phase_odd`` is high
+``scan_half_start``    after the sweep, ``u_event_ctrl.scan_half`` holds across
+                       an edge at which ``scan_start`` is low
+``row_tag_first_row``  ``row_tag`` holds across an edge that does not take row
+                       0 (``scan_edge``, ``issued_valid`` and ``issued_cell``
+                       of 0)
+``row_tag_held``       at the edge that takes a row after row 0, ``scan_tag``
+                       equals ``row_tag``
+=====================  ========================================================
+
+Each assertion counts only the checks whose condition held, and the checker
+counts the changes of each register. The target fails if an assertion fails
+or if, over all runs, an assertion has no check or its register never
+changes. With the simulator's assertions dropped, ``make
+mutant-asserts-unevaluated`` sees every count at 0 and the check fails, as it
+must.
+
+On the RTL all 12 runs pass with no failed assertion:
+
+::
+
+   pass invariant new_row_edge: 695992 checks, 93353 changes
+   pass invariant new_row_enable: 602639 checks, 93353 changes
+   pass invariant lookup_half_phase: 347927 checks, 401 changes
+   pass invariant scan_half_start: 645832 checks, 508 changes
+   pass invariant row_tag_first_row: 695593 checks, 399 changes
+   pass invariant row_tag_held: 93026 checks, 399 changes
+
+=============  =====================  ===============================================
+Mutant         Assertion              Result
+=============  =====================  ===============================================
+1              ``new_row_edge``       caught in run ``workload``, at every row of
+                                      every scan (2,048 failures, and as many of
+                                      ``new_row_enable``)
+6              ``lookup_half_phase``  caught in run ``workload``, once in every event
+                                      (8 failures)
+105            ``scan_half_start``    caught in run ``workload`` (9 failures)
+109            ``row_tag_first_row``  not caught, every assertion holds in all 12
+                                      runs
+=============  =====================  ===============================================
+
+The bench itself passes on each of the three mutants, so only the checker
+sees them:
+
+::
+
+   pass invariants: mutant_1_new_row_falling_edge fails new_row_edge in run 1: +test=workload
+   pass invariants: mutant_6_lookup_half_every_edge fails lookup_half_phase in run 1: +test=workload
+   pass invariants: mutant_105_scan_half_between_scans fails scan_half_start in run 1: +test=workload
+   fail invariants: mutant_109_row_tag_every_row held row_tag_first_row in all 12 runs
+
+The first failure of mutant 105 comes at the end of the sweep after reset
+(6.69 us), when the scan half takes the unknown value of ``pending_half``,
+which no event has loaded yet. The other eight come one at each event.
+
+Mutant 109 loads ``row_tag`` on every row, but it always loads the value that
+the register already holds. ``scan_tag`` changes only at ``scan_start``, and
+the release rule keeps that edge at least four cycles after the edge that
+issues cell 255, whose row is the last to load the tag. No run of the bench
+can make the mutant's ``row_tag`` differ from the RTL's, so no assertion on
+values can catch it. ``row_tag_held`` asserts that premise and holds in every
+run, for the RTL and for the mutant. The deliberate fault
+``tests/faults/release_at_cell_248.patch`` sets the release four reads early,
+so that the next scan can start at the edge that issues cell 255, and
+``row_tag_held`` fails in run ``backpressure+stall_release`` (367.58 us),
+27 us before the bench's first failure on the release rule.
+
+The clean run, the unevaluated run, mutants 1, 6 and 105 and the early
+release are in CI, 51 s in all. Mutant 109 is not, because its target fails.
+The simulator's lines of each run are kept with the tools' log excerpts.
+
 Mutants check before and after
 ------------------------------
 
