@@ -14,7 +14,9 @@ timing report by path group is written from sign-off's own parasitics beside
 the checks. That no
 net exceeds its transition limit at the aged slow corner is judged by
 sign-off's electrical check in the mode ``func_aged`` at ss, so the trunk check
-does not repeat it. Each check is a make target
+does not repeat it. On the RTL, the bench runs once more with a checker of
+the register rules on which the arguments for sign-off's surviving mutants
+rest. Each check is a make target
 that ends with a non-zero exit and a line starting with ``fail``, ``ERROR`` or
 ``Error`` when its bar is not met. A check that cannot run fails in the same
 way, whether a file is missing, a tool stops or a report line cannot be read.
@@ -32,6 +34,8 @@ Target                  Script                              Reads
 ``own-checks``                                              the checks above and their bad inputs
 ``report-timing``       ``flow/report_timing_groups.tcl``   ``build/signoff/trk_top`` (``TIMING_RUN``)
                         and ``flow/timing_groups.py``
+``mutant-asserts``      ``tests/trk_invariants.sv``         the RTL of ``design.json`` and the bench runs
+                        and ``tb/trk_tb.sv``                that it lists
 ======================  ==================================  ===============================================
 
 The make variables in parentheses name another netlist or layout, such as
@@ -185,6 +189,40 @@ count of wires and vias and the first place found. The check must refuse a
 layout that is not routed, because a placed layout has nothing above met4 and
 would otherwise pass.
 
+Register rules of the surviving mutants
+---------------------------------------
+
+The checker module ``trk_invariants`` is bound into ``trk_top`` by a ``bind``
+statement in its own file, which only this target adds to the sources. It
+asserts six rules at rising ``core_clk`` edges, each disabled while the core
+reset is asserted:
+
+======================  =======================================================
+Assertion               Rule
+======================  =======================================================
+``new_row_edge``        ``new_cell``, ``new_tag`` and ``new_row`` of ``u_peak``
+                        hold from each falling edge to the next rising one
+``new_row_enable``      the same registers hold across an edge at which
+                        ``row_valid`` is low
+``lookup_half_phase``   ``u_lookup.lookup_half`` holds across an edge at which
+                        ``phase_odd`` is high
+``scan_half_start``     after the sweep, ``u_event_ctrl.scan_half`` holds
+                        across an edge at which ``scan_start`` is low
+``row_tag_first_row``   ``row_tag`` holds across an edge that does not take
+                        row 0
+``row_tag_held``        at the edge that takes a row after row 0, ``scan_tag``
+                        equals ``row_tag``
+======================  =======================================================
+
+Unknown bits are compared as values. Every run of ``design.json`` must end
+with ``BENCH PASS`` and no failed assertion. Each assertion counts only the
+checks whose condition held, and the checker counts the changes of each
+register, so a rule that was never put to the test fails the target: over
+all runs every assertion needs one check or more and its register one change
+or more. ``mutant-asserts-fault`` applies a patch of ``tests/mutants`` or
+``tests/faults`` to a copy of the RTL and runs the bench runs in order until
+the assertion named for the patch fails. It fails if none does.
+
 Timing by path group
 --------------------
 
@@ -267,6 +305,17 @@ Target                     Bad input                                   Change
 ``report-timing-fault``    the reports of ``report-timing``            the ring's setup report emptied, and the cell
                                                                        cut off the first ``Q`` pin of the register
                                                                        to register report
+``mutant-asserts-fault``   ``tests/mutants/mutant_1_*.patch``          clock of the new-row gate inverted, which
+                                                                       must fail ``new_row_edge``
+``mutant-asserts-fault``   ``tests/mutants/mutant_6_*.patch``          ``lookup_half`` loaded at every edge, which
+                                                                       must fail ``lookup_half_phase``
+``mutant-asserts-fault``   ``tests/mutants/mutant_105_*.patch``        ``scan_half`` loaded from ``pending_half``
+                                                                       between scans, which must fail
+                                                                       ``scan_half_start``
+``mutant-asserts-fault``   ``tests/faults/release_at_cell_248.patch``  the release at cell 248, not 252, which must
+                                                                       fail ``row_tag_held``
+``mutant-asserts-``        the simulator's assertions dropped          every count 0, which must fail with
+``unevaluated``                                                        ``fail invariant NAME: 0 checks``
 =========================  ==========================================  ============================================
 
 The layer target passes only if the check fails with ``fail signal_layers``
@@ -331,3 +380,8 @@ a largest insertion of 4.90 ns, skew of 0.64 to 0.90 ns and 83 of 370 trunk
 wires off the rule. The run records ``cts_insertion_attempt2``,
 ``cts_attempt3``, ``route_trunk_first``, ``cts_taps_at_groups`` and
 ``route_fresh_balance`` follow the changes since.
+
+``mutant-asserts`` passes on the RTL of ``8e0154d`` in all 12 bench runs, and
+mutants 1, 6 and 105 and the early release each fail their own assertion (run
+``function_survivors``). Mutant 109 fails none, because it never changes the
+value of ``row_tag``.

@@ -258,7 +258,10 @@ Mutants left standing
 
 Sign-off's mutants check leaves a few mutants that no bench run catches. Each
 is answered here with a test that catches it, or with the reason why it
-cannot change a port and the state of its proof. The numbers are those of the
+cannot change a port and the state of its proof. The rules that those reasons
+rest on are asserted by ``tests/trk_invariants.sv``, which ``make
+mutant-asserts`` binds into ``trk_top`` for every bench run, outside the
+sign-off bench. The numbers are those of the
 first draw of run ``function_survivors``. In its second draw mutant 109 is
 108, and 105 is not drawn.
 
@@ -285,28 +288,37 @@ first draw of run ``function_survivors``. In its second draw mutant 109 is
        that ``row_valid`` marks. Row, cell and tag stand for two cycles, so
        they take the same word, and every reader of them is qualified by
        ``new_valid``, which is low in that half cycle.
-     - Not caught. Changes no port in a zero-delay simulation. The
-       equivalence proof ended with no answer after 600 s.
+     - Caught by assertion ``new_row_edge`` (the registers hold from a
+       falling edge to the next rising one) in run ``workload``. The bench
+       passes, and the equivalence proof ended with no answer after 600 s.
    * - 6
      - the lookup's half register loads at every edge
      - The half reaches the transport register one edge early, in the cycle
        after an even edge, when the banks read at the scan address and load
        no fill address.
-     - Not caught. Changes no port. The equivalence proof ended with no
-       answer after 600 s.
+     - Caught by assertion ``lookup_half_phase`` (``lookup_half`` holds
+       across an edge with ``phase_odd`` high) in run ``workload``. The
+       bench passes, and the equivalence proof ended with no answer after
+       600 s.
    * - 105
      - the scan half loads the pending event's half at every scan edge that
        neither continues nor starts a scan
      - The scan half differs only while no scan reads, when it reaches the
        bank SRAMs' address pins with their chip selects inactive. A scan
        always starts by loading the same half.
-     - Not caught. The equivalence proof finds the difference at a bank
-       SRAM's ``addr1[8]``, which it compares with the chip select inactive
-       too, so the mutant is argued, not proved, to change idle pins only.
+     - Caught by assertion ``scan_half_start`` (after the sweep,
+       ``scan_half`` holds across an edge without ``scan_start``) in run
+       ``workload``. The bench passes. The equivalence proof finds the
+       difference at a bank SRAM's ``addr1[8]``, which it compares with the
+       chip select inactive too.
    * - 109
      - the row tag loads on every row, not only on row 0
      - The peak finder keeps the tag of row 2 only, and the scan tag changes
        only when the next scan starts, after row 255 has been read.
-     - Not caught. Changes no port. The equivalence proof
+     - Not caught. The mutant loads the value that ``row_tag`` already
+       holds, so no assertion on values can see it. Assertion
+       ``row_tag_held`` (at every row after row 0, ``scan_tag`` equals
+       ``row_tag``) checks the reason in every bench run and fails when the
+       release is set four reads early. The equivalence proof
        (``make mutant-proof``) ended with no answer after 1,200 s.
 
