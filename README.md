@@ -19,7 +19,7 @@ The specification, interface, integration notes, constraints, floorplan, clock t
 | Testbench on the RTL (12 runs) | all pass | 12 of 12 pass | `signoff_release`, 8e0154d |
 | Testbench on the synthesized and final netlists | all pass from random starts | 24 of 24 pass | `signoff_release`, 8e0154d |
 | Line and branch coverage | 90% | 99.7% of lines, 99.2% of branches | `signoff_release`, 8e0154d |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20); survivors argued, not proved | `signoff_release`, 8e0154d; `function_survivors` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20); of the survivors, 1, 6 and 105 caught by the invariant assertions, 109 argued | `signoff_release`, 8e0154d; `make mutant-asserts`, `function_survivors`, 1e97272 |
 | Reference model against hand-computed words | all pass | passes | `make model-test`, CI of 3c29b4f |
 | Sustained rate | at most 4.0 cycles per hit | 4.0 | bench run `workload`, `signoff_release`, 8e0154d |
 | Latency, last hit transferred to first candidate | at most 560 cycles | 543 | bench run `workload`, `signoff_release`, 8e0154d |
@@ -50,9 +50,9 @@ The specification, interface, integration notes, constraints, floorplan, clock t
 Open:
 
 - **Clock insertion** (in [signoff/pending](signoff/pending)) at ss, aged, is 3.33 to 3.88 ns against the 3.5 ns cap, measured by the own clock check over every register and SRAM clock pin. Five attempts were made after the first tree (run records `cts_insertion_attempt2`, `cts_attempt3`, `cts_taps_at_groups`, `route_fresh_balance`, `cts_sram_branches`). What limits it is the path from the clock pin at the southwest corner to the far loads: 1.3 ns of feed over 2.6 mm, 0.55 ns in an arm driver at the middle, 0.45 ns in a repeater for loads beyond 600 um, and two or three cells in the leaf, with the SRAM macro pins and their read registers the latest at 3.72 ns before balance. The SRAM branch attempt brought those pins to 2.7 to 3.5 ns on the global route, but its latest pin once routed was 3.81 ns, and it was not adopted. Skew (0.545 ns) meets its 0.6 ns.
-- **Surviving mutants** 1, 6, 105 and 109 change no port in the bench's simulation and are argued from the RTL; their equivalence proofs ended without an answer (1, 6, 109) or found a difference only at an SRAM address pin with its chip select inactive (105). Sign-off's mutant bars are met (93% of 30, 95% of 20 in control logic), so they are listed as misses in the run record `function_survivors` and not as a pending item.
+- **Mutant 109** of sign-off's draw (108 in the release run's) reloads the row tag on every row. It changes no state in any run, because the tag it reloads is always the one already held; an assertion of that premise (`row_tag_held`) holds on every row of the 12 bench runs and fails on a release moved four reads early. Its equivalence proof ended without an answer, so it is argued and shown on the runs, not proved. Mutants 1, 6 and 105, which change no port either, are now caught by assertions of the invariants they break (`make mutant-asserts`, run record `function_survivors`). Sign-off's mutant bars are met (93% of 30, 95% of 20 in control logic), so this is listed as a miss in the run record and not as a pending item.
 
-Closed in this release: the locked routing limit now allows met5 for the clock trunk, and the own layer check holds every other net below met5 on the routed layout; the read-register rule of design review R8 has a stated margin (the register's hold time and the hold uncertainty) that the clock check holds at every corner, and the gate-level run with read data unknown from the macro's clock edge passes at ss and ff; mutant 4 is caught by the bench.
+Closed: mutant 4 is caught by the bench, and mutants 1, 6 and 105 by invariant assertions; the locked routing limit now allows met5 for the clock trunk, and the own layer check holds every other net below met5 on the routed layout; the read-register rule of design review R8 has a stated margin (the register's hold time and the hold uncertainty) that the clock check holds at every corner, and the gate-level run with read data unknown from the macro's clock edge passes at ss and ff.
 
 Latency is counted from the transfer of the last hit, as design review finding R4 settles: events shorter than 129 hits cannot have both one hit every four cycles and 560 cycles from the first offer of their last hit, so the block paces them to one `last` every 516 cycles and holds the stream with `hit_ready`, and the receiver absorbs the back-pressure (integration notes, Limits of the block).
 
@@ -66,7 +66,7 @@ The build needs the installed tools named in [tools/](tools/README.rst), the sky
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, as CI runs it: the testbench, coverage and mutants on the RTL by sign-off, the reference model's self-test and its bad input, the table generator and its bad input, the mutant proof's bad input, the grade step, synthesis, the flow through placement, equivalence of the placed netlist, sign-off's early run on the placed layout, the floorplan and scan targets, the scan shift and four-state simulations, each own check on its bad input |
+| `make ci` | the test command, as CI runs it: the testbench, coverage and mutants on the RTL by sign-off, the reference model's self-test and its bad input, the table generator and its bad input, the mutant proof's bad input, the invariant assertions on the RTL with mutants 1, 6 and 105 and an early release as bad inputs, the grade step, synthesis, the flow through placement, equivalence of the placed netlist, sign-off's early run on the placed layout, the floorplan and scan targets, the scan shift and four-state simulations, each own check on its bad input |
 | `make signoff` | the layout rebuilt to GDS and the hand-off views with their read-back, the whole sign-off run, the own checks on the final netlist and routed layout with their bad inputs, and the timing report by path group |
 | `make synth` | synthesis to `build/synth/trk_top.v` |
 | `make place` | floorplan, power grid, scan insertion and stitching, placement to `build/flow/3_place.{odb,def,v}` |
