@@ -9,6 +9,7 @@ include tools/tools.mk
 include grade/grade.mk
 include flow/stages.mk
 include flow/backend.mk
+include flow/base.mk
 include flow/checks.mk
 include tools/checks.mk
 
