@@ -4,7 +4,7 @@ BACKEND_COMMON = flow/load.tcl flow/stage_common.tcl flow/clock_balance.tcl flow
 	$(ROUTER_HOOKS)
 STREAM = $(or $(PYTHON_EXE),python3) flow/stream.py
 
-.PHONY: cts route finish handoff handoff-check handoff-check-fault integration-tables
+.PHONY: cts route finish handoff handoff-check handoff-check-fault handoff-sdc-fault integration-tables
 
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
@@ -91,16 +91,15 @@ $(HANDOFF)/trk_top.lef $(HANDOFF)/trk_top_pg.v $(HANDOFF)/trk_top_typical.spef &
 		> $(FLOW_LOGS)/handoff_layout.log 2>&1 || { tail -20 $(FLOW_LOGS)/handoff_layout.log; exit 1; }
 
 # constraints and the grade step's files
-# The copies of the constraints read grade/ beside themselves, so that they
-# need no build folder of the block.
-$(HANDOFF)/trk_top_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	{ echo "# written by make handoff from $<"; \
-		sed -e 's/^set grade_dir .*/set grade_dir [file join [file dirname [info script]] grade]/' \
-			-e 's|grade step in build/grade|grade step in grade/ beside this file|' $<; } > $@.new
-	@grep -qx 'set grade_dir \[file join \[file dirname \[info script\]\] grade\]' $@.new \
-		|| { echo "$<: no grade_dir line to point at grade/"; exit 1; }
-	@mv $@.new $@
+# The copies of the constraints read grade/ beside themselves, and their port
+# budgets name the register that sign-off's at_mean_arrival picks on the
+# routed block, so that they need neither the build folder nor sign-off.
+$(HANDOFF)/trk_top_%.sdc: constraints/%.sdc flow/handoff_sdc.tcl $(FLOW_BUILD)/5_route.odb \
+		$(addprefix $(HANDOFF)/trk_top_,$(addsuffix .spef,$(HANDOFF_RC))) $(addprefix $(GRADE_DIR)/,$(HANDOFF_GRADE))
+	@mkdir -p $(@D) $(FLOW_LOGS)
+	HANDOFF_MODE=$* HANDOFF_SDC_SOURCE=$< HANDOFF_SDC_TARGET=$@ HANDOFF_DIR=$(HANDOFF) $(PNR) flow/handoff_sdc.tcl \
+		> $(FLOW_LOGS)/handoff_sdc_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/handoff_sdc_$*.log; exit 1; }
+	@grep '^resolved' $(FLOW_LOGS)/handoff_sdc_$*.log
 $(addprefix $(HANDOFF)/grade/,$(HANDOFF_GRADE)): $(HANDOFF)/grade/%: $(GRADE_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
@@ -134,9 +133,12 @@ $(HANDOFF)/trk_top_%.lib: $(FLOW_BUILD)/5_route.odb $(HANDOFF_MODEL_SDC) $(addpr
 # Each set of views is read in a session of its own, and the listing is
 # written only once every set has passed.
 HANDOFF_CHECKS = netlist supply_netlist placement $(addprefix timing_,$(HANDOFF_VIEWS)) \
+	$(addprefix constraints_,$(HANDOFF_MODES)) $(addprefix budgets_,$(HANDOFF_MODES)) \
 	$(addprefix model_,$(HANDOFF_VIEWS)) summary
+HANDOFF_ALONE_LIBS = $(LIB_SLOW) $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM_CELL)_TT_1p8V_25C.lib
 HANDOFF_CHECK_ENV = HANDOFF_DIR=$(HANDOFF) HANDOFF_DEF=$(FLOW_BUILD)/final.def \
-	HANDOFF_VIEWS='$(HANDOFF_VIEWS)' HANDOFF_FILES='$(HANDOFF_FILES)'
+	HANDOFF_VIEWS='$(HANDOFF_VIEWS)' HANDOFF_FILES='$(HANDOFF_FILES)' HANDOFF_ALONE_LIBS='$(HANDOFF_ALONE_LIBS)' \
+	HANDOFF_REAL_SDC_DIR=constraints
 
 handoff-check: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(FLOW_BUILD)/final.def flow/handoff_check.tcl flow/handoff_gds.py
 	@rm -rf $(HANDOFF_CHECK_DIR) $(HANDOFF)/listing.txt
@@ -172,3 +174,28 @@ handoff-check-fault: $(HANDOFF)/trk_top.lef $(HANDOFF)/trk_top.v $(HANDOFF)/trk_
 		echo "the GDS read-back passed an abstract with a renamed pin"; exit 1; fi
 	@grep -E '^fail gds: ' $(HANDOFF_FAULT_DIR)/gds.log
 	@grep -q '^fail gds: label ring_update is no pin of the abstract' $(HANDOFF_FAULT_DIR)/gds.log
+
+# The read-back of the shipped SDC must fail on a copy that sources sign-off's
+# sdc.tcl, and on one that takes the grade folder from the build tree with ..
+# as the constraints do. Each copy keeps grade/ beside it, so that only the
+# refused line can fail it.
+HANDOFF_SDC_FAULTS = tests/cases/handoff_sdc_signoff.sed tests/cases/handoff_sdc_parent.sed
+
+handoff-sdc-fault: $(addprefix $(HANDOFF)/,trk_top.v trk_top_slow.spef trk_top_func.sdc $(addprefix grade/,$(HANDOFF_GRADE))) \
+		flow/handoff_check.tcl $(HANDOFF_SDC_FAULTS)
+	@rm -rf $(HANDOFF_FAULT_DIR)/sdc
+	@for fault in $(HANDOFF_SDC_FAULTS); do \
+		case=$(HANDOFF_FAULT_DIR)/sdc/$$(basename $$fault .sed); \
+		mkdir -p $$case/grade; \
+		cp $(addprefix $(HANDOFF)/grade/,$(HANDOFF_GRADE)) $$case/grade/; \
+		sed -f $$fault $(HANDOFF)/trk_top_func.sdc > $$case/trk_top_func.sdc; \
+		cmp -s $(HANDOFF)/trk_top_func.sdc $$case/trk_top_func.sdc && { echo "$$fault changed nothing"; exit 1; }; \
+		if HANDOFF_CHECK=constraints_func HANDOFF_CHECK_DIR=$$case HANDOFF_CHECK_SDC=$$case/trk_top_func.sdc \
+			$(HANDOFF_CHECK_ENV) $(PNR) flow/handoff_check.tcl > $$case/check.log 2>&1; then \
+			echo "the read-back passed the shipped SDC as $$fault changes it"; exit 1; fi; \
+		grep -E '^fail' $$case/check.log; \
+	done
+	@grep -q '^fail trk_top_func.sdc: line 2 names /opt/signoff/sdc.tcl, outside the hand-off folder' \
+		$(HANDOFF_FAULT_DIR)/sdc/handoff_sdc_signoff/check.log
+	@grep -q '^fail trk_top_func.sdc: line [0-9]* names \.\., outside the hand-off folder' \
+		$(HANDOFF_FAULT_DIR)/sdc/handoff_sdc_parent/check.log

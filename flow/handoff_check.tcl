@@ -65,7 +65,7 @@ proc read_physical_libraries {} {
 # Each name or pattern of a query must match on its own, because a query
 # whose other patterns match would hide a misspelt one. Queries by object,
 # filter or regular expression are left to the flow's own wrapper.
-proc read_strict_sdc {path aging} {
+proc read_strict_sdc {path aging {reader read_constraints}} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename ::$query ::whole_$query
@@ -86,7 +86,7 @@ proc read_strict_sdc {path aging} {
   set ::clock_tree_built 1
   set ::AGING $aging
   set ::env(SDC_FILE) $path
-  set status [catch {read_constraints} message]
+  set status [catch {{*}$reader} message]
   foreach query $queries {
     rename ::$query {}
     rename ::whole_$query ::$query
@@ -114,6 +114,82 @@ proc arrival {pin key} {
     return {}
   }
   return $value
+}
+
+# A shipped SDC may read only files in its own folder. Every word that is an
+# absolute path or climbs with .. is refused before the file is read, and
+# every source while it is read must resolve inside the folder.
+proc refuse_outside {path} {
+  set folder [file normalize [file dirname $path]]
+  set channel [open $path]
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    foreach word [regexp -all -inline {[^\s\[\]{}"';]+} $line] {
+      if {[string match /* $word] || ".." in [file split $word]} {
+        fail "[file tail $path]: line $number names $word, outside the hand-off folder"
+      }
+    }
+  }
+  close $channel
+  rename ::source ::folder_source
+  proc ::source {args} [string map [list FOLDER $folder] {
+    set target [file normalize [lindex $args end]]
+    if {![string match FOLDER/* $target]} {
+      error "source of $target, outside FOLDER"
+    }
+    uplevel 1 [list ::folder_source {*}$args]
+  }]
+}
+
+proc allow_outside {} {
+  rename ::source {}
+  rename ::folder_source ::source
+}
+
+# the shipped netlist and parasitics at ss with the PDK's own libraries
+proc read_block_alone {} {
+  foreach library $::env(HANDOFF_ALONE_LIBS) {
+    read_liberty $library
+  }
+  read_verilog $::views/trk_top.v
+  link_design trk_top
+  read_spef $::views/trk_top_slow.spef
+}
+
+# Worst setup and hold slack of each path group and of each port group,
+# keyed "setup group core_clk" or "hold from hit_data", in ns.
+proc worst_slacks {} {
+  set found {}
+  foreach {delay side} {max setup min hold} {
+    with_output_to_variable report {report_checks -path_delay $delay -group_path_count 1 -format end -digits 4}
+    set group ""
+    foreach line [split $report \n] {
+      if {[regexp {^\S+/\S+ group (.+)$} $line -> name]} {
+        set group [string trim $name]
+      } elseif {$group ne "" && [regexp {(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> slack]} {
+        dict set found "$side group $group" $slack
+        set group ""
+      }
+    }
+  }
+  set ports {}
+  foreach port [get_ports *] {
+    set name [regsub {\[\d+\]$} [plain [get_full_name $port]] ""]
+    if {$name in {core_clk ring_clk}} continue
+    dict lappend ports [list $name [get_property $port direction]] $port
+  }
+  dict for {key members} $ports {
+    lassign $key name direction
+    set way [expr {$direction eq "input" ? "from" : "to"}]
+    foreach {delay side} {max setup min hold} {
+      set ends [find_timing_paths -$way $members -path_delay $delay -group_path_count 1 -sort_by_slack]
+      if {[llength $ends]} {
+        dict set found "$side $way $name" [format %.4f [get_property [lindex $ends 0] slack]]
+      }
+    }
+  }
+  return $found
 }
 
 switch -glob $check {
@@ -235,6 +311,81 @@ switch -glob $check {
 
     read_liberty $views/trk_top_$view.lib
     compare_ports "trk_top_$view.lib against trk_top.v" $ports [lib_pins trk_top_$view]
+  }
+
+  constraints_* {
+    # the shipped constraints alone, timed at ss, aged
+    set mode [string range $check 12 end]
+    set sdc [expr {[info exists ::env(HANDOFF_CHECK_SDC)] ? $::env(HANDOFF_CHECK_SDC) : "$views/trk_top_$mode.sdc"}]
+    read_block_alone
+    refuse_outside $sdc
+    set status [catch {read_strict_sdc $sdc aged [list read_sdc $sdc]} message]
+    allow_outside
+    if {$status} {
+      fail "[file tail $sdc]: $message"
+    } else {
+      with_output_to_variable gaps {check_setup -verbose}
+      if {[string trim $gaps] ne ""} {
+        fail "[file tail $sdc]: check_setup finds gaps: [string trim $gaps]"
+      }
+      set slacks [worst_slacks]
+      foreach clock {core_clk ring_clk} {
+        foreach side {setup hold} {
+          if {![dict exists $slacks "$side group $clock"]} {
+            fail "[file tail $sdc]: no $side path of $clock"
+          }
+        }
+      }
+      dict for {key slack} $slacks {
+        puts [format "check %s: %-24s %8.4f ns" [file tail $sdc] $key $slack]
+        if {$slack < 0} {
+          fail "[file tail $sdc]: $key slack is $slack ns"
+        }
+      }
+      set channel [open $results/constraints_$mode.txt w]
+      puts $channel $slacks
+      close $channel
+    }
+  }
+
+  budgets_* {
+    # The real constraints against the shipped ones on the same block. With
+    # ss loaded alone, as in sign-off, at_mean_arrival can take another
+    # register than the one shipped for all three corners, a few ps away.
+    set mode [string range $check 8 end]
+    set limit 0.010
+    set path $results/constraints_$mode.txt
+    if {![file exists $path]} {
+      fail "budgets: no slacks of the shipped trk_top_$mode.sdc in $path"
+    } else {
+      set channel [open $path]
+      set shipped [read $channel]
+      close $channel
+      read_block_alone
+      set sdc $::env(HANDOFF_REAL_SDC_DIR)/$mode.sdc
+      read_strict_sdc $sdc aged [list read_sdc $sdc]
+      set channel [open $views/trk_top_$mode.sdc]
+      set text [read $channel]
+      close $channel
+      foreach clock {core_clk ring_clk} {
+        regexp -- [format {-clock %s -reference_pin \[get_pins \{([^\}]+)\}} $clock] $text -> shipped_pin
+        puts "check budgets_$mode: $clock from [get_full_name [lindex [at_mean_arrival $clock] 3]] by at_mean_arrival at ss, [expr {[info exists shipped_pin] ? $shipped_pin : {no pin}}] shipped"
+        unset -nocomplain shipped_pin
+      }
+      set real [worst_slacks]
+      foreach key [lsort -unique [concat [dict keys $shipped] [dict keys $real]]] {
+        if {![dict exists $shipped $key] || ![dict exists $real $key]} {
+          fail "budgets: $key is timed with only one of trk_top_$mode.sdc and $mode.sdc"
+          continue
+        }
+        set difference [expr {[dict get $shipped $key] - [dict get $real $key]}]
+        puts [format "check budgets_%s: %-24s %8.4f ns shipped, %8.4f ns real, %+5.1f ps" \
+          $mode $key [dict get $shipped $key] [dict get $real $key] [expr {$difference * 1000}]]
+        if {abs($difference) > $limit} {
+          fail "budgets: $key differs by [format %.1f [expr {$difference * 1000}]] ps"
+        }
+      }
+    }
   }
 
   model_* {
