@@ -4,7 +4,7 @@ BACKEND_COMMON = flow/load.tcl flow/stage_common.tcl flow/clock_balance.tcl flow
 	$(ROUTER_HOOKS)
 STREAM = $(or $(PYTHON_EXE),python3) flow/stream.py
 
-.PHONY: cts route finish handoff handoff-check handoff-check-fault handoff-sdc-fault integration-tables
+.PHONY: cts route finish handoff handoff-check handoff-check-fault handoff-sdc-fault handoff-arc-fault integration-tables
 
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
@@ -125,22 +125,25 @@ $(HANDOFF)/trk_top_ss_aged.lib $(HANDOFF)/trk_top_ss_fresh.lib: $(HANDOFF)/trk_t
 $(HANDOFF)/trk_top_tt_aged.lib: $(HANDOFF)/trk_top_typical.spef
 $(HANDOFF)/trk_top_ff_fresh.lib $(HANDOFF)/trk_top_ff_aged.lib: $(HANDOFF)/trk_top_fast.spef
 $(HANDOFF)/trk_top_%.lib: $(FLOW_BUILD)/5_route.odb $(HANDOFF_MODEL_SDC) $(addprefix $(HANDOFF)/grade/,$(HANDOFF_GRADE)) \
-		flow/handoff.tcl
-	HANDOFF_VIEW=$* HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(HANDOFF_MODEL_SDC) $(PNR) flow/handoff.tcl \
-		> $(FLOW_LOGS)/handoff_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/handoff_$*.log; exit 1; }
+		flow/handoff.tcl flow/handoff_derate.py
+	HANDOFF_VIEW=$* HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_MODEL_LIB=$(FLOW_BUILD)/handoff_$*.lib \
+		$(PNR) flow/handoff.tcl > $(FLOW_LOGS)/handoff_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/handoff_$*.log; exit 1; }
+	python3 flow/handoff_derate.py $(HANDOFF)/grade/derate_$(lastword $(subst _, ,$*)).sdc $(FLOW_BUILD)/handoff_$*.lib $@.new
+	@mv $@.new $@
 
 # read-back
 # Each set of views is read in a session of its own, and the listing is
 # written only once every set has passed.
 HANDOFF_CHECKS = netlist supply_netlist placement $(addprefix timing_,$(HANDOFF_VIEWS)) \
 	$(addprefix constraints_,$(HANDOFF_MODES)) $(addprefix budgets_,$(HANDOFF_MODES)) \
-	$(addprefix model_,$(HANDOFF_VIEWS)) summary
+	$(addprefix model_,$(HANDOFF_VIEWS)) $(addprefix arc_,$(HANDOFF_VIEWS)) summary
 HANDOFF_ALONE_LIBS = $(LIB_SLOW) $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM_CELL)_TT_1p8V_25C.lib
 HANDOFF_CHECK_ENV = HANDOFF_DIR=$(HANDOFF) HANDOFF_DEF=$(FLOW_BUILD)/final.def \
 	HANDOFF_VIEWS='$(HANDOFF_VIEWS)' HANDOFF_FILES='$(HANDOFF_FILES)' HANDOFF_ALONE_LIBS='$(HANDOFF_ALONE_LIBS)' \
-	HANDOFF_REAL_SDC_DIR=constraints
+	HANDOFF_REAL_SDC_DIR=constraints HANDOFF_LAYOUT=$(FLOW_BUILD)/5_route.odb HANDOFF_MODEL_SDC=$(HANDOFF_MODEL_SDC)
 
-handoff-check: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(FLOW_BUILD)/final.def flow/handoff_check.tcl flow/handoff_gds.py
+handoff-check: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(FLOW_BUILD)/final.def $(HANDOFF_MODEL_SDC) flow/handoff_check.tcl \
+		flow/handoff_gds.py
 	@rm -rf $(HANDOFF_CHECK_DIR) $(HANDOFF)/listing.txt
 	@cd $(HANDOFF) && for file in $$(find . -type f -printf '%P\n'); do \
 		case " $(HANDOFF_FILES) " in *" $$file "*) ;; *) echo "removed $$file, which is no hand-off view"; rm -f $$file;; esac; \
@@ -199,3 +202,22 @@ handoff-sdc-fault: $(addprefix $(HANDOFF)/,trk_top.v trk_top_slow.spef trk_top_f
 		$(HANDOFF_FAULT_DIR)/sdc/handoff_sdc_signoff/check.log
 	@grep -q '^fail trk_top_func.sdc: line [0-9]* names \.\., outside the hand-off folder' \
 		$(HANDOFF_FAULT_DIR)/sdc/handoff_sdc_parent/check.log
+
+# The arc check must fail on the ss aged view with the aged derate taken out
+# of the hit_ready arcs again.
+HANDOFF_ARC_FAULT = tests/cases/handoff_arc_underated.awk
+
+handoff-arc-fault: $(HANDOFF)/trk_top_ss_aged.lib $(HANDOFF)/trk_top_slow.spef $(HANDOFF_MODEL_SDC) $(FLOW_BUILD)/5_route.odb \
+		flow/handoff_check.tcl $(HANDOFF_ARC_FAULT)
+	@rm -rf $(HANDOFF_FAULT_DIR)/arc
+	@mkdir -p $(HANDOFF_FAULT_DIR)/arc
+	awk -f $(HANDOFF_ARC_FAULT) $(HANDOFF)/trk_top_ss_aged.lib > $(HANDOFF_FAULT_DIR)/arc/trk_top_ss_aged.lib
+	@cmp -s $(HANDOFF)/trk_top_ss_aged.lib $(HANDOFF_FAULT_DIR)/arc/trk_top_ss_aged.lib && { echo "$(HANDOFF_ARC_FAULT) changed nothing"; exit 1; } || true
+	@HANDOFF_CHECK=model_ss_aged HANDOFF_CHECK_DIR=$(HANDOFF_FAULT_DIR)/arc HANDOFF_LIB=$(HANDOFF_FAULT_DIR)/arc/trk_top_ss_aged.lib \
+		$(HANDOFF_CHECK_ENV) $(PNR) flow/handoff_check.tcl > $(HANDOFF_FAULT_DIR)/arc/model.log 2>&1 \
+		|| { tail -5 $(HANDOFF_FAULT_DIR)/arc/model.log; exit 1; }
+	@if HANDOFF_CHECK=arc_ss_aged HANDOFF_CHECK_DIR=$(HANDOFF_FAULT_DIR)/arc $(HANDOFF_CHECK_ENV) $(PNR) flow/handoff_check.tcl \
+		> $(HANDOFF_FAULT_DIR)/arc/check.log 2>&1; then \
+		echo "the arc check passed a view without the aged derate on hit_ready"; exit 1; fi
+	@grep -E '^fail' $(HANDOFF_FAULT_DIR)/arc/check.log
+	@grep -q '^fail trk_top_ss_aged.lib: core_clk to hit_ready (max) is -[0-9.]* ps off the block' $(HANDOFF_FAULT_DIR)/arc/check.log

@@ -29,4 +29,6 @@ set ::env(SDC_FILE) $::env(HANDOFF_SDC)
 read_constraints
 read_spef $out/trk_top_$rc.spef
 
-write_timing_model -library_name trk_top_$view $out/trk_top_$view.lib
+# The writer leaves the derates out of the clock-to-output and clock tree
+# arcs, which are scaled after it.
+write_timing_model -library_name trk_top_$view $::env(HANDOFF_MODEL_LIB)

@@ -393,8 +393,8 @@ switch -glob $check {
     # functional periods, and its clock-to-output figures are kept for the
     # summary, which orders the corners.
     set view [string range $check 6 end]
-    set aging [lindex [split $view _] 1]
-    read_liberty $views/trk_top_$view.lib
+    set lib [expr {[info exists ::env(HANDOFF_LIB)] ? $::env(HANDOFF_LIB) : "$views/trk_top_$view.lib"}]
+    read_liberty $lib
     read_liberty $::env(SRAM_LIB)
     set buses {}
     set connections {}
@@ -429,10 +429,15 @@ switch -glob $check {
     create_clock -name core_clk -period 12.5 [get_ports core_clk]
     create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
     set_propagated_clock [all_clocks]
-    # The model carries the derates in its setup, hold and pulse-width arcs
-    # but not in its clock-to-output and clock-tree arcs, so the parent
-    # applies the grade step's cell derates to the block, as here.
-    source $views/grade/derate_$aging.sdc
+    # The view carries the mode's derates in every arc, so the parent sets
+    # none on the block. The loads are those of the functional constraints.
+    set channel [open $views/trk_top_func.sdc]
+    foreach line [split [read $channel] \n] {
+      if {[string match "set_load *" $line]} {
+        eval $line
+      }
+    }
+    close $channel
     set latest {}
     set earliest {}
     foreach pin [get_pins -of_objects [get_cells u_block] -filter "direction == output"] {
@@ -452,6 +457,59 @@ switch -glob $check {
       puts $channel "$view $earliest $latest"
       close $channel
       puts [format "check trk_top_%s.lib: clock-to-output %.3f to %.3f ns" $view $earliest $latest]
+    }
+    set channel [open $results/arcs_$view.txt w]
+    foreach name {hit_ready cand_valid} {
+      set pin [get_pins u_block/$name]
+      foreach delay {max min} {
+        set times [lmap key "arrival_${delay}_rise arrival_${delay}_fall" {arrival $pin $key}]
+        set times [lsearch -all -inline -not -exact $times {}]
+        puts $channel [list $name $delay [expr {[llength $times] ? [tcl::mathfunc::$delay {*}$times] : "none"}]]
+      }
+    }
+    close $channel
+  }
+
+  arc_* {
+    # clock-to-output of the view in its parent against the routed block with
+    # the view's own parasitics and constraints, within 20 ps
+    set view [string range $check 4 end]
+    set aging [lindex [split $view _] 1]
+    set limit 0.020
+    set path $results/arcs_$view.txt
+    if {![file exists $path]} {
+      fail "trk_top_$view.lib: no clock-to-output figures of the view in $path"
+    } else {
+      lassign [view_corner $view] library rc
+      read_physical_libraries
+      read_liberty $library
+      read_liberty $::env(SRAM_LIB)
+      read_db $::env(HANDOFF_LAYOUT)
+      read_spef $views/trk_top_$rc.spef
+      read_strict_sdc $::env(HANDOFF_MODEL_SDC) $aging
+      set channel [open $path]
+      set arcs [split [string trim [read $channel]] \n]
+      close $channel
+      foreach arc $arcs {
+        lassign $arc name delay modelled
+        set times {}
+        foreach edge {-rise_to -fall_to} {
+          foreach end [find_timing_paths $edge [get_ports $name] -path_delay $delay] {
+            lappend times [get_property $end arrival]
+          }
+        }
+        if {![llength $times] || ![string is double -strict $modelled]} {
+          fail "trk_top_$view.lib: core_clk to $name ($delay) is not timed in both the block and the view"
+          continue
+        }
+        set block [tcl::mathfunc::$delay {*}$times]
+        set difference [expr {$modelled - $block}]
+        puts [format "check trk_top_%s.lib: core_clk to %-10s %s %7.4f ns in the view, %7.4f ns in the block, %+5.1f ps" \
+          $view $name $delay $modelled $block [expr {$difference * 1000}]]
+        if {abs($difference) > $limit} {
+          fail "trk_top_$view.lib: core_clk to $name ($delay) is [format %+.1f [expr {$difference * 1000}]] ps off the block"
+        }
+      }
     }
   }
 
