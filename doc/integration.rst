@@ -78,21 +78,122 @@ The read-back passed, and ``listing.txt`` lists 21 files, 214 MB in all.
 
 Each Liberty view is written with its corner alone, from the routed layout
 with the clock tree propagated, so its arcs are referred to the clock pins
-and hold the block's insertion delay. The views carry the derates in the
-block's setup, hold and pulse-width arcs, but not in its clock-to-output arcs,
-which include the clock tree. The parent therefore applies the grade step's
-cell derates (``grade/derate_aged.sdc`` or ``grade/derate_fresh.sdc``) to
-the block instance, as the read-back does. Paths through the SRAMs rest on
-the SRAM's typical view (see SRAM timing).
+and hold the block's insertion delay. Paths through the SRAMs rest on the
+SRAM's typical view (see SRAM timing).
 
-The SDC files read the derates and limits from ``grade/`` beside them. Both
-also source sign-off's helper (``/opt/signoff/sdc.tcl``) by its absolute
-path for ``at_mean_arrival``, which sets every port budget, and the helper is
-not a hand-off view. A parent that reads the SDC files needs that file at
-that path, or a procedure ``at_mean_arrival`` of its own that returns the
-clock and the reference register for the port delays (see Clocks). The
-files also name ``sky130_fd_sc_hd`` cells as port drivers, and they read the
-aged derates unless ``AGING`` is set to ``fresh``.
+Shipped constraints
+~~~~~~~~~~~~~~~~~~~
+
+``trk_top_func.sdc`` and ``trk_top_shift.sdc`` are the project's
+constraints with two changes, made by ``flow/handoff_sdc.tcl``. They read
+the derates and limits from ``grade/`` beside them, and every port budget
+names its reference register instead of calling sign-off's
+``at_mean_arrival``. Neither file reads anything outside the hand-off folder.
+
+``at_mean_arrival`` is evaluated once for each mode, with the real
+constraints on the routed database and the slow, typical and fast parasitics
+loaded at ss, tt and ff, aged. It takes the register whose clock arrival,
+midway between early and late, lies nearest the mean over the clock's
+registers at every corner loaded, with the SRAMs and clock gates left out.
+The result is written as ``-clock CLOCK -reference_pin [get_pins {PIN}]``,
+under a comment that names the register and the means. Both modes take the
+same registers.
+
+.. table:: Reference registers of the port budgets, both modes
+
+   ============  ======================================  ===========================
+   Clock         Register (clock pin ``CLK``)            Mean at ss, tt, ff, aged
+   ============  ======================================  ===========================
+   ``core_clk``  ``u_peak.older_row[0]$_DFF_P_``         3.302, 1.806, 1.213 ns
+   ``ring_clk``  ``u_ring.segment[0]$_DFF_PN0_``         2.341, 1.310, 0.869 ns
+   ============  ======================================  ===========================
+
+These means are taken by the router's timer. They lie 6 to 9 ps from
+sign-off's figures in Clocks at ss, and up to 41 ps at tt and ff, for a
+cause that has not been measured.
+
+The parent sets ``clock_tree_built`` to 1 before it reads either file, or the
+clocks stay ideal, and sets ``AGING`` to ``fresh`` for the fresh derates. The
+files name ``sky130_fd_sc_hd`` cells as port drivers, so the PDK's library
+must be loaded. The reference pins are names of the block's netlist, and a
+parent that times the block flat puts the block's instance path in front of
+them. A parent that places the block by its Liberty views does not read these
+files.
+
+The read-back times each file alone (``constraints_func`` and
+``constraints_shift``) with the shipped netlist, the slow parasitics, the
+PDK's ss Liberty and its own SRAM view, at ss, aged. It fails on any word of
+the file that is an absolute path or contains ``..``, on any ``source`` that
+leaves the folder, on an object query that matches nothing, on a gap that
+``check_setup`` reports and on a negative slack. ``make handoff-sdc-fault``
+must see it fail on a copy that sources sign-off's ``sdc.tcl`` again and on a
+copy that takes the grade folder from the build tree.
+
+``budgets_func`` and ``budgets_shift`` then time the same block with the real
+constraints, whose ``at_mean_arrival`` sees ss alone, as in sign-off, and
+compare the worst setup and hold slack of every path group and port group.
+The limit is 10 ps. At ss alone ``at_mean_arrival`` takes
+``gen_bank[4].u_bank.scan_target[2]$_DFF_P_`` for ``core_clk``, whose clock
+arrives 3.3 ps earlier (early) and 7.1 ps earlier (late) than that of the
+shipped register. The ``ring_clk`` register is the same.
+
+.. table:: Shipped against real constraints at ss, aged, both modes (shipped minus real)
+
+   ============================================  ==========  ==========
+   Paths                                         Setup       Hold
+   ============================================  ==========  ==========
+   inputs on ``core_clk``, ``core_rst_n``        -7.1 ps     +3.3 ps
+   outputs on ``core_clk``                       +3.3 ps     -7.1 ps
+   ports on ``ring_clk``                         0           0
+   path groups ``core_clk`` and ``ring_clk``     0           0
+   ============================================  ==========  ==========
+
+Derates in the timing views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every view carries the derates of its mode, so the parent sets none on the
+block instance. The timing model writer puts the derates into the check
+and pulse-width arcs only, and writes the clock-to-output and
+clock tree arcs without them whatever derate is set. A late cell derate of
+2.0 left those tables unchanged. ``flow/handoff_derate.py`` therefore scales
+the delay tables of every clock-to-output arc and of the clock tree arcs by
+the cell derate of the mode in ``grade/``. The late tables take the late
+derate and the early ones 0.95. Transitions are not scaled.
+
+===========  ===========  ============
+Views        Late         Early
+===========  ===========  ============
+aged         1.113        0.95
+fresh        1.05         0.95
+===========  ===========  ============
+
+The factor is the cell derate, while the wires of the routed block are
+derated by 1.05 late. The port paths run almost entirely through cells, and
+the read-back bounds the error. Each view is placed in a parent of its own
+with the loads of the functional constraints and the clocks at zero
+transition, as it was written, and its arrival at ``hit_ready`` and
+``cand_valid``, late and early, is compared with the routed database timed
+with the same parasitics and constraints at the view's corner
+(``arc_ss_aged`` and the others). The limit is 20 ps.
+
+.. table:: View minus routed block, ``core_clk`` to the output
+
+   ============  ==============  ==============  ===============  ===============
+   View          ``hit_ready``   ``hit_ready``   ``cand_valid``   ``cand_valid``
+                 late            early           late             early
+   ============  ==============  ==============  ===============  ===============
+   ss aged       +9.9 ps         -4.3 ps         +5.1 ps          -5.7 ps
+   ss fresh      +4.2 ps         -4.3 ps         +1.0 ps          -5.7 ps
+   tt aged       +4.1 ps         -3.2 ps         +3.1 ps          -2.6 ps
+   ff fresh      -0.1 ps         -0.6 ps         0.0 ps           -1.5 ps
+   ff aged       +3.3 ps         -0.6 ps         +2.6 ps          -1.5 ps
+   ============  ==============  ==============  ===============  ===============
+
+With the derate taken out of the ``hit_ready`` arcs of the ss aged view, the
+check fails by -519.0 ps late and +222.8 ps early (``make
+handoff-arc-fault``). Only the zero clock transition and the loads of the
+constraints are compared. The clock tree arcs are scaled alike but not
+compared with the routed block.
 
 Pins
 ----
