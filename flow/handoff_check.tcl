@@ -65,7 +65,7 @@ proc read_physical_libraries {} {
 # Each name or pattern of a query must match on its own, because a query
 # whose other patterns match would hide a misspelt one. Queries by object,
 # filter or regular expression are left to the flow's own wrapper.
-proc read_strict_sdc {path aging} {
+proc read_strict_sdc {path aging {reader read_constraints}} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename ::$query ::whole_$query
@@ -86,7 +86,7 @@ proc read_strict_sdc {path aging} {
   set ::clock_tree_built 1
   set ::AGING $aging
   set ::env(SDC_FILE) $path
-  set status [catch {read_constraints} message]
+  set status [catch {{*}$reader} message]
   foreach query $queries {
     rename ::$query {}
     rename ::whole_$query ::$query
@@ -114,6 +114,82 @@ proc arrival {pin key} {
     return {}
   }
   return $value
+}
+
+# A shipped SDC may read only files in its own folder. Every word that is an
+# absolute path or climbs with .. is refused before the file is read, and
+# every source while it is read must resolve inside the folder.
+proc refuse_outside {path} {
+  set folder [file normalize [file dirname $path]]
+  set channel [open $path]
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    foreach word [regexp -all -inline {[^\s\[\]{}"';]+} $line] {
+      if {[string match /* $word] || ".." in [file split $word]} {
+        fail "[file tail $path]: line $number names $word, outside the hand-off folder"
+      }
+    }
+  }
+  close $channel
+  rename ::source ::folder_source
+  proc ::source {args} [string map [list FOLDER $folder] {
+    set target [file normalize [lindex $args end]]
+    if {![string match FOLDER/* $target]} {
+      error "source of $target, outside FOLDER"
+    }
+    uplevel 1 [list ::folder_source {*}$args]
+  }]
+}
+
+proc allow_outside {} {
+  rename ::source {}
+  rename ::folder_source ::source
+}
+
+# the shipped netlist and parasitics at ss with the PDK's own libraries
+proc read_block_alone {} {
+  foreach library $::env(HANDOFF_ALONE_LIBS) {
+    read_liberty $library
+  }
+  read_verilog $::views/trk_top.v
+  link_design trk_top
+  read_spef $::views/trk_top_slow.spef
+}
+
+# Worst setup and hold slack of each path group and of each port group,
+# keyed "setup group core_clk" or "hold from hit_data", in ns.
+proc worst_slacks {} {
+  set found {}
+  foreach {delay side} {max setup min hold} {
+    with_output_to_variable report {report_checks -path_delay $delay -group_path_count 1 -format end -digits 4}
+    set group ""
+    foreach line [split $report \n] {
+      if {[regexp {^\S+/\S+ group (.+)$} $line -> name]} {
+        set group [string trim $name]
+      } elseif {$group ne "" && [regexp {(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> slack]} {
+        dict set found "$side group $group" $slack
+        set group ""
+      }
+    }
+  }
+  set ports {}
+  foreach port [get_ports *] {
+    set name [regsub {\[\d+\]$} [plain [get_full_name $port]] ""]
+    if {$name in {core_clk ring_clk}} continue
+    dict lappend ports [list $name [get_property $port direction]] $port
+  }
+  dict for {key members} $ports {
+    lassign $key name direction
+    set way [expr {$direction eq "input" ? "from" : "to"}]
+    foreach {delay side} {max setup min hold} {
+      set ends [find_timing_paths -$way $members -path_delay $delay -group_path_count 1 -sort_by_slack]
+      if {[llength $ends]} {
+        dict set found "$side $way $name" [format %.4f [get_property [lindex $ends 0] slack]]
+      }
+    }
+  }
+  return $found
 }
 
 switch -glob $check {
@@ -237,13 +313,88 @@ switch -glob $check {
     compare_ports "trk_top_$view.lib against trk_top.v" $ports [lib_pins trk_top_$view]
   }
 
+  constraints_* {
+    # the shipped constraints alone, timed at ss, aged
+    set mode [string range $check 12 end]
+    set sdc [expr {[info exists ::env(HANDOFF_CHECK_SDC)] ? $::env(HANDOFF_CHECK_SDC) : "$views/trk_top_$mode.sdc"}]
+    read_block_alone
+    refuse_outside $sdc
+    set status [catch {read_strict_sdc $sdc aged [list read_sdc $sdc]} message]
+    allow_outside
+    if {$status} {
+      fail "[file tail $sdc]: $message"
+    } else {
+      with_output_to_variable gaps {check_setup -verbose}
+      if {[string trim $gaps] ne ""} {
+        fail "[file tail $sdc]: check_setup finds gaps: [string trim $gaps]"
+      }
+      set slacks [worst_slacks]
+      foreach clock {core_clk ring_clk} {
+        foreach side {setup hold} {
+          if {![dict exists $slacks "$side group $clock"]} {
+            fail "[file tail $sdc]: no $side path of $clock"
+          }
+        }
+      }
+      dict for {key slack} $slacks {
+        puts [format "check %s: %-24s %8.4f ns" [file tail $sdc] $key $slack]
+        if {$slack < 0} {
+          fail "[file tail $sdc]: $key slack is $slack ns"
+        }
+      }
+      set channel [open $results/constraints_$mode.txt w]
+      puts $channel $slacks
+      close $channel
+    }
+  }
+
+  budgets_* {
+    # The real constraints against the shipped ones on the same block. With
+    # ss loaded alone, as in sign-off, at_mean_arrival can take another
+    # register than the one shipped for all three corners, a few ps away.
+    set mode [string range $check 8 end]
+    set limit 0.010
+    set path $results/constraints_$mode.txt
+    if {![file exists $path]} {
+      fail "budgets: no slacks of the shipped trk_top_$mode.sdc in $path"
+    } else {
+      set channel [open $path]
+      set shipped [read $channel]
+      close $channel
+      read_block_alone
+      set sdc $::env(HANDOFF_REAL_SDC_DIR)/$mode.sdc
+      read_strict_sdc $sdc aged [list read_sdc $sdc]
+      set channel [open $views/trk_top_$mode.sdc]
+      set text [read $channel]
+      close $channel
+      foreach clock {core_clk ring_clk} {
+        regexp -- [format {-clock %s -reference_pin \[get_pins \{([^\}]+)\}} $clock] $text -> shipped_pin
+        puts "check budgets_$mode: $clock from [get_full_name [lindex [at_mean_arrival $clock] 3]] by at_mean_arrival at ss, [expr {[info exists shipped_pin] ? $shipped_pin : {no pin}}] shipped"
+        unset -nocomplain shipped_pin
+      }
+      set real [worst_slacks]
+      foreach key [lsort -unique [concat [dict keys $shipped] [dict keys $real]]] {
+        if {![dict exists $shipped $key] || ![dict exists $real $key]} {
+          fail "budgets: $key is timed with only one of trk_top_$mode.sdc and $mode.sdc"
+          continue
+        }
+        set difference [expr {[dict get $shipped $key] - [dict get $real $key]}]
+        puts [format "check budgets_%s: %-24s %8.4f ns shipped, %8.4f ns real, %+5.1f ps" \
+          $mode $key [dict get $shipped $key] [dict get $real $key] [expr {$difference * 1000}]]
+        if {abs($difference) > $limit} {
+          fail "budgets: $key differs by [format %.1f [expr {$difference * 1000}]] ps"
+        }
+      }
+    }
+  }
+
   model_* {
     # The timing view is placed in a parent of its own with ideal clocks at the
     # functional periods, and its clock-to-output figures are kept for the
     # summary, which orders the corners.
     set view [string range $check 6 end]
-    set aging [lindex [split $view _] 1]
-    read_liberty $views/trk_top_$view.lib
+    set lib [expr {[info exists ::env(HANDOFF_LIB)] ? $::env(HANDOFF_LIB) : "$views/trk_top_$view.lib"}]
+    read_liberty $lib
     read_liberty $::env(SRAM_LIB)
     set buses {}
     set connections {}
@@ -278,10 +429,15 @@ switch -glob $check {
     create_clock -name core_clk -period 12.5 [get_ports core_clk]
     create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
     set_propagated_clock [all_clocks]
-    # The model carries the derates in its setup, hold and pulse-width arcs
-    # but not in its clock-to-output and clock-tree arcs, so the parent
-    # applies the grade step's cell derates to the block, as here.
-    source $views/grade/derate_$aging.sdc
+    # The view carries the mode's derates in every arc, so the parent sets
+    # none on the block. The loads are those of the functional constraints.
+    set channel [open $views/trk_top_func.sdc]
+    foreach line [split [read $channel] \n] {
+      if {[string match "set_load *" $line]} {
+        eval $line
+      }
+    }
+    close $channel
     set latest {}
     set earliest {}
     foreach pin [get_pins -of_objects [get_cells u_block] -filter "direction == output"] {
@@ -301,6 +457,59 @@ switch -glob $check {
       puts $channel "$view $earliest $latest"
       close $channel
       puts [format "check trk_top_%s.lib: clock-to-output %.3f to %.3f ns" $view $earliest $latest]
+    }
+    set channel [open $results/arcs_$view.txt w]
+    foreach name {hit_ready cand_valid} {
+      set pin [get_pins u_block/$name]
+      foreach delay {max min} {
+        set times [lmap key "arrival_${delay}_rise arrival_${delay}_fall" {arrival $pin $key}]
+        set times [lsearch -all -inline -not -exact $times {}]
+        puts $channel [list $name $delay [expr {[llength $times] ? [tcl::mathfunc::$delay {*}$times] : "none"}]]
+      }
+    }
+    close $channel
+  }
+
+  arc_* {
+    # clock-to-output of the view in its parent against the routed block with
+    # the view's own parasitics and constraints, within 20 ps
+    set view [string range $check 4 end]
+    set aging [lindex [split $view _] 1]
+    set limit 0.020
+    set path $results/arcs_$view.txt
+    if {![file exists $path]} {
+      fail "trk_top_$view.lib: no clock-to-output figures of the view in $path"
+    } else {
+      lassign [view_corner $view] library rc
+      read_physical_libraries
+      read_liberty $library
+      read_liberty $::env(SRAM_LIB)
+      read_db $::env(HANDOFF_LAYOUT)
+      read_spef $views/trk_top_$rc.spef
+      read_strict_sdc $::env(HANDOFF_MODEL_SDC) $aging
+      set channel [open $path]
+      set arcs [split [string trim [read $channel]] \n]
+      close $channel
+      foreach arc $arcs {
+        lassign $arc name delay modelled
+        set times {}
+        foreach edge {-rise_to -fall_to} {
+          foreach end [find_timing_paths $edge [get_ports $name] -path_delay $delay] {
+            lappend times [get_property $end arrival]
+          }
+        }
+        if {![llength $times] || ![string is double -strict $modelled]} {
+          fail "trk_top_$view.lib: core_clk to $name ($delay) is not timed in both the block and the view"
+          continue
+        }
+        set block [tcl::mathfunc::$delay {*}$times]
+        set difference [expr {$modelled - $block}]
+        puts [format "check trk_top_%s.lib: core_clk to %-10s %s %7.4f ns in the view, %7.4f ns in the block, %+5.1f ps" \
+          $view $name $delay $modelled $block [expr {$difference * 1000}]]
+        if {abs($difference) > $limit} {
+          fail "trk_top_$view.lib: core_clk to $name ($delay) is [format %+.1f [expr {$difference * 1000}]] ps off the block"
+        }
+      }
     }
   }
 
