@@ -11,7 +11,7 @@ BASE_SUMS = release/1.0/sources.md5
 
 base-sources: $(BASE_SOURCES)/design.json
 
-$(BASE_SOURCES)/design.json: $(BASE_PATCH) $(BASE_SUMS) tests/faults/table_phase_async_reset.patch $(shell find $(BASE_SCOPE) -type f)
+$(BASE_SOURCES)/design.json: $(BASE_PATCH) $(BASE_SUMS) $(shell find $(BASE_SCOPE) -type f)
 	rm -rf $(BASE_SOURCES).new && mkdir -p $(BASE_SOURCES).new
 	cp -r $(BASE_SCOPE) $(BASE_SOURCES).new/
 	if grep -q '^diff ' $(BASE_PATCH); then patch -s -p1 -d $(BASE_SOURCES).new < $(BASE_PATCH); fi
@@ -20,9 +20,6 @@ $(BASE_SOURCES)/design.json: $(BASE_PATCH) $(BASE_SUMS) tests/faults/table_phase
 		|| { echo "the patched sources are not those of release 1.0"; exit 1; }
 	cd $(BASE_SOURCES).new && test "$$(find $(BASE_SCOPE) -type f | sort)" = "$$(grep -v '^#' $(abspath $(BASE_SUMS)) | cut -c35- | sort)" \
 		|| { echo "the patched sources hold files that release 1.0 has not"; exit 1; }
-	mkdir -p $(BASE_SOURCES).new/faults
-	sed -e 's#\([ab]\)/rtl/#\1/$(BASE_SOURCES)/rtl/#g' \
-		tests/faults/table_phase_async_reset.patch > $(BASE_SOURCES).new/faults/table_phase_async_reset.patch
 	python3 flow/base_design.py $(BASE_SOURCES).new/design.json $(BASE_SOURCES) > $(BASE_SOURCES).new/design.json.new
 	mv $(BASE_SOURCES).new/design.json.new $(BASE_SOURCES).new/design.json
 	rm -rf $(BASE_SOURCES) && mv $(BASE_SOURCES).new $(BASE_SOURCES)

@@ -14,3 +14,18 @@ trk_top,setup_slack_ns,1.22821
 trk_top,synth_cells,15048
 trk_top,timed_endpoints,45020
 trk_top,wire_length_um,1.68409e+06
+trk_top_1_0,bench_cycles_per_hit,4
+trk_top_1_0,bench_latency_cycles,543
+trk_top_1_0,cell_area_um2,275841
+trk_top_1_0,core_area_um2,6.85362e+06
+trk_top_1_0,die_area_um2,6.96708e+06
+trk_top_1_0,excepted_endpoints,1160
+trk_top_1_0,exceptions,18
+trk_top_1_0,hold_slack_ns,0.061432
+trk_top_1_0,max_delays_ns,62.5
+trk_top_1_0,period_ns,12.5
+trk_top_1_0,power_mw,93.885
+trk_top_1_0,setup_slack_ns,1.22821
+trk_top_1_0,synth_cells,15048
+trk_top_1_0,timed_endpoints,45020
+trk_top_1_0,wire_length_um,1.68409e+06

@@ -83,5 +83,5 @@ says = "is looser than the kit's"
 # table pins under a core reset
 [[fault]]
 name = "table_phase_async_reset"
-patch = "build/r1.0/src/faults/table_phase_async_reset.patch"
+patch = "release/1.0/faults/table_phase_async_reset.patch"
 fails = "bench"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# writes sources.patch and sources.md5 beside this script from the release-1.0 commit
+# writes sources.patch, sources.md5 and the faults of release 1.0 beside this script from its commit
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -21,3 +21,10 @@ git diff --quiet HEAD -- "${scope[@]}" || { echo "commit the sources first: the 
         echo "$(git show "$release:$path" | md5sum | cut -d' ' -f1)  $path"
     done
 } > $here/sources.md5
+
+# the bench fault of release 1.0, moved to the sources that make base-sources writes
+mkdir -p $here/faults
+git show "$release:tests/faults/table_phase_async_reset.patch" \
+    | sed -e 's#\([ab]\)/rtl/#\1/build/r1.0/src/rtl/#g' \
+        -e "2a written by $here/generate.sh from the fault of release 1.0, for its sources in build/r1.0/src" \
+    > $here/faults/table_phase_async_reset.patch
