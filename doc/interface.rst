@@ -154,7 +154,8 @@ high at most in one cycle of every four (phase 3 of the specification's
 schedule), and only when the core is out of reset, the clearing sweep is done
 and enable is set. A word with ``last`` is taken only when the release rule of
 the specification allows it. Otherwise ``hit_ready`` stays low while that word
-is presented, and the source keeps presenting it.
+is presented, and the source keeps presenting it. A hit of a sector that
+``sector_mask`` masks is taken and paced in the same way.
 
 Candidate stream
 ----------------
@@ -164,10 +165,10 @@ A candidate is transferred at a rising edge of ``core_clk`` at which
 stays high, with ``cand_data`` unchanged, until the word is transferred.
 ``cand_valid`` is low during a core reset.
 
-Every event whose last hit was transferred gives at least one word and at most
-8. Events leave in the order of their last hits, the words of an event are
-contiguous and leave in the specification's peak order, and only the final word
-of an event has last = 1. With ``cand_ready`` held low, no word is lost and no
+Every event whose last hit was transferred, masked or not, gives at least one
+word and at most 8. Events leave in the order of their last hits, the words of
+an event are contiguous and leave in the specification's peak order, and only
+the final word of an event has last = 1. With ``cand_ready`` held low, no word is lost and no
 word is reordered.
 
 Register ring
@@ -279,7 +280,21 @@ Spaces and registers
      - ro
      - status: enable, a copy of control bit 0
    * - 2
-     - 5 to 2047
+     - 5
+     - 15:0
+     - 0
+     - rw
+     - ``sector_mask``, bit n masks the hits of sector n, applied from the
+       first hit of the next event
+   * - 2
+     - 6
+     - 31:0
+     - 0
+     - rw
+     - ``masked_hits``, the number of masked hits, holds at 2^32 - 1; a
+       write of any value clears it
+   * - 2
+     - 7 to 2047
      -
      -
      -
@@ -295,7 +310,8 @@ Table spaces use address bits 8:0 and ignore bits 10:9. Registers decode all
 11 address bits. Unused bits read 0, and writes to status are ignored. The
 table contents are undefined after power-up and no reset changes them, so every
 table word that a hit can address must be written before enable is set. The
-configuration registers are cleared by a core reset and not by a ring reset.
+configuration registers, ``sector_mask`` and ``masked_hits`` included, are
+cleared by a core reset and not by a ring reset.
 
 Ring accesses to a table use its port 0 at the edges that end phases 1 and 3
 only. A table word read over the ring is the table word at that edge.
@@ -347,6 +363,13 @@ Requests that meet
      - The order is free, and candidates of that event can use either value.
        The configuration is written while enable is 0 and the block holds no
        event.
+   * - Write of ``sector_mask`` while an event is transferred
+     - The event keeps the mask that stood at its first hit, and the new mask
+       applies from the first hit of the next event, back-to-back events
+       included.
+   * - Write to ``masked_hits`` and a masked hit counted at one edge
+     - The count is cleared and the hit counted after the clear, so it reads
+       1.
    * - Write of enable = 0 while hits arrive
      - ``hit_ready`` falls from the next phase 3 that is decided after the
        write. The presented word waits, events already complete are scanned
@@ -400,6 +423,6 @@ Integration notes
   read is followed by a nop (or any command) to fetch its word.
 * After power-up the tables and registers are loaded and then enable is
   set. A core reset keeps the tables and clears the registers, so after it
-  only the threshold, the two slopes and enable are written again, together
-  with any table write that was answered 00.
+  only the threshold, the two slopes, the sector mask and enable are written
+  again, together with any table write that was answered 00.
 * ``core_clk`` must run during and after a core reset for the sweep to finish.

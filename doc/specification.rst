@@ -50,8 +50,9 @@ Units
      - Planned cells
    * - ``trk_input``
      - Input register of the hit stream. Issues each hit as a left update and
-       a right update, tags both with the half that the event fills and
-       applies the release rule to words that carry ``last``.
+       a right update, tags both with the half that the event fills, drops
+       the hits of masked sectors and applies the release rule to words that
+       carry ``last``.
      - none
      - 500
    * - ``trk_lookup``
@@ -166,6 +167,42 @@ Bits     Field        Meaning
 
 An event without a peak gives exactly one word with its tag, last = 1 and every
 other field 0.
+
+Sector mask
+-----------
+
+A chamber sector that has died or turned noisy is left out of the trigger by
+its bit of ``sector_mask`` (space 2, address 5 of the register ring), one bit
+for each sector number of the hit word. A hit whose sector bit is set is
+masked. It is transferred as any other hit is, with the same ``hit_ready``
+behaviour and pacing, and it counts as a hit of its event for the release
+rule and for the full-rate length of 129 hits. It issues neither update and
+adds nothing to any cell. Its ``last`` still ends the event, which is then
+scanned as usual. An event whose hits are all masked, such as a one-hit event
+in a masked sector, gives the one found = 0 word of an event without a peak,
+with the usual latency of that word (section Latency).
+
+Each hit is judged once, at its transfer edge E0, and the decision travels
+with the hit as its half does. The first hit of an event is judged against
+``sector_mask`` as it stands at that edge, and ``trk_input`` keeps that value
+(``event_mask``) for the later hits of the event. A write of ``sector_mask``
+during an event therefore applies from the first hit of the next one, so no
+event is partly masked. This holds for back-to-back events too, because the
+last hit of one event is judged at its own transfer edge and not when its
+updates reach the banks. Ring writes load the register at an edge that ends
+an even phase, and transfers end phase 3, so a write and a transfer never
+fall on one edge.
+
+Masked hits are counted in ``masked_hits`` (space 2, address 6), 32 bits,
+which holds at 2^32 - 1. The count is raised at the edge after the masked
+hit's transfer. A ring
+write of any value to address 6 clears it. A hit counted at the edge of the
+clear is counted after it, so the count is then 1. At one masked hit every
+four cycles the count reaches its ceiling after about 215 s.
+
+The mask and the count change neither the schedule nor the limits: one hit
+every four cycles for events of 129 hits or more, the release rule, and a
+latency of at most 560 cycles from the last hit's transfer.
 
 Schedule
 --------
@@ -422,7 +459,8 @@ core flop is reset asynchronously. Both groups leave reset together, and the
 core acts from the fourth ``core_clk`` edge after ``core_rst_n`` rises.
 
 A core reset alone clears the pipelines, the half and phase counters, the peak
-and output queues and the configuration registers, enable included. After its
+and output queues and the configuration registers, enable, ``sector_mask`` and
+``masked_hits`` included, and the next hit is the first of an event. After its
 release every bank is swept to zero (512 cycles). ``hit_ready`` stays low until
 the sweep is done and a write of enable = 1 that the ring sent after the reset
 has been executed. The table contents are kept. Every event still in the block
@@ -444,7 +482,8 @@ A ring reset alone clears the ring node (segment, request and state). A command
 in flight is executed once if the core had already seen its request, and not at
 all otherwise. Its response is lost, and the first update after the reset
 returns status 00 if it keeps the ring's minimum spacing from the release. The
-core keeps its configuration and goes on running.
+core keeps its configuration, the sector mask and the masked-hit count, and goes
+on running.
 
 Only the request, acknowledge and state registers of the handshake are reset.
 The command register in the ring domain, and the read-data register and the
