@@ -5,6 +5,7 @@ package trk_model_pkg;
   localparam int MAX_PEAKS = 8;
   localparam int COUNT_LIMIT = 127;
   localparam int NO_UPDATE = -32;
+  localparam bit [31:0] COUNT_CEILING = 32'hffff_ffff;
 
   typedef struct {
     int cell_index;
@@ -92,6 +93,10 @@ package trk_model_pkg;
     int threshold;
     int curvature_slope;
     int projection_slope;
+    bit [15:0] sector_mask;
+    bit [15:0] event_mask;
+    bit event_open;
+    bit [31:0] masked_hits;
 
     int count[MAX_COLUMNS][CELLS];
     int sum_x[MAX_COLUMNS][CELLS];
@@ -102,6 +107,7 @@ package trk_model_pkg;
       threshold = 0;
       curvature_slope = 0;
       projection_slope = 0;
+      core_reset();
       foreach (table_low[i]) begin
         table_low[i] = 32'h8080_8080;
         table_high[i] = 32'h8080_8080;
@@ -128,6 +134,39 @@ package trk_model_pkg;
 
     function void set_projection_slope(bit [31:0] value);
       projection_slope = int'($signed(value[7:0]));
+    endfunction
+
+    function void set_sector_mask(bit [31:0] value);
+      sector_mask = value[15:0];
+    endfunction
+
+    // a write to masked_hits clears it; a hit counted at the same edge is counted after the clear
+    function void clear_masked_hits(bit counted_at_clear);
+      masked_hits = {31'b0, counted_at_clear};
+    endfunction
+
+    // what a core reset clears besides the threshold and slopes; a ring reset clears none of it
+    function void core_reset();
+      sector_mask = '0;
+      event_mask = '0;
+      event_open = 1'b0;
+      masked_hits = '0;
+    endfunction
+
+    // sector mask, judged once for each hit at its transfer: the first hit of an event against
+    // sector_mask, the later ones against the mask that the first hit latched; returns 1 if masked
+    // and leaves the count to the caller
+    function bit take_hit(bit [23:0] hit);
+      bit masked;
+      masked = event_open ? event_mask[hit_sector(hit)] : sector_mask[hit_sector(hit)];
+      if (!event_open) event_mask = sector_mask;
+      event_open = !hit_last(hit);
+      return masked;
+    endfunction
+
+    // raised at the edge after a masked hit's transfer
+    function void count_masked_hit();
+      if (masked_hits != COUNT_CEILING) masked_hits++;
     endfunction
 
     function bit [7:0] entry(bit side, int wire_index, int bin, int column);
@@ -260,6 +299,23 @@ package trk_model_pkg;
       clear();
       foreach (hits[i]) add_hit(hits[i]);
       finish_event(hit_tag(hits[hits.size()-1]), words);
+    endfunction
+
+    // the unmasked hits of an event, with the tag of its last hit, which may be masked
+    function void run_kept(bit [23:0] kept[$], bit [10:0] tag, ref bit [31:0] words[$]);
+      clear();
+      foreach (kept[i]) add_hit(kept[i]);
+      finish_event(tag, words);
+    endfunction
+
+    // a whole event through the sector mask as it stands now
+    function void run_masked_event(bit [23:0] hits[$], ref bit [31:0] words[$]);
+      bit [23:0] kept[$];
+      foreach (hits[i]) begin
+        if (take_hit(hits[i])) count_masked_hit();
+        else kept.push_back(hits[i]);
+      end
+      run_kept(kept, hit_tag(hits[hits.size()-1]), words);
     endfunction
   endclass
 

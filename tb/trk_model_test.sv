@@ -25,6 +25,13 @@ module trk_model_test;
     end
   endfunction
 
+  function automatic void expect_count(string name, trk_model model, bit [31:0] expected);
+    if (model.masked_hits !== expected) begin
+      $display("BENCH FAIL %s: masked_hits %0d, expected %0d", name, model.masked_hits, expected);
+      errors++;
+    end
+  endfunction
+
   function automatic void repeat_hit(ref bit [23:0] hits[$], input int times, int sector, int wire_index, int bin,
                                      bit [10:0] tag);
     for (int i = 0; i < times; i++) hits.push_back(make_hit(sector, wire_index, bin, tag, i == times - 1));
@@ -270,6 +277,64 @@ module trk_model_test;
     model.run_event(hits, words);
     expected = '{make_candidate(11'd405, 0, 1, 413, 14, 0), make_candidate(11'd405, 1, 1, 415, 26, 0)};
     expect_words("V", words, expected);
+
+    // sector mask: the single cell_index event again, its sector masked
+    model = new();
+    hits.delete();
+    set_byte(model, 0, 10, 0, 0, make_entry(0, 3));
+    model.set_threshold(3);
+    model.set_sector_mask(32'h0000_0002);
+    repeat_hit(hits, 5, 0, 10, 0, 11'd17);
+    model.run_masked_event(hits, words);
+    expected = '{make_candidate(11'd17, 1, 1, 547, 4, 0)};
+    expect_words("other sector masked", words, expected);
+    model.set_sector_mask(32'hffff_0001);
+    model.run_masked_event(hits, words);
+    expected = '{make_candidate(11'd17, 1, 0, 0, 0, 0)};
+    expect_words("sector masked", words, expected);
+    expect_count("sector masked", model, 5);
+
+    // last hit masked: four hits of sector 0 still give the peak, with the masked hit's tag
+    hits.delete();
+    repeat (4) hits.push_back(make_hit(0, 10, 0, 11'd3, 1'b0));
+    hits.push_back(make_hit(2, 10, 0, 11'd18, 1'b1));
+    model.set_sector_mask(32'h0000_0004);
+    model.run_masked_event(hits, words);
+    expected = '{make_candidate(11'd18, 1, 1, 547, 4, 0)};
+    expect_words("last hit masked", words, expected);
+    expect_count("last hit masked", model, 6);
+
+    // a write during an event applies from the next event, either way
+    hits.delete();
+    repeat_hit(hits, 5, 0, 10, 0, 11'd19);
+    model.set_sector_mask(32'h0000_0000);
+    for (int i = 0; i < 2; i++) begin
+      bit [23:0] kept[$];
+      kept.delete();
+      foreach (hits[j]) begin
+        if (j == 2) model.set_sector_mask(i == 0 ? 32'h0000_0001 : 32'h0000_0000);
+        if (model.take_hit(hits[j])) model.count_masked_hit();
+        else kept.push_back(hits[j]);
+      end
+      model.run_kept(kept, 11'd19, words);
+      expected = '{make_candidate(11'd19, 1, 1 - i, i == 0 ? 547 : 0, i == 0 ? 4 : 0, 0)};
+      expect_words(i == 0 ? "mask set in an event" : "mask cleared in an event", words, expected);
+    end
+    expect_count("mask written in an event", model, 11);
+
+    // the count holds at its ceiling, and a clear keeps a hit counted at its edge
+    model.masked_hits = 32'hffff_fffd;
+    model.set_sector_mask(32'h0000_0001);
+    model.run_masked_event(hits, words);
+    expect_count("ceiling", model, 32'hffff_ffff);
+    model.clear_masked_hits(1'b1);
+    expect_count("clear with a hit", model, 1);
+    model.core_reset();
+    expect_count("core reset", model, 0);
+    if (model.sector_mask != 0) begin
+      $display("BENCH FAIL core reset left sector_mask at %h", model.sector_mask);
+      errors++;
+    end
 
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
