@@ -32,18 +32,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload+mask_workload",
       "+test=core_reset+handshake_reset+acknowledge_reset +ring_phase_ns=7.3",
-      "+test=ring_reset +ring_phase_ns=31.9",
+      "+test=ring_reset+mask_reset +ring_phase_ns=31.9",
       "+test=backpressure+stall_release +ring_phase_ns=3.1",
-      "+test=many_peaks +ring_phase_ns=18.4",
-      "+test=short_events +ring_phase_ns=44.6",
+      "+test=many_peaks+mask_single +ring_phase_ns=18.4",
+      "+test=short_events+mask_last +ring_phase_ns=44.6",
       "+test=table_writes +ring_phase_ns=12.2",
       "+test=readback +ring_period_ns=50.13",
       "+test=readback +ring_period_ns=49.91 +ring_phase_ns=21.7 +seed=2",
-      "+test=boundary +ring_phase_ns=38.8",
-      "+test=scan_reset +ring_phase_ns=9.6",
-      "+test=random +ring_phase_ns=27.5 +seed=5"
+      "+test=boundary+mask_switch +ring_phase_ns=38.8",
+      "+test=scan_reset+mask_all +ring_phase_ns=9.6",
+      "+test=random+mask_count +ring_phase_ns=27.5 +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

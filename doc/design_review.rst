@@ -253,6 +253,61 @@ the other two were fixed in the RTL.
        ``many_peaks`` with the same shapes, ties across cells 255 and 0 and
        a column of equal counts all round, through the RTL.
 
+Sector mask review
+------------------
+
+The review of the sector mask of release 1.1 found three faults in the change
+as first described. Each was fixed in the specification and the RTL before the
+tests below were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - An event of masked hits only, or any event with all 16 sectors
+       masked, was said to give no candidate, while every event whose last
+       hit is transferred gives at least one word (found = 0 without a
+       peak).
+     - Such an event gives exactly one word with found = 0, its tag and
+       last = 1, at the usual latency of that word.
+     - ``mask_single``: one-hit events in masked sectors, each answered by
+       the found = 0 word at T + 543. ``mask_all``: all 16 sectors masked
+       over seven events of 1 to 140 hits, one word for each event, no
+       track, every latency checked, and 4.0 cycles per hit.
+   * - C2
+     - serious
+     - Read as one register loaded at an event's first hit, "the mask in
+       force for an event" lets the first hit of event N+1 load it while
+       the last hit of N is still in the lookup pipeline, so N is partly
+       masked.
+     - Each hit is judged once at its transfer edge, the first hit of an
+       event against ``sector_mask`` and the later ones against the mask
+       latched then, and the decision travels with the hit.
+     - ``mask_switch``: six back-to-back events of 130 hits whose first and
+       last hits, and the cells at the threshold, are in sector 6, with the
+       mask of sector 6 written in the middle of each, so that every second
+       event is masked whole. The fault ``sector_mask_not_latched`` fails
+       it.
+   * - C3
+     - serious
+     - A 16-bit saturating count of masked hits reaches its ceiling in
+       52 ms for one noisy sector, and only a core reset would clear it.
+     - ``masked_hits`` has 32 bits and holds at its ceiling. A ring write to
+       its address clears it, and a hit counted at the edge of the clear
+       is counted after it.
+     - ``mask_count``: the count read and cleared while every hit is
+       masked, with clears at four phases of the ring clock against the
+       core clock, and the fault ``count_clear_drops_hit``. The ceiling is
+       reached from a preset in the own simulation ``make count-ceiling``,
+       because the sign-off bench may not reach into the design.
+
 Mutants left standing
 ---------------------
 

@@ -23,6 +23,8 @@ module trk_tb;
   localparam bit [10:0] REG_CURVATURE_SLOPE = 11'd2;
   localparam bit [10:0] REG_PROJECTION_SLOPE = 11'd3;
   localparam bit [10:0] REG_STATUS = 11'd4;
+  localparam bit [10:0] REG_SECTOR_MASK = 11'd5;
+  localparam bit [10:0] REG_MASKED_HITS = 11'd6;
 
   // ports
   logic core_clk = 1'b0;
@@ -147,6 +149,20 @@ module trk_tb;
   longint last_transfer_cycle = -1;
   longint event_count = 0;
   bit [23:0] event_hits[$];
+  bit [23:0] event_kept[$];
+  longint masked_transfers = 0;
+
+  // The bench works out the core edge of each write to sector_mask and masked_hits from the ring
+  // edge of its update, as for the acknowledge, because a hit judged or counted in between would
+  // otherwise fall on the wrong side of the write.
+  longint core_write_cycle[$];
+  bit [10:0] core_write_address[$];
+  bit [31:0] core_write_data[$];
+  longint count_capture_cycle = -1;
+  bit count_pending = 1'b0;
+  int clears_with_count = 0;
+  bit count_preset_given = 1'b0;
+  bit [31:0] count_preset = '0;
 
   bit [31:0] expected_words[$];
   longint expected_last_cycle[$];
@@ -154,6 +170,7 @@ module trk_tb;
   int words_left = 0;
   longint word_event_cycle = 0;
   longint received_words = 0;
+  longint found_words = 0;
   int latency_worst = 0;
   int latency_checked = 0;
 
@@ -213,18 +230,34 @@ module trk_tb;
     endcase
   end
 
-  function automatic void expect_event(bit [23:0] hits[$], longint last_cycle);
+  // events whose words differ from those of the same hits without the mask
+  bit compare_unmasked = 1'b0;
+  int unmasked_differ = 0;
+  int unmasked_compared = 0;
+
+  function automatic void expect_event(bit [23:0] hits[$], bit [23:0] kept[$], longint last_cycle);
     bit [31:0] words[$];
-    model.run_event(hits, words);
+    bit [10:0] tag;
+    tag = hit_tag(hits[hits.size()-1]);
+    model.run_kept(kept, tag, words);
     if (trace) begin
       peak_t peaks[$];
       model.clear();
-      foreach (hits[i]) model.add_hit(hits[i]);
+      foreach (kept[i]) model.add_hit(kept[i]);
       model.find_peaks(peaks);
       model.clear();
-      $write("event of %0d hits: %0d peaks at", hits.size(), peaks.size());
+      $write("event of %0d hits, %0d masked: %0d peaks at", hits.size(), hits.size() - kept.size(), peaks.size());
       foreach (peaks[i]) $write(" %0d/%0d", peaks[i].cell_index, peaks[i].column);
       $display("");
+    end
+    if (compare_unmasked) begin
+      bit [31:0] unmasked[$];
+      bit same;
+      model.run_event(hits, unmasked);
+      same = unmasked.size() == words.size();
+      foreach (words[i]) if (same && words[i] != unmasked[i]) same = 1'b0;
+      unmasked_compared++;
+      if (!same) unmasked_differ++;
     end
     foreach (words[i]) expected_words.push_back(words[i]);
     expected_sizes.push_back(words.size());
@@ -259,6 +292,7 @@ module trk_tb;
 
   always @(posedge core_clk) begin
     cycle++;
+    core_register_edge();
 
     // hit stream
     if (hit_valid === 1'b1 && hit_ready === 1'b1) begin
@@ -269,10 +303,17 @@ module trk_tb;
       if (first_transfer_cycle < 0) first_transfer_cycle = cycle;
       last_transfer_cycle = cycle;
       event_hits.push_back(hit_data);
+      if (model.take_hit(hit_data)) begin
+        masked_transfers++;
+        count_pending = 1'b1;
+      end else begin
+        event_kept.push_back(hit_data);
+      end
       if (hit_data[0]) begin
         check_last_spacing();
-        expect_event(event_hits, cycle);
+        expect_event(event_hits, event_kept, cycle);
         event_hits.delete();
+        event_kept.delete();
         previous_last_cycle = cycle;
         event_count++;
       end
@@ -338,6 +379,7 @@ module trk_tb;
     end
     expected = expected_words.pop_front();
     words_left--;
+    if (cand_data[19]) found_words++;
     if (cand_data !== expected)
       fail($sformatf("candidate %s, expected %s", candidate_text(cand_data), candidate_text(expected)));
   endfunction
@@ -372,6 +414,40 @@ module trk_tb;
   bit [1:0] ring_cut_status = 2'b00;
   bit [31:0] ring_read_words[bit [13:0]];
 
+  // sector mask and masked-hit count at the core edges that change them
+
+  // core edge that loads a register written by an update at this ring edge: two edges through
+  // the request synchronizer, one into the load state and the next edge that ends an even phase
+  function automatic longint core_load_edge(realtime update_time);
+    longint load_edge;
+    load_edge = longint'($floor(update_time / core_period + 0.5)) + 4;
+    if ((load_edge - reset_release_cycle) % 2 != 0) load_edge++;
+    return load_edge;
+  endfunction
+
+  function automatic void core_register_edge();
+    bit clear;
+    clear = 1'b0;
+
+    // a read of the count takes the value that stands before the edge that ends its capture
+    if (cycle == count_capture_cycle) ring_pending_word = model.masked_hits;
+    while (core_write_cycle.size() > 0 && core_write_cycle[0] <= cycle) begin
+      if (core_write_address[0] == REG_SECTOR_MASK) model.set_sector_mask(core_write_data[0]);
+      else clear = 1'b1;
+      void'(core_write_cycle.pop_front());
+      void'(core_write_address.pop_front());
+      void'(core_write_data.pop_front());
+    end
+    if (clear) begin
+      if (count_pending) clears_with_count++;
+      if (count_preset_given) model.masked_hits = count_preset;
+      else model.clear_masked_hits(count_pending);
+    end else if (count_pending) begin
+      model.count_masked_hit();
+    end
+    count_pending = 1'b0;
+  endfunction
+
   // entries that the bench knows the value of
   bit known_low[512];
   bit known_high[512];
@@ -398,6 +474,11 @@ module trk_tb;
         sweeping = in_core_reset || cycle < sweep_done_cycle;
         known = in_core_reset || cycle < sweep_done_cycle - 16 || cycle > sweep_done_cycle + 16;
         return {30'b0, enable_shadow, sweeping};
+      end
+      REG_SECTOR_MASK: return {16'b0, model.sector_mask};
+      REG_MASKED_HITS: begin
+        count_capture_cycle = core_load_edge($realtime) + 3;
+        return model.masked_hits;
       end
       default: return 32'b0;
     endcase
@@ -443,6 +524,11 @@ module trk_tb;
           REG_THRESHOLD: model.set_threshold(data);
           REG_CURVATURE_SLOPE: model.set_curvature_slope(data);
           REG_PROJECTION_SLOPE: model.set_projection_slope(data);
+          REG_SECTOR_MASK, REG_MASKED_HITS: begin
+            core_write_cycle.push_back(core_load_edge($realtime));
+            core_write_address.push_back(address);
+            core_write_data.push_back(data);
+          end
           default: ;
         endcase
       end
@@ -997,6 +1083,12 @@ module trk_tb;
     model.set_threshold(0);
     model.set_curvature_slope(0);
     model.set_projection_slope(0);
+    model.core_reset();
+    event_kept.delete();
+    core_write_cycle.delete();
+    core_write_address.delete();
+    core_write_data.delete();
+    count_pending = 1'b0;
     cut_pending_command();
   endtask
 
@@ -1045,6 +1137,7 @@ module trk_tb;
     void'($value$plusargs("columns=%d", columns));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     trace = $test$plusargs("trace");
+    count_preset_given = $value$plusargs("count_preset=%h", count_preset);
     random_state ^= seed * 32'h9e37_79b9;
     if (random_state == 0) random_state = 1;
     model = new(columns);
@@ -1096,6 +1189,13 @@ module trk_tb;
       "stall_release": run_stall_release();
       "handshake_reset": run_handshake_reset();
       "acknowledge_reset": run_acknowledge_reset();
+      "mask_workload": run_mask_workload();
+      "mask_last": run_mask_last();
+      "mask_single": run_mask_single();
+      "mask_all": run_mask_all();
+      "mask_switch": run_mask_switch();
+      "mask_count": run_mask_count();
+      "mask_reset": run_mask_reset();
       default: $fatal(1, "BENCH FAIL unknown test %s", name);
     endcase
   endtask
@@ -1115,11 +1215,24 @@ module trk_tb;
 
   // sustained workload: events of 130 to 150 hits back to back, with peaks across cells 255 and 0
   task automatic run_workload();
-    peak_t peaks[$];
     int events;
     real cycles_per_hit;
     events = 8;
     void'($value$plusargs("events=%d", events));
+    plan_workload(events);
+    start_up();
+    load_tables();
+    configure(10, 40, 20);
+    step("traffic");
+    send_plan();
+    wait_drained(100000);
+    cycles_per_hit = real'(last_transfer_cycle - first_transfer_cycle) / real'(transfers - 1);
+    $display("FIGURE cycles_per_hit %0.3f", cycles_per_hit);
+    $display("FIGURE latency_cycles %0d", latency_worst);
+  endtask
+
+  function automatic void plan_workload(int events);
+    peak_t peaks[$];
     for (int i = 0; i < events; i++) begin
       bit [23:0] hits[$];
       int length, head;
@@ -1143,16 +1256,7 @@ module trk_tb;
       end
       planner.close(hits);
     end
-    start_up();
-    load_tables();
-    configure(10, 40, 20);
-    step("traffic");
-    send_plan();
-    wait_drained(100000);
-    cycles_per_hit = real'(last_transfer_cycle - first_transfer_cycle) / real'(transfers - 1);
-    $display("FIGURE cycles_per_hit %0.3f", cycles_per_hit);
-    $display("FIGURE latency_cycles %0d", latency_worst);
-  endtask
+  endfunction
 
   // core reset in mid-traffic, each time with a ring command in flight and a hit waiting
   task automatic run_core_reset();
@@ -1674,9 +1778,11 @@ module trk_tb;
     ring_write(SPACE_REGISTERS, REG_PROJECTION_SLOPE, 32'h1234_567f);
     ring_write(SPACE_REGISTERS, REG_STATUS, 32'hffff_ffff);
     ring_write(SPACE_REGISTERS, 11'h401, 32'd3);
-    ring_write(SPACE_REGISTERS, 11'd5, 32'hffff_ffff);
+    ring_write(SPACE_REGISTERS, REG_SECTOR_MASK, 32'hffff_0000);
+    ring_write(SPACE_REGISTERS, REG_MASKED_HITS, 32'hffff_ffff);
+    ring_write(SPACE_REGISTERS, 11'd7, 32'hffff_ffff);
     ring_write(SPACE_REGISTERS, 11'h7ff, 32'hffff_ffff);
-    for (int address = 0; address < 6; address++) ring_read(SPACE_REGISTERS, 11'(address));
+    for (int address = 0; address < 8; address++) ring_read(SPACE_REGISTERS, 11'(address));
     ring_read(SPACE_REGISTERS, 11'h401);
     ring_read(SPACE_REGISTERS, 11'h7ff);
 
@@ -2081,13 +2187,9 @@ module trk_tb;
       end
   endtask
 
-  // core edge that raises the acknowledge of a request raised at a ring edge: two edges through the
-  // request synchronizer, one into the load state, the next edge that ends an even phase, and three more
+  // core edge that raises the acknowledge: three edges after the load edge
   function automatic realtime acknowledge_time(realtime update_time);
-    longint access_edge;
-    access_edge = longint'($floor(update_time / core_period + 0.5)) + 4;
-    if ((access_edge - reset_release_cycle) % 2 != 0) access_edge++;
-    return (access_edge + 3 - 0.5) * core_period;
+    return (core_load_edge(update_time) + 3 - 0.5) * core_period;
   endfunction
 
   task automatic acknowledge_case(bit [47:0] command, real delay_ns);
@@ -2119,6 +2221,384 @@ module trk_tb;
     if (ring_seen[47:46] != command[47:46])
       fail($sformatf("status %b for a command whose acknowledge the ring took %0.1f ns before the core reset",
                      ring_seen[47:46], delay_ns));
+  endtask
+
+  // sector mask
+
+  task automatic write_sector_mask(bit [15:0] mask);
+    ring_write(SPACE_REGISTERS, REG_SECTOR_MASK, {16'b0, mask});
+  endtask
+
+  // the masked-hit count read back, against the model and against the masked transfers counted here
+  task automatic check_masked_hits(longint expected);
+    bit [31:0] word;
+    ring_fetch(SPACE_REGISTERS, REG_MASKED_HITS, word);
+    if (expected >= 0 && longint'(word) != expected)
+      fail($sformatf("masked_hits %0d, %0d hits were masked", word, expected));
+  endtask
+
+  function automatic void start_comparison();
+    unmasked_differ = 0;
+    unmasked_compared = 0;
+    compare_unmasked = 1'b1;
+  endfunction
+
+  // the workload with sector 15 masked, whose tracks give most of its peaks
+  task automatic run_mask_workload();
+    longint first_index, first_cycle, masked_before;
+    real cycles_per_hit;
+    plan_workload(6);
+    start_up();
+    load_tables();
+    configure(10, 40, 20);
+    write_sector_mask(16'h8000);
+    ring_flush();
+    masked_before = masked_transfers;
+    first_index = transfers;
+    start_comparison();
+    send_plan();
+    wait_transfers(first_index + 1);
+    first_cycle = last_transfer_cycle;
+    wait_drained(100000);
+    compare_unmasked = 1'b0;
+    cycles_per_hit = real'(last_transfer_cycle - first_cycle) / real'(transfers - first_index - 1);
+    $display("mask_workload: %0d of %0d events differ from the model without the mask, %0d hits masked, %0.3f cycles per hit",
+             unmasked_differ, unmasked_compared, masked_transfers - masked_before, cycles_per_hit);
+    if (unmasked_differ == 0) fail("no event differs from the model without the mask");
+    if (cycles_per_hit > 4.0) fail($sformatf("%0.3f cycles per hit with sector 15 masked", cycles_per_hit));
+    check_masked_hits(masked_transfers - masked_before);
+  endtask
+
+  // events that end on a masked hit: five hits of a pair in sector 5 and a last hit in masked sector 4 whose
+  // update would lift their highest cell to the threshold
+  task automatic run_mask_last();
+    bit [23:0] hits[$];
+    peak_t peaks[$];
+    int pair, last_pair, threshold;
+    last_pair = -1;
+    for (int wire_index = 0; wire_index < 16 && last_pair < 0; wire_index++) begin
+      int column, cell_index, highest;
+      pair = planner.pool_pair[0][wire_index];
+      if (pair < 0) continue;
+      hits.delete();
+      repeat (5) hits.push_back(make_hit(5, pair >> 4, pair & 15, 11'd0, 1'b0));
+      count_peaks(hits, 1, peaks);
+      highest = 0;
+      foreach (geometry_model.count[c, k])
+        if (geometry_model.count[c][k] > highest) begin
+          highest = geometry_model.count[c][k];
+          column = c;
+          cell_index = k;
+        end
+      threshold = highest + 1;
+      for (int candidate = 0; candidate < 256 && last_pair < 0; candidate++) begin
+        peak_t with_last[$];
+        if (!planner.lands_on(1'b0, candidate, 4, column, cell_index)
+            && !planner.lands_on(1'b1, candidate, 4, column, cell_index)) continue;
+        hits.push_back(make_hit(4, candidate >> 4, candidate & 15, 11'd0, 1'b1));
+        count_peaks(hits, threshold, with_last);
+        void'(hits.pop_back());
+        count_peaks(hits, threshold, peaks);
+        if (with_last.size() > 0 && peaks.size() == 0) last_pair = candidate;
+      end
+    end
+    hits.delete();
+    if (last_pair < 0) begin
+      fail("bench error: no pair in sector 4 reaches the highest cell of a pool pair in sector 5");
+      return;
+    end
+    step($sformatf("pair %0d in sector 5, last hit on pair %0d in sector 4, threshold %0d", pair, last_pair,
+                   threshold));
+
+    // short, full-rate and short again, each ending on the masked hit
+    for (int i = 0; i < 3; i++) begin
+      if (i == 1) begin
+        void'(planner.track(hits, 1, 9));
+        planner.noise(hits, 135 - hits.size(), 4);
+        planner.shuffle(hits, 0, hits.size() - 1);
+      end
+      repeat (5) hits.push_back(planner.hit(5, pair));
+      hits.push_back(planner.hit(4, last_pair));
+      planner.close(hits);
+    end
+    start_up();
+    load_tables();
+    configure(threshold);
+    write_sector_mask(16'h0010);
+    ring_flush();
+    start_comparison();
+    send_plan();
+    wait_drained(100000);
+    compare_unmasked = 1'b0;
+    if (unmasked_differ < 2)
+      fail($sformatf("%0d events ending on a masked hit differ from the model without the mask, expected 2 or more",
+                     unmasked_differ));
+  endtask
+
+  // one-hit events, in masked sectors 3 and 12 and in unmasked ones, at threshold 1
+  task automatic run_mask_single();
+    bit [23:0] hits[$];
+    peak_t peaks[$];
+    int pair;
+    pair = planner.pool_pair[1][8];
+    hits.push_back(make_hit(3, pair >> 4, pair & 15, 11'd0, 1'b1));
+    count_peaks(hits, 1, peaks);
+    if (peaks.size() == 0) fail("bench error: a single hit of the pool pair gives no peak");
+    hits.delete();
+    for (int i = 0; i < 6; i++) begin
+      hits.push_back(planner.hit(i % 2 == 0 ? (i % 4 == 0 ? 3 : 12) : i + 4, pair));
+      planner.close(hits);
+    end
+    start_up();
+    load_tables();
+    configure(1);
+    write_sector_mask(16'h1008);
+    ring_flush();
+    start_comparison();
+    send_plan();
+    wait_drained(100000);
+    compare_unmasked = 1'b0;
+    if (unmasked_differ != 3)
+      fail($sformatf("%0d one-hit events differ from the model without the mask, expected the 3 masked ones",
+                     unmasked_differ));
+  endtask
+
+  // every sector masked over full-rate and short events: one found = 0 word for each, the found = 0 latency
+  // checked by the sink, and the full rate kept; then no sector masked
+  task automatic run_mask_all();
+    longint first_index, first_cycle, events_before, words_before, found_before, latencies_before;
+    int long_hits;
+    real cycles_per_hit;
+    long_hits = 0;
+    for (int i = 0; i < 4; i++) begin
+      planner.add_event(planner.range(130, 140), 3);
+      long_hits = planner.plan.size();
+    end
+    planner.add_event(planner.range(1, 40), 2);
+    planner.add_event(1, 1);
+    planner.add_event(planner.range(130, 140), 3);
+    start_up();
+    load_tables();
+    configure(6);
+    write_sector_mask(16'hffff);
+    ring_flush();
+    events_before = event_count;
+    words_before = received_words;
+    found_before = found_words;
+    latencies_before = latency_checked;
+    first_index = transfers;
+    send_plan();
+    wait_transfers(first_index + 1);
+    first_cycle = last_transfer_cycle;
+    wait_transfers(first_index + long_hits);
+    cycles_per_hit = real'(last_transfer_cycle - first_cycle) / real'(long_hits - 1);
+    wait_drained(100000);
+    $display("mask_all: %0d events, %0d words, %0d found, %0d latencies checked, %0.3f cycles per hit",
+             event_count - events_before, received_words - words_before, found_words - found_before,
+             latency_checked - latencies_before, cycles_per_hit);
+    if (received_words - words_before != event_count - events_before)
+      fail($sformatf("%0d words for %0d events with every sector masked", received_words - words_before,
+                     event_count - events_before));
+    if (found_words != found_before) fail("a track found with every sector masked");
+    if (latency_checked - latencies_before != event_count - events_before)
+      fail("bench error: not every event with every sector masked had its latency checked");
+    if (cycles_per_hit > 4.0) fail($sformatf("%0.3f cycles per hit with every sector masked", cycles_per_hit));
+    check_masked_hits(transfers - first_index);
+
+    write_sector_mask(16'h0000);
+    ring_flush();
+    planner.add_event(140, 3);
+    send_plan();
+    wait_drained(100000);
+    if (found_words == found_before) fail("no track found after the mask was cleared");
+  endtask
+
+  // back-to-back full-rate events whose first and last hits, and the cells at the threshold, are in sector 6,
+  // with the mask of sector 6 written in the middle of each event, so that every second event is masked whole
+  task automatic run_mask_switch();
+    bit [23:0] hits[$];
+    peak_t peaks[$];
+    int pair, filler, threshold;
+    longint first_index, events_before;
+    filler = planner.empty_pair();
+    planner.pair_used[filler] = 1'b1;
+    pair = -1;
+    for (int wire_index = 0; wire_index < 16 && pair < 0; wire_index++) begin
+      int candidate;
+      candidate = planner.pool_pair[0][wire_index];
+      if (candidate < 0) continue;
+      hits.delete();
+      repeat (6) hits.push_back(make_hit(6, candidate >> 4, candidate & 15, 11'd0, 1'b0));
+      count_peaks(hits, 1, peaks);
+      threshold = 0;
+      foreach (geometry_model.count[c, k])
+        if (geometry_model.count[c][k] > threshold) threshold = geometry_model.count[c][k];
+      count_peaks(hits, threshold, peaks);
+      if (peaks.size() == 0) continue;
+      void'(hits.pop_back());
+      count_peaks(hits, threshold, peaks);
+      if (peaks.size() == 0) pair = candidate;
+    end
+    hits.delete();
+    if (pair < 0) begin
+      fail("bench error: no pool pair whose six hits alone reach the threshold");
+      return;
+    end
+    for (int i = 0; i < 6; i++) begin
+      hits.push_back(planner.hit(6, pair));
+      repeat (4) hits.push_back(planner.hit(6, pair));
+      while (hits.size() < 129) begin
+        int sector;
+        do sector = planner.range(0, 15); while (sector == 6);
+        hits.push_back(planner.hit(sector, filler));
+      end
+      planner.shuffle(hits, 1, hits.size() - 1);
+      hits.push_back(planner.hit(6, pair));
+      planner.close(hits);
+    end
+    start_up();
+    load_tables();
+    configure(threshold);
+    events_before = event_count;
+    first_index = transfers;
+    start_comparison();
+    send_plan();
+    wait_transfers(first_index + 1);
+    for (int i = 0; i < 5; i++) begin
+      while (event_count < events_before + i) @(negedge core_clk);
+      step($sformatf("sector 6 %s during event %0d", i % 2 == 0 ? "masked" : "unmasked", i));
+      write_sector_mask(i % 2 == 0 ? 16'h0040 : 16'h0000);
+    end
+    ring_flush();
+    wait_drained(100000);
+    compare_unmasked = 1'b0;
+    write_sector_mask(16'h0000);
+    ring_flush();
+    if (unmasked_differ != 3)
+      fail($sformatf("%0d of %0d events differ from the model without the mask, expected every second one of 6",
+                     unmasked_differ, unmasked_compared));
+  endtask
+
+  // masked_hits read and cleared while every hit is masked, the clears at four phases of the ring clock against
+  // the core's so that some fall on the edge of a count; a clear presets the count with +count_preset
+  task automatic run_mask_count();
+    bit [23:0] hits[$];
+    int filler;
+    filler = planner.empty_pair();
+    planner.pair_used[filler] = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      repeat (300) hits.push_back(planner.hit(7, filler));
+      planner.close(hits);
+    end
+    start_up();
+    load_tables();
+    configure(6);
+    write_sector_mask(16'h0080);
+    ring_flush();
+    check_masked_hits(0);
+    clears_with_count = 0;
+    send_plan();
+    wait_transfers(transfers + 40);
+    step("count read while hits are masked");
+    ring_read(SPACE_REGISTERS, REG_MASKED_HITS);
+    for (int i = 0; i < 4; i++) begin
+      // the clock loop clears the stretch at each rising edge, so it is set just after one
+      if (i > 0) begin
+        @(posedge ring_clk);
+        ring_stretch = core_period;
+      end
+      ring_write(SPACE_REGISTERS, REG_MASKED_HITS, 32'(i));
+      ring_read(SPACE_REGISTERS, REG_MASKED_HITS);
+    end
+    ring_flush();
+    if (hit_queue.size() == 0) fail("bench error: the masked hits ran out before the last clear");
+    wait_drained(100000);
+    check_masked_hits(-1);
+    $display("mask_count: 4 clears while hits are masked, %0d on the edge of a count", clears_with_count);
+    if (clears_with_count == 0 && !count_preset_given) fail("bench error: no clear fell on the edge of a count");
+
+    // ceiling
+    step("clear, then 40 masked hits");
+    ring_write(SPACE_REGISTERS, REG_MASKED_HITS, 32'd0);
+    ring_flush();
+    repeat (40) hits.push_back(planner.hit(7, filler));
+    planner.close(hits);
+    send_plan();
+    wait_drained(100000);
+    check_masked_hits(count_preset_given ? -1 : 40);
+    if (count_preset_given) begin
+      $display("mask_count: preset %h, masked_hits %h after 40 masked hits", count_preset, model.masked_hits);
+      if (model.masked_hits != COUNT_CEILING)
+        fail($sformatf("bench error: the count preset to %h did not reach its ceiling", count_preset));
+    end
+  endtask
+
+  // a ring reset keeps the mask and the count, a core reset in the middle of a partly masked event clears both
+  task automatic run_mask_reset();
+    bit [23:0] hits[$];
+    longint masked_before;
+    for (int i = 0; i < 2; i++) begin
+      void'(planner.track(hits, 0, 2));
+      void'(planner.track(hits, 1, 8));
+      planner.noise(hits, 135 - hits.size());
+      planner.shuffle(hits, 0, hits.size() - 1);
+      planner.close(hits);
+    end
+    start_up();
+    load_tables();
+    configure(6);
+    write_sector_mask(16'h0104);
+    ring_flush();
+    masked_before = masked_transfers;
+    send_plan();
+    wait_drained(100000);
+    ring_read(SPACE_REGISTERS, REG_SECTOR_MASK);
+    check_masked_hits(masked_transfers - masked_before);
+
+    step("ring reset");
+    ring_rst_n = 1'b0;
+    ring_idle(3);
+    #(7.3);
+    ring_rst_n = 1'b1;
+    ring_idle(RING_IDLE_EDGES + 2);
+    ring_read(SPACE_REGISTERS, REG_SECTOR_MASK);
+    check_masked_hits(masked_transfers - masked_before);
+    void'(planner.track(hits, 0, 2));
+    planner.noise(hits, 135 - hits.size());
+    planner.close(hits);
+    send_plan();
+    wait_drained(100000);
+    check_masked_hits(masked_transfers - masked_before);
+
+    // the event after the core reset fills its tracks in sectors 2 and 8
+    step("core reset in a partly masked event");
+    void'(planner.track(hits, 0, 2));
+    void'(planner.track(hits, 1, 8));
+    planner.noise(hits, 300 - hits.size());
+    planner.shuffle(hits, 0, hits.size() - 1);
+    planner.close(hits);
+    send_plan();
+    wait_transfers(transfers + 150);
+    assert_core_reset();
+    #(200.0 + core_period * 0.41);
+    release_core_reset();
+    ring_idle(RING_IDLE_EDGES);
+    ring_read(SPACE_REGISTERS, REG_SECTOR_MASK);
+    check_masked_hits(-1);
+    for (int i = 0; i < 2; i++) begin
+      void'(planner.track(hits, 0, 2));
+      void'(planner.track(hits, 1, 8));
+      planner.noise(hits, 135 - hits.size());
+      planner.shuffle(hits, 0, hits.size() - 1);
+      planner.close(hits);
+    end
+    configure(6);
+    start_comparison();
+    send_plan();
+    wait_drained(100000);
+    compare_unmasked = 1'b0;
+    if (unmasked_differ != 0) fail("an event after the core reset differs from the model without the mask");
+    check_masked_hits(0);
   endtask
 
   // ties of the maximum rule on table words of the bench's own, one shape to an event and then together
