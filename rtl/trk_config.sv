@@ -13,7 +13,9 @@ module trk_config (
   output logic [31:0] read_data,
   input  logic        phase_odd,
   input  logic        sweep_busy,
+  input  logic        dropped,
   output logic        enable,
+  output logic [15:0] sector_mask,
   output logic [6:0]  threshold,
   output logic [7:0]  curvature_slope,
   output logic [7:0]  projection_slope,
@@ -46,6 +48,9 @@ module trk_config (
   logic        curvature_clk;
   logic        projection_clk;
   logic        read_clk;
+  logic [31:0] masked_hits;
+  logic [31:0] masked_hits_next;
+  logic        count_clear;
 
   // The request synchronizer has no reset, so that it shows the ring's request in the
   // first cycle after a core reset.
@@ -190,6 +195,38 @@ module trk_config (
     end
   end
 
+  // sector mask, applied by the input unit from the next event's first hit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sector_mask <= 16'd0;
+    end else if (register_write & (command_address == 11'd5)) begin
+      sector_mask <= command_data[15:0];
+    end
+  end
+
+  // masked-hit count
+  // It counts the hits that the mask dropped and holds at 2^32 - 1. A write of any value to
+  // address 6 clears it; a hit counted at the edge of the clear is counted after it, so
+  // that the count is then 1.
+  // The increment is a prefix adder, since a ripple carry over 32 bits takes 14 ns at ss.
+  assign count_clear = register_write & (command_address == 11'd6);
+
+  trk_prefix_adder #(.WIDTH(32)) u_count_add (
+    .a   (masked_hits),
+    .b   (32'd1),
+    .sum (masked_hits_next)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      masked_hits <= 32'd0;
+    end else if (count_clear) begin
+      masked_hits <= {31'd0, dropped};
+    end else if (dropped & ~&masked_hits) begin
+      masked_hits <= masked_hits_next;
+    end
+  end
+
   // read word
   always_comb begin
     case (command_address)
@@ -198,6 +235,8 @@ module trk_config (
       11'd2: register_value = {24'd0, curvature_slope};
       11'd3: register_value = {24'd0, projection_slope};
       11'd4: register_value = {30'd0, enable, sweep_busy};
+      11'd5: register_value = {16'd0, sector_mask};
+      11'd6: register_value = masked_hits;
       default: register_value = 32'd0;
     endcase
   end

@@ -10,6 +10,8 @@ module trk_input (
   input  logic        release_ok,
   input  logic        sweep_busy,
   input  logic        enable,
+  input  logic [15:0] sector_mask,
+  output logic        dropped,
   output logic        issue_valid,
   output logic        issue_side,
   output logic [3:0]  sector,
@@ -20,8 +22,11 @@ module trk_input (
   output logic [10:0] event_tag
 );
 
-  logic hit_loaded;
-  logic transfer;
+  logic        hit_loaded;
+  logic        transfer;
+  logic        event_open;
+  logic [15:0] event_mask;
+  logic        drop;
 
   // ready for phase 3
   // A word with last is only taken when the release rule allows it. The word presented in
@@ -36,13 +41,36 @@ module trk_input (
 
   assign transfer = hit_valid & hit_ready;
 
+  // sector mask
+  // Each hit is judged once, at its transfer edge: the first hit of an event against
+  // sector_mask, the later hits against the mask latched at that first hit, so that a
+  // write during an event applies from the next one. A dropped hit is taken like any
+  // other and ends its event with last, but it loads no lookup.
+  assign drop = event_open ? event_mask[hit_data[23:20]] : sector_mask[hit_data[23:20]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_open <= 1'b0;
+      event_mask <= 16'd0;
+      dropped <= 1'b0;
+    end else begin
+      dropped <= transfer & drop;
+      if (transfer) begin
+        event_open <= ~hit_data[0];
+        if (!event_open) begin
+          event_mask <= sector_mask;
+        end
+      end
+    end
+  end
+
   // input register
   // hit_loaded selects the table reads, so it is reset at a clock edge only.
   always_ff @(posedge clk) begin
     if (!timed_rst_n) begin
       hit_loaded <= 1'b0;
     end else if (phase == 2'd3) begin
-      hit_loaded <= transfer;
+      hit_loaded <= transfer & ~drop;
     end
   end
 

@@ -29,6 +29,8 @@ module trk_top #(
   logic                  release_ok;
   logic                  sweep_busy;
   logic                  enable;
+  logic [15:0]           sector_mask;
+  logic                  dropped;
   logic [6:0]            threshold;
   logic [7:0]            curvature_slope;
   logic [7:0]            projection_slope;
@@ -111,6 +113,8 @@ module trk_top #(
     .release_ok  (release_ok),
     .sweep_busy  (sweep_busy),
     .enable      (enable),
+    .sector_mask (sector_mask),
+    .dropped     (dropped),
     .issue_valid (issue_valid),
     .issue_side  (issue_side),
     .sector      (sector),
@@ -252,7 +256,9 @@ module trk_top #(
     .read_data         (read_data),
     .phase_odd         (phase[0]),
     .sweep_busy        (sweep_busy),
+    .dropped           (dropped),
     .enable            (enable),
+    .sector_mask       (sector_mask),
     .threshold         (threshold),
     .curvature_slope   (curvature_slope),
     .projection_slope  (projection_slope),
