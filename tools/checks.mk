@@ -212,3 +212,44 @@ mutant-asserts-unevaluated: $(RTL_FILES) $(INVARIANT_CHECKER) model/trk_model_pk
 	@grep -E '^fail invariant [a-z_]+: 0 checks' $(INVARIANT_BUILD)/unevaluated/make.log
 
 .PHONY: mutant-asserts mutant-asserts-fault mutant-asserts-unevaluated
+
+# masked-hit count taken to its ceiling: tests/trk_count_preset.sv, bound into trk_config for this
+# run alone, turns the clears of bench test mask_count into a preset near 2^32 - 1
+COUNT_CEILING_BUILD = $(BUILD)/checks/count_ceiling
+COUNT_CEILING_ARGS = +test=mask_count +count_preset=fffffff0 +ring_phase_ns=27.5 +period_ns=12.5
+COUNT_CEILING_FAULT = tests/faults/masked_hits_wraps.patch
+
+define count_ceiling_sim
+	$(SIM) sim --threads 1 --build-threads $(THREADS) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+		--top trk_tb -v $(SRAM_MODEL) $(addprefix -v ,$(CELL_MODELS)) $(patsubst rtl/%,$(1)/%,$(RTL_FILES)) \
+		model/trk_model_pkg.sv tb/trk_tb.sv tests/trk_count_preset.sv $(COUNT_CEILING_ARGS) 2>&1 \
+		| grep -vE '^ +[0-9]+ (Reading|Writing) ' > $(2)
+endef
+
+# A run passes on BENCH PASS with no BENCH FAIL and the count held at 2^32 - 1 after the preset.
+define count_ceiling_judge
+	{ grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1) \
+		|| { echo "fail count_ceiling $(1): bench failed"; grep -m 3 'BENCH FAIL' $(1); false; }; } && \
+	{ grep -E '^mask_count: preset fffffff0, masked_hits ffffffff ' $(1) \
+		|| { echo "fail count_ceiling $(1): the count did not reach its ceiling from the preset"; false; }; }
+endef
+
+count-ceiling: $(RTL_FILES) tests/trk_count_preset.sv model/trk_model_pkg.sv tb/trk_tb.sv
+	@mkdir -p $(COUNT_CEILING_BUILD)
+	-$(call count_ceiling_sim,rtl,$(COUNT_CEILING_BUILD)/sim.log)
+	@$(call count_ceiling_judge,$(COUNT_CEILING_BUILD)/sim.log)
+
+# the run must fail on a count that wraps past its ceiling
+count-ceiling-fault: $(RTL_FILES) tests/trk_count_preset.sv model/trk_model_pkg.sv tb/trk_tb.sv $(COUNT_CEILING_FAULT)
+	@rm -rf $(COUNT_CEILING_BUILD)/fault
+	@mkdir -p $(COUNT_CEILING_BUILD)/fault/rtl
+	cp $(RTL_FILES) $(COUNT_CEILING_BUILD)/fault/rtl/
+	cd $(COUNT_CEILING_BUILD)/fault && patch -s -p1 < $(CURDIR)/$(COUNT_CEILING_FAULT)
+	@! diff -rq --exclude='*.orig' rtl $(COUNT_CEILING_BUILD)/fault/rtl > /dev/null \
+		|| { echo "$(COUNT_CEILING_FAULT) changed nothing"; exit 1; }
+	-$(call count_ceiling_sim,$(COUNT_CEILING_BUILD)/fault/rtl,$(COUNT_CEILING_BUILD)/fault/sim.log)
+	@if ($(call count_ceiling_judge,$(COUNT_CEILING_BUILD)/fault/sim.log)) > /dev/null 2>&1; then \
+		echo "the simulation passed a count that wraps"; exit 1; fi
+	@grep -m 3 'BENCH FAIL' $(COUNT_CEILING_BUILD)/fault/sim.log
+
+.PHONY: count-ceiling count-ceiling-fault
