@@ -84,3 +84,19 @@ says = "is looser than the kit's"
 name = "table_phase_async_reset"
 patch = "tests/faults/table_phase_async_reset.patch"
 fails = "bench"
+
+# sector mask
+[[fault]]
+name = "sector_mask_ignored"
+patch = "tests/faults/sector_mask_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "sector_mask_not_latched"
+patch = "tests/faults/sector_mask_not_latched.patch"
+fails = "bench"
+
+[[fault]]
+name = "count_clear_drops_hit"
+patch = "tests/faults/count_clear_drops_hit.patch"
+fails = "bench"
