@@ -304,9 +304,10 @@ tests below were written.
        is counted after it.
      - ``mask_count``: the count read and cleared while every hit is
        masked, with clears at four phases of the ring clock against the
-       core clock, and the fault ``count_clear_drops_hit``. The ceiling is
-       reached from a preset in the own simulation ``make count-ceiling``,
-       because the sign-off bench may not reach into the design.
+       core clock, then 8,200 masked hits after a clear, and the fault
+       ``count_clear_drops_hit``. The ceiling is reached from a preset in
+       the own simulation ``make count-ceiling``, because the sign-off bench
+       may not reach into the design.
 
 Mutants left standing
 ---------------------
@@ -377,3 +378,44 @@ first draw of run ``function_survivors``. In its second draw mutant 109 is
        release is set four reads early. The equivalence proof
        (``make mutant-proof``) ended with no answer after 1,200 s.
 
+The RTL of release 1.1 gives another draw (run ``function_sector_mask``). Of
+its survivors, 2, 6, 106 and 110 are mutants 1, 6, 105 and 109 above under
+new numbers. The other three lay in the new logic of the sector mask. The
+count's adder adds the constant 1, so synthesis reduces it to a chain of
+carries, and a mutant in it shows only when the count crosses one bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 40 23
+
+   * - Mutant
+     - Change
+     - Why no run caught it
+     - Outcome
+   * - 1
+     - bit 12 of the level-1 propagate terms of the adder of
+       ``masked_hits`` stuck at 0
+     - The carry into bit 13 is lost, which shows only once the count
+       passes 8,191. No run masked that many hits without a clear.
+     - Caught by ``mask_count``, which now counts 8,200 masked hits after a
+       clear (``tests/mutants/count_adder_propagate_1_12.patch`` stands for
+       it in the RTL).
+   * - 14
+     - in the same adder, the carry out of bits 7 to 0 stuck at 0 where it
+       joins bits 15 to 8
+     - The carry into bit 16 is lost, which shows only once the count
+       passes 65,535. That takes 3.3 ms of masked hits at the full rate, too
+       long for a bench run.
+     - Not caught by the bench. ``make count-ceiling`` fails with it
+       (``tests/mutants/count_adder_generate_3_7.patch``) in its runs from
+       the presets ``0000fff0`` and ``00fffff0``.
+   * - 100
+     - ``u_input.dropped`` without its reset
+     - A core reset holds ``hit_ready`` low, so the first edge under the
+       reset clears the pulse anyway, long before the reset of
+       ``masked_hits`` ends. The pulse differs only between the reset's
+       assertion and that edge.
+     - Caught by assertion ``dropped_reset`` (the pulse is low at every
+       edge under a core reset once the core has run) in run
+       ``ring_reset+mask_reset``, whose core reset comes half a cycle after
+       a masked hit's transfer.

@@ -2517,19 +2517,23 @@ module trk_tb;
     $display("mask_count: 4 clears while hits are masked, %0d on the edge of a count", clears_with_count);
     if (clears_with_count == 0 && !count_preset_given) fail("bench error: no clear fell on the edge of a count");
 
-    // ceiling
-    step("clear, then 40 masked hits");
+    // a long count, whose carries cross bit 13 (and with a preset, bit 24 or the ceiling)
+    step("clear, then 8,200 masked hits");
     ring_write(SPACE_REGISTERS, REG_MASKED_HITS, 32'd0);
     ring_flush();
-    repeat (40) hits.push_back(planner.hit(7, filler));
+    repeat (8200) hits.push_back(planner.hit(7, filler));
     planner.close(hits);
     send_plan();
     wait_drained(100000);
-    check_masked_hits(count_preset_given ? -1 : 40);
+    check_masked_hits(count_preset_given ? -1 : 8200);
     if (count_preset_given) begin
-      $display("mask_count: preset %h, masked_hits %h after 40 masked hits", count_preset, model.masked_hits);
-      if (model.masked_hits != COUNT_CEILING)
-        fail($sformatf("bench error: the count preset to %h did not reach its ceiling", count_preset));
+      longint expected;
+      expected = longint'(count_preset) + 8200;
+      if (expected > longint'(COUNT_CEILING)) expected = longint'(COUNT_CEILING);
+      $display("mask_count: preset %h, masked_hits %h after 8200 masked hits", count_preset, model.masked_hits);
+      if (longint'(model.masked_hits) != expected)
+        fail($sformatf("bench error: the count preset to %h ends at %h, not %h", count_preset, model.masked_hits,
+                       expected));
     end
   endtask
 
@@ -2579,6 +2583,10 @@ module trk_tb;
     planner.close(hits);
     send_plan();
     wait_transfers(transfers + 150);
+
+    // the reset comes half a cycle after a masked hit's transfer, while its drop pulse is high
+    masked_before = masked_transfers;
+    while (masked_transfers == masked_before) @(negedge core_clk);
     assert_core_reset();
     #(200.0 + core_period * 0.41);
     release_core_reset();

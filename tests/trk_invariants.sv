@@ -16,7 +16,8 @@ module trk_invariants #(
   input logic                   issued_valid,
   input logic [7:0]             issued_cell,
   input logic [10:0]            scan_tag,
-  input logic [10:0]            row_tag
+  input logic [10:0]            row_tag,
+  input logic                   dropped
 );
 
   logic [COLUMNS*28+18:0] new_word;
@@ -37,6 +38,7 @@ module trk_invariants #(
   int scan_half_checks = 0;
   int row_tag_checks = 0;
   int row_tag_held_checks = 0;
+  int dropped_reset_checks = 0;
 
   // new-row registers of the peak finder
   // The word is taken in the falling edge's active region, ahead of any register that loads
@@ -91,6 +93,20 @@ module trk_invariants #(
   else
     $error("invariant row_tag_held: u_event_ctrl.scan_tag differs from row_tag at a row after row 0");
 
+  // drop pulse
+  // A core reset clears the pulse at once, not at the first edge under the reset. Resets
+  // before the core first ran are left out, because the pulse is unknown until then.
+  logic core_started = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) core_started <= 1'b1;
+  end
+
+  assert property (@(posedge clk) core_started & !rst_n |-> !dropped)
+    dropped_reset_checks++;
+  else
+    $error("invariant dropped_reset: u_input.dropped high at an edge under the core reset");
+
   // changes seen
   // A register that never moves passes its check whatever the design does.
   int new_row_changes = 0;
@@ -98,12 +114,14 @@ module trk_invariants #(
   int scan_half_changes = 0;
   int row_tag_changes = 0;
   int scan_tag_changes = 0;
+  int dropped_changes = 0;
 
   logic [COLUMNS*28+18:0] new_word_before;
   logic                   lookup_half_before;
   logic                   scan_half_before;
   logic [10:0]            row_tag_before;
   logic [10:0]            scan_tag_before;
+  logic                   dropped_before;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -112,12 +130,14 @@ module trk_invariants #(
       if (scan_half !== scan_half_before) scan_half_changes++;
       if (row_tag !== row_tag_before) row_tag_changes++;
       if (scan_tag !== scan_tag_before) scan_tag_changes++;
+      if (dropped !== dropped_before) dropped_changes++;
     end
     new_word_before <= new_word;
     lookup_half_before <= lookup_half;
     scan_half_before <= scan_half;
     row_tag_before <= row_tag;
     scan_tag_before <= scan_tag;
+    dropped_before <= dropped;
   end
 
   final begin
@@ -127,6 +147,7 @@ module trk_invariants #(
     $display("invariant scan_half_start: %0d checks, %0d changes", scan_half_checks, scan_half_changes);
     $display("invariant row_tag_first_row: %0d checks, %0d changes", row_tag_checks, row_tag_changes);
     $display("invariant row_tag_held: %0d checks, %0d changes", row_tag_held_checks, scan_tag_changes);
+    $display("invariant dropped_reset: %0d checks, %0d changes", dropped_reset_checks, dropped_changes);
   end
 
 endmodule
@@ -147,5 +168,6 @@ bind trk_top trk_invariants #(.COLUMNS(COLUMNS)) u_invariants (
   .issued_valid (u_event_ctrl.issued_valid),
   .issued_cell  (u_event_ctrl.issued_cell),
   .scan_tag     (u_event_ctrl.scan_tag),
-  .row_tag      (row_tag)
+  .row_tag      (row_tag),
+  .dropped      (dropped)
 );
