@@ -130,7 +130,7 @@ mutant-proof-fault: $(RTL_FILES) $(GRADE_SRAM_LIB) tests/mutants/ring_out_bit_46
 INVARIANT_BUILD = $(BUILD)/checks/invariants
 INVARIANT_LOGS = $(INVARIANT_BUILD)/rtl
 INVARIANT_CHECKER = tests/trk_invariants.sv
-INVARIANTS = new_row_edge new_row_enable lookup_half_phase scan_half_start row_tag_first_row row_tag_held
+INVARIANTS = new_row_edge new_row_enable lookup_half_phase scan_half_start row_tag_first_row row_tag_held dropped_reset
 BENCH_RUNS = python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")'
 
 # The SRAM model prints every access, which is left out of the log.
@@ -183,6 +183,7 @@ INVARIANT_OF_mutant_6_lookup_half_every_edge = lookup_half_phase
 INVARIANT_OF_mutant_105_scan_half_between_scans = scan_half_start
 INVARIANT_OF_mutant_109_row_tag_every_row = row_tag_first_row
 INVARIANT_OF_release_at_cell_248 = row_tag_held
+INVARIANT_OF_mutant_100_dropped_no_reset = dropped_reset
 
 mutant-asserts-fault: $(RTL_FILES) $(INVARIANT_CHECKER) model/trk_model_pkg.sv tb/trk_tb.sv $(INVARIANT_PATCH)
 	@test -n "$(INVARIANT_OF_$(MUTANT))" || { echo "fail invariants: no invariant named for $(MUTANT)"; exit 1; }
@@ -213,31 +214,36 @@ mutant-asserts-unevaluated: $(RTL_FILES) $(INVARIANT_CHECKER) model/trk_model_pk
 
 .PHONY: mutant-asserts mutant-asserts-fault mutant-asserts-unevaluated
 
-# masked-hit count taken to its ceiling: tests/trk_count_preset.sv, bound into trk_config for this
-# run alone, turns the clears of bench test mask_count into a preset near 2^32 - 1
+# masked-hit count from presets: tests/trk_count_preset.sv, bound into trk_config for these runs
+# alone, turns the clears of bench test mask_count into a preset, and its 8,200 masked hits then
+# take the count to its ceiling (fffffff0) or across bit 24 (00fffff0) or bit 16 (0000fff0)
 COUNT_CEILING_BUILD = $(BUILD)/checks/count_ceiling
-COUNT_CEILING_ARGS = +test=mask_count +count_preset=fffffff0 +ring_phase_ns=27.5 +period_ns=12.5
+COUNT_CEILING_ARGS = +test=mask_count +ring_phase_ns=27.5 +period_ns=12.5
 COUNT_CEILING_FAULT = tests/faults/masked_hits_wraps.patch
 
 define count_ceiling_sim
 	$(SIM) sim --threads 1 --build-threads $(THREADS) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
 		--top trk_tb -v $(SRAM_MODEL) $(addprefix -v ,$(CELL_MODELS)) $(patsubst rtl/%,$(1)/%,$(RTL_FILES)) \
-		model/trk_model_pkg.sv tb/trk_tb.sv tests/trk_count_preset.sv $(COUNT_CEILING_ARGS) 2>&1 \
+		model/trk_model_pkg.sv tb/trk_tb.sv tests/trk_count_preset.sv $(COUNT_CEILING_ARGS) +count_preset=$(3) 2>&1 \
 		| grep -vE '^ +[0-9]+ (Reading|Writing) ' > $(2)
 endef
 
-# A run passes on BENCH PASS with no BENCH FAIL and the count held at 2^32 - 1 after the preset.
+# A run passes on BENCH PASS with no BENCH FAIL and the count read back at the value given.
 define count_ceiling_judge
 	{ grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1) \
 		|| { echo "fail count_ceiling $(1): bench failed"; grep -m 3 'BENCH FAIL' $(1); false; }; } && \
-	{ grep -E '^mask_count: preset fffffff0, masked_hits ffffffff ' $(1) \
-		|| { echo "fail count_ceiling $(1): the count did not reach its ceiling from the preset"; false; }; }
+	{ grep -E '^mask_count: preset $(2), masked_hits $(3) ' $(1) \
+		|| { echo "fail count_ceiling $(1): the count from $(2) did not end at $(3)"; false; }; }
 endef
 
 count-ceiling: $(RTL_FILES) tests/trk_count_preset.sv model/trk_model_pkg.sv tb/trk_tb.sv
 	@mkdir -p $(COUNT_CEILING_BUILD)
-	-$(call count_ceiling_sim,rtl,$(COUNT_CEILING_BUILD)/sim.log)
-	@$(call count_ceiling_judge,$(COUNT_CEILING_BUILD)/sim.log)
+	-$(call count_ceiling_sim,rtl,$(COUNT_CEILING_BUILD)/ceiling.log,fffffff0)
+	-$(call count_ceiling_sim,rtl,$(COUNT_CEILING_BUILD)/bit_24.log,00fffff0)
+	-$(call count_ceiling_sim,rtl,$(COUNT_CEILING_BUILD)/bit_16.log,0000fff0)
+	@$(call count_ceiling_judge,$(COUNT_CEILING_BUILD)/ceiling.log,fffffff0,ffffffff)
+	@$(call count_ceiling_judge,$(COUNT_CEILING_BUILD)/bit_24.log,00fffff0,01001ff8)
+	@$(call count_ceiling_judge,$(COUNT_CEILING_BUILD)/bit_16.log,0000fff0,00011ff8)
 
 # the run must fail on a count that wraps past its ceiling
 count-ceiling-fault: $(RTL_FILES) tests/trk_count_preset.sv model/trk_model_pkg.sv tb/trk_tb.sv $(COUNT_CEILING_FAULT)
@@ -247,8 +253,8 @@ count-ceiling-fault: $(RTL_FILES) tests/trk_count_preset.sv model/trk_model_pkg.
 	cd $(COUNT_CEILING_BUILD)/fault && patch -s -p1 < $(CURDIR)/$(COUNT_CEILING_FAULT)
 	@! diff -rq --exclude='*.orig' rtl $(COUNT_CEILING_BUILD)/fault/rtl > /dev/null \
 		|| { echo "$(COUNT_CEILING_FAULT) changed nothing"; exit 1; }
-	-$(call count_ceiling_sim,$(COUNT_CEILING_BUILD)/fault/rtl,$(COUNT_CEILING_BUILD)/fault/sim.log)
-	@if ($(call count_ceiling_judge,$(COUNT_CEILING_BUILD)/fault/sim.log)) > /dev/null 2>&1; then \
+	-$(call count_ceiling_sim,$(COUNT_CEILING_BUILD)/fault/rtl,$(COUNT_CEILING_BUILD)/fault/sim.log,fffffff0)
+	@if ($(call count_ceiling_judge,$(COUNT_CEILING_BUILD)/fault/sim.log,fffffff0,ffffffff)) > /dev/null 2>&1; then \
 		echo "the simulation passed a count that wraps"; exit 1; fi
 	@grep -m 3 'BENCH FAIL' $(COUNT_CEILING_BUILD)/fault/sim.log
 
