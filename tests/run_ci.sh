@@ -36,6 +36,7 @@ step mutant_1_asserted make mutant-asserts-fault MUTANT=mutant_1_new_row_falling
 step mutant_6_asserted make mutant-asserts-fault MUTANT=mutant_6_lookup_half_every_edge
 step mutant_105_asserted make mutant-asserts-fault MUTANT=mutant_105_scan_half_between_scans
 step release_rule_asserted make mutant-asserts-fault MUTANT=release_at_cell_248
+step mutant_100_asserted make mutant-asserts-fault MUTANT=mutant_100_dropped_no_reset
 step count_ceiling make count-ceiling
 step count_ceiling_bad_input make count-ceiling-fault
 step synthesis make synth
