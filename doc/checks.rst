@@ -16,7 +16,8 @@ net exceeds its transition limit at the aged slow corner is judged by
 sign-off's electrical check in the mode ``func_aged`` at ss, so the trunk check
 does not repeat it. On the RTL, the bench runs once more with a checker of
 the register rules on which the arguments for sign-off's surviving mutants
-rest. Each check is a make target
+rest, and the count of masked hits is taken to its ceiling from a preset.
+Each check is a make target
 that ends with a non-zero exit and a line starting with ``fail``, ``ERROR`` or
 ``Error`` when its bar is not met. A check that cannot run fails in the same
 way, whether a file is missing, a tool stops or a report line cannot be read.
@@ -36,6 +37,8 @@ Target                  Script                              Reads
                         and ``flow/timing_groups.py``
 ``mutant-asserts``      ``tests/trk_invariants.sv``         the RTL of ``design.json`` and the bench runs
                         and ``tb/trk_tb.sv``                that it lists
+``count-ceiling``       ``tests/trk_count_preset.sv``       the RTL of ``design.json`` and bench test
+                        and ``tb/trk_tb.sv``                ``mask_count``
 ======================  ==================================  ===============================================
 
 The make variables in parentheses name another netlist or layout, such as
@@ -194,8 +197,8 @@ Register rules of the surviving mutants
 
 The checker module ``trk_invariants`` is bound into ``trk_top`` by a ``bind``
 statement in its own file, which only this target adds to the sources. It
-asserts six rules at rising ``core_clk`` edges, each disabled while the core
-reset is asserted:
+asserts seven rules at rising ``core_clk`` edges. The first six are disabled
+while the core reset is asserted, and the last is checked only then:
 
 ======================  =======================================================
 Assertion               Rule
@@ -212,6 +215,8 @@ Assertion               Rule
                         row 0
 ``row_tag_held``        at the edge that takes a row after row 0, ``scan_tag``
                         equals ``row_tag``
+``dropped_reset``       once the core has run, ``u_input.dropped`` is low at
+                        every edge under a core reset
 ======================  =======================================================
 
 Unknown bits are compared as values. Every run of ``design.json`` must end
@@ -222,6 +227,21 @@ all runs every assertion needs one check or more and its register one change
 or more. ``mutant-asserts-fault`` applies a patch of ``tests/mutants`` or
 ``tests/faults`` to a copy of the RTL and runs the bench runs in order until
 the assertion named for the patch fails. It fails if none does.
+
+Masked-hit count from presets
+-----------------------------
+
+The count of masked hits reaches its ceiling only after 2^32 hits, and the
+sign-off bench may not reach into the design to preset it. ``make
+count-ceiling`` therefore adds ``tests/trk_count_preset.sv``, whose module is
+bound into ``trk_config`` and forces ``masked_hits`` to the value of
+``+count_preset`` for 1 ns after every clear. The bench reads the same
+plusarg and gives its model the preset at the clear's edge. Bench test
+``mask_count`` is run from three presets, and its last 8,200 masked hits take
+the count to its ceiling (``fffffff0``), across bit 24 (``00fffff0``) and
+across bit 16 (``0000fff0``). Each run must end with ``BENCH PASS`` and the
+bench's line with the count that the model gives. The force needs the RTL's
+register name, so this check runs on the RTL only.
 
 Timing by path group
 --------------------
@@ -314,6 +334,10 @@ Target                     Bad input                                   Change
                                                                        ``scan_half_start``
 ``mutant-asserts-fault``   ``tests/faults/release_at_cell_248.patch``  the release at cell 248, not 252, which must
                                                                        fail ``row_tag_held``
+``mutant-asserts-fault``   ``tests/mutants/mutant_100_*.patch``        ``dropped`` without its reset, which must
+                                                                       fail ``dropped_reset``
+``count-ceiling-fault``    ``tests/faults/masked_hits_wraps.patch``    ``masked_hits`` wrapping past 2^32 - 1,
+                                                                       which must fail the run from ``fffffff0``
 ``mutant-asserts-``        the simulator's assertions dropped          every count 0, which must fail with
 ``unevaluated``                                                        ``fail invariant NAME: 0 checks``
 =========================  ==========================================  ============================================
