@@ -2574,7 +2574,6 @@ module trk_tb;
     wait_drained(100000);
     check_masked_hits(masked_transfers - masked_before);
 
-    // the event after the core reset fills its tracks in sectors 2 and 8
     step("core reset in a partly masked event");
     void'(planner.track(hits, 0, 2));
     void'(planner.track(hits, 1, 8));
@@ -2593,6 +2592,8 @@ module trk_tb;
     ring_idle(RING_IDLE_EDGES);
     ring_read(SPACE_REGISTERS, REG_SECTOR_MASK);
     check_masked_hits(-1);
+
+    // the events after the reset have their tracks in sectors 2 and 8, which must count again
     for (int i = 0; i < 2; i++) begin
       void'(planner.track(hits, 0, 2));
       void'(planner.track(hits, 1, 8));
