@@ -182,23 +182,23 @@ scanned as usual. An event whose hits are all masked, such as a one-hit event
 in a masked sector, gives the one found = 0 word of an event without a peak,
 with the usual latency of that word (section Latency).
 
-Each hit is judged once, at its transfer edge E0, and the decision travels
-with the hit as its half does. The first hit of an event is judged against
-``sector_mask`` as it stands at that edge, and ``trk_input`` keeps that value
-(``event_mask``) for the later hits of the event. A write of ``sector_mask``
-during an event therefore applies from the first hit of the next one, so no
-event is partly masked. This holds for back-to-back events too, because the
-last hit of one event is judged at its own transfer edge and not when its
-updates reach the banks. Ring writes load the register at an edge that ends
-an even phase, and transfers end phase 3, so a write and a transfer never
-fall on one edge.
+Each hit is judged once, at the edge at which it is transferred, and the
+decision travels with the hit as its half does. The first hit of an event is
+judged against ``sector_mask`` as it stands at that edge, and ``trk_input``
+keeps that value (``event_mask``) for the later hits of the event. A write of
+``sector_mask`` during an event therefore applies from the first hit of the
+next one, so no event is partly masked. This holds for back-to-back events
+too, because the last hit of one event is judged at its own transfer edge and
+not when its updates reach the banks. Ring writes load the register at an
+edge that ends an even phase, and transfers end phase 3, so a write and a
+transfer never fall on one edge.
 
 Masked hits are counted in ``masked_hits`` (space 2, address 6), 32 bits,
 which holds at 2^32 - 1. The count is raised at the edge after the masked
-hit's transfer. A ring
-write of any value to address 6 clears it. A hit counted at the edge of the
-clear is counted after it, so the count is then 1. At one masked hit every
-four cycles the count reaches its ceiling after about 215 s.
+hit's transfer. A ring write of any value to address 6 clears it. A hit
+counted at the edge of the clear is counted after it, so the count is then 1.
+At one masked hit every four cycles the count reaches its ceiling after about
+215 s.
 
 The mask and the count change neither the schedule nor the limits: one hit
 every four cycles for events of 129 hits or more, the release rule, and a
