@@ -1,6 +1,6 @@
 # Honeybee-TRK
 
-Honeybee-TRK (`trk_top`) is the drift-chamber positron track trigger of a muon-decay trigger ASIC. It takes the hits of all 16 chamber sectors on a 24-bit valid/ready stream, issues each hit twice (left and right of its wire), looks up its azimuth cell in eight curvature columns from a sector table held in two SRAMs, and accumulates a count and two fit sums per cell in eight SRAM banks, one per column, with two ping-pong halves. Once an event is complete its half is scanned, 3x3 local maxima above threshold are found with azimuth wrap-around, and each maximum is fitted and sent as a 32-bit candidate with the back-to-back direction at the timing-counter radius. Tables, thresholds and fit coefficients load over a daisy-chained register ring on its own clock.
+Honeybee-TRK (`trk_top`) is the drift-chamber positron track trigger of a muon-decay trigger ASIC. It takes the hits of all 16 chamber sectors on a 24-bit valid/ready stream, issues each hit twice (left and right of its wire), looks up its azimuth cell in eight curvature columns from a sector table held in two SRAMs, and accumulates a count and two fit sums per cell in eight SRAM banks, one per column, with two ping-pong halves. Once an event is complete its half is scanned, 3x3 local maxima above threshold are found with azimuth wrap-around, and each maximum is fitted and sent as a 32-bit candidate with the back-to-back direction at the timing-counter radius. Tables, thresholds and fit coefficients load over a daisy-chained register ring on its own clock, and so does a sector mask that drops the hits of a dead or noisy chamber sector.
 
 The block is one flat level on sky130 (`sky130_fd_sc_hd` and ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros) for 80 MHz at ss, 1.60 V, 100 C with a 6% end-of-life derate on top of 5% OCV. It takes one hit every four cycles, and the 512-cycle scan of one event overlaps the fill of the next.
 
@@ -43,6 +43,10 @@ The specification, interface, integration notes, constraints, floorplan, clock t
 | Hand-off views | every view built and read back | 21 files, read back | `make handoff`, `signoff_release`, 8e0154d |
 | Placed setup slack at ss, aged (trial netlist) | at least -0.625 ns | +1.455 ns | `place_wide_spine`, b6506c2 |
 
+## Release 1.1
+
+Release 1.1 adds the sector mask and the masked-hit count (specification, section Sector mask, and interface, registers 5 and 6 of space 2). On the RTL of 55e43db, sign-off's bench, coverage and mutants pass: 12 of 12 runs, 99.704% of lines and 99.27% of branches, 27 of 30 mutants and 17 of 20 in control logic, with 4.0 cycles per hit and a latency of 543 cycles as before (run record [function_sector_mask](runs/function_sector_mask.rst)). The layout of 1.1 is not built yet, and the targets below are those of release 1.0.
+
 ## Status
 
 **Signed off, with one target of the specification open.** `make signoff` from a clean checkout of the release commit 8e0154d (run record `signoff_release`, as `signoff_closing` on e996989 before it) gives `SIGNOFF PASS`: all 29 sign-off checks pass, among them routing with the clock trunk on met5, which the corrected locked limit now allows, and the release bars pass too. Lock, frozen, rebuilt, levels and record have nothing to judge in a clean checkout; `signoff lock` passes in the working checkout. The project's own clock check, which measures what sign-off does not, misses the clock insertion cap at ss, and 16 of the 17 steps of `make signoff` pass.
@@ -66,7 +70,7 @@ The build needs the installed tools named in [tools/](tools/README.rst), the sky
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, as CI runs it: the testbench, coverage and mutants on the RTL by sign-off, the reference model's self-test and its bad input, the table generator and its bad input, the mutant proof's bad input, the invariant assertions on the RTL with mutants 1, 6 and 105 and an early release as bad inputs, the grade step, synthesis, the flow through placement, equivalence of the placed netlist, sign-off's early run on the placed layout, the floorplan and scan targets, the scan shift and four-state simulations, each own check on its bad input |
+| `make ci` | the test command, as CI runs it: the testbench, coverage and mutants on the RTL by sign-off, the reference model's self-test and its bad input, the table generator and its bad input, the mutant proof's bad input, the invariant assertions on the RTL with mutants 1, 6 and 105, mutant 100 of the release 1.1 draw and an early release as bad inputs, the masked-hit count from presets with a wrapping count as bad input, the grade step, synthesis, the flow through placement, equivalence of the placed netlist, sign-off's early run on the placed layout, the floorplan and scan targets, the scan shift and four-state simulations, each own check on its bad input |
 | `make signoff` | the layout rebuilt to GDS and the hand-off views with their read-back, the whole sign-off run, the own checks on the final netlist and routed layout with their bad inputs, and the timing report by path group |
 | `make synth` | synthesis to `build/synth/trk_top.v` |
 | `make place` | floorplan, power grid, scan insertion and stitching, placement to `build/flow/3_place.{odb,def,v}` |
