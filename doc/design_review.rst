@@ -253,6 +253,62 @@ the other two were fixed in the RTL.
        ``many_peaks`` with the same shapes, ties across cells 255 and 0 and
        a column of equal counts all round, through the RTL.
 
+Sector mask review
+------------------
+
+The review of the sector mask of release 1.1 found three faults in the change
+as first described. Each was fixed in the specification and the RTL before the
+tests below were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - An event of masked hits only, or any event with all 16 sectors
+       masked, was said to give no candidate, while every event whose last
+       hit is transferred gives at least one word (found = 0 without a
+       peak).
+     - Such an event gives exactly one word with found = 0, its tag and
+       last = 1, at the usual latency of that word.
+     - ``mask_single``: one-hit events in masked sectors, each answered by
+       the found = 0 word at T + 543. ``mask_all``: all 16 sectors masked
+       over seven events of 1 to 140 hits, one word for each event, no
+       track, every latency checked, and 4.0 cycles per hit.
+   * - C2
+     - serious
+     - Read as one register loaded at an event's first hit, "the mask in
+       force for an event" lets the first hit of event N+1 load it while
+       the last hit of N is still in the lookup pipeline, so N is partly
+       masked.
+     - Each hit is judged once at its transfer edge, the first hit of an
+       event against ``sector_mask`` and the later ones against the mask
+       latched then, and the decision travels with the hit.
+     - ``mask_switch``: six back-to-back events of 130 hits whose first and
+       last hits, and the cells at the threshold, are in sector 6, with the
+       mask of sector 6 written in the middle of each, so that every second
+       event is masked whole. The fault ``sector_mask_not_latched`` fails
+       it.
+   * - C3
+     - serious
+     - A 16-bit saturating count of masked hits reaches its ceiling in
+       52 ms for one noisy sector, and only a core reset would clear it.
+     - ``masked_hits`` has 32 bits and holds at its ceiling. A ring write to
+       its address clears it, and a hit counted at the edge of the clear
+       is counted after it.
+     - ``mask_count``: the count read and cleared while every hit is
+       masked, with clears at four phases of the ring clock against the
+       core clock, then 8,200 masked hits after a clear, and the fault
+       ``count_clear_drops_hit``. The ceiling is reached from a preset in
+       the own simulation ``make count-ceiling``, because the sign-off bench
+       may not reach into the design.
+
 Mutants left standing
 ---------------------
 
@@ -322,3 +378,44 @@ first draw of run ``function_survivors``. In its second draw mutant 109 is
        release is set four reads early. The equivalence proof
        (``make mutant-proof``) ended with no answer after 1,200 s.
 
+The RTL of release 1.1 gives another draw (run ``function_sector_mask``). Of
+its survivors, 2, 6, 106 and 110 are mutants 1, 6, 105 and 109 above under
+new numbers. The other three lay in the new logic of the sector mask. The
+count's adder adds the constant 1, so synthesis reduces it to a chain of
+carries, and a mutant in it shows only when the count crosses one bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 40 23
+
+   * - Mutant
+     - Change
+     - Why no run caught it
+     - Outcome
+   * - 1
+     - bit 12 of the level-1 propagate terms of the adder of
+       ``masked_hits`` stuck at 0
+     - The carry into bit 13 is lost, which shows only once the count
+       passes 8,191. No run masked that many hits without a clear.
+     - Caught by ``mask_count``, which now counts 8,200 masked hits after a
+       clear (``tests/mutants/count_adder_propagate_1_12.patch`` stands for
+       it in the RTL).
+   * - 14
+     - in the same adder, the carry out of bits 7 to 0 stuck at 0 where it
+       joins bits 15 to 8
+     - The carry into bit 16 is lost, which shows only once the count
+       passes 65,535. That takes 3.3 ms of masked hits at the full rate, too
+       long for a bench run.
+     - Not caught by the bench. ``make count-ceiling`` fails with it
+       (``tests/mutants/count_adder_generate_3_7.patch``) in its runs from
+       the presets ``0000fff0`` and ``00fffff0``.
+   * - 100
+     - ``u_input.dropped`` without its reset
+     - A core reset holds ``hit_ready`` low, so the first edge under the
+       reset clears the pulse anyway, long before the reset of
+       ``masked_hits`` ends. The pulse differs only between the reset's
+       assertion and that edge.
+     - Caught by assertion ``dropped_reset`` (the pulse is low at every
+       edge under a core reset once the core has run) in run
+       ``ring_reset+mask_reset``, whose core reset comes half a cycle after
+       a masked hit's transfer.
