@@ -1,0 +1,103 @@
+# functional ECO of the synthesized netlist on the routed base layout
+BASE_BUILD ?= $(BUILD)/r1.0
+ECO_LOGS = $(ECO_BUILD)/logs
+ECO_COMMON = flow/load.tcl flow/stage_common.tcl flow/eco_common.tcl flow/settings.mk flow/backend_settings.mk \
+	$(NPC_PADDING) $(ROUTER_HOOKS)
+export BASE_BUILD
+
+.PHONY: eco eco-unfill eco-cones eco-scan eco-clock eco-place eco-repair eco-spares eco-route
+
+define eco_stage
+	@mkdir -p $(ECO_LOGS) $(ECO_BUILD)/reports
+	FLOW_BUILD=$(ECO_BUILD) $(PNR) $(1) > $(ECO_LOGS)/$(2).log 2>&1 || { tail -20 $(ECO_LOGS)/$(2).log; exit 1; }
+	@grep '^figure' $(ECO_LOGS)/$(2).log || true
+endef
+
+# base layout without fill
+$(ECO_BUILD)/unfill.md5: $(GRADE_FILES) $(NPC_PADDING) FORCE
+	$(call checksums,$(BASE_BUILD)/flow/5_route.odb flow/eco_unfill.tcl $(ECO_COMMON))
+$(ECO_BUILD)/2_unfill.odb: $(ECO_BUILD)/unfill.md5
+	$(call eco_stage,flow/eco_unfill.tcl,2_unfill)
+eco-unfill: $(ECO_BUILD)/2_unfill.odb
+
+# cones of the changed registers
+ECO_LEFS = $(SC_LEF) $(SRAM_LEF)
+export ECO_PATCH = $(ECO_BUILD)/3_cones_patch.tcl
+$(ECO_PATCH) $(ECO_BUILD)/added_registers.txt $(ECO_BUILD)/register_clocks.txt &: $(BASE_BUILD)/synth/trk_top.v $(NETLIST) $(ECO_BUILD)/2_unfill.odb flow/eco_patch.py
+	python3 flow/eco_patch.py $(BASE_BUILD)/synth/trk_top.v $(NETLIST) $(ECO_BUILD)/2_unfill.v $(ECO_BUILD)/2_unfill.def \
+		$(ECO_PATCH).new $(ECO_LEFS) --added $(ECO_BUILD)/added_registers.txt \
+		--clocks $(ECO_BUILD)/register_clocks.txt > $(ECO_LOGS)/3_cones_patch.log \
+		|| { tail -5 $(ECO_LOGS)/3_cones_patch.log; exit 1; }
+	@grep '^eco_patch' $(ECO_LOGS)/3_cones_patch.log
+	@mv $(ECO_PATCH).new $(ECO_PATCH)
+$(ECO_BUILD)/cones.md5: FORCE
+	$(call checksums,flow/eco_cones.tcl $(ECO_COMMON))
+$(ECO_BUILD)/3_cones.odb: $(ECO_BUILD)/2_unfill.odb $(ECO_PATCH) $(ECO_BUILD)/cones.md5
+	$(call eco_stage,flow/eco_cones.tcl,3_cones)
+eco-cones: $(ECO_BUILD)/3_cones.odb
+
+# scan twins and chain links of the new flops
+$(ECO_BUILD)/scan.md5: FORCE
+	$(call checksums,flow/eco_scan.tcl $(BASE_BUILD)/flow/scan_chains.txt $(ECO_COMMON))
+$(ECO_BUILD)/4_scan.odb: $(ECO_BUILD)/3_cones.odb $(ECO_BUILD)/scan.md5
+	$(call eco_stage,flow/eco_scan.tcl,4_scan)
+eco-scan: $(ECO_BUILD)/4_scan.odb
+
+# clock leaves of the new flops
+$(ECO_BUILD)/clock.md5: FORCE
+	$(call checksums,flow/eco_clock.tcl $(ECO_COMMON))
+$(ECO_BUILD)/5_clock.odb: $(ECO_BUILD)/4_scan.odb $(ECO_BUILD)/clock.md5
+	$(call eco_stage,flow/eco_clock.tcl,5_clock)
+eco-clock: $(ECO_BUILD)/5_clock.odb
+
+# legal places for the new cells, with every base cell held
+$(ECO_BUILD)/place.md5: FORCE
+	$(call checksums,flow/eco_place.tcl $(ECO_COMMON))
+$(ECO_BUILD)/6_place.odb: $(ECO_BUILD)/5_clock.odb $(ECO_BUILD)/place.md5
+	$(call eco_stage,flow/eco_place.tcl,6_place)
+eco-place: $(ECO_BUILD)/6_place.odb
+
+# repair of the new logic at both corners and in both modes
+$(ECO_BUILD)/repair.md5: FORCE
+	$(call checksums,flow/eco_repair.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(SDC_INCLUDES) $(ECO_COMMON))
+$(ECO_BUILD)/7_repair.odb: $(ECO_BUILD)/6_place.odb $(ECO_BUILD)/repair.md5
+	$(call eco_stage,flow/eco_repair.tcl,7_repair)
+eco-repair: $(ECO_BUILD)/7_repair.odb
+
+# spare cells, and the placed ECO layout under the name that the floorplan check reads
+$(ECO_BUILD)/spares.md5: FORCE
+	$(call checksums,flow/eco_spares.tcl $(ECO_COMMON))
+$(ECO_BUILD)/8_spares.odb: $(ECO_BUILD)/7_repair.odb $(ECO_BUILD)/spares.md5
+	$(call eco_stage,flow/eco_spares.tcl,8_spares)
+eco-spares: $(ECO_BUILD)/8_spares.odb
+
+$(ECO_BUILD)/3_place.odb: $(ECO_BUILD)/8_spares.odb
+	cp $(ECO_BUILD)/8_spares.def $(ECO_BUILD)/3_place.def
+	cp $< $@
+$(ECO_BUILD)/1_floorplan.def: $(BASE_BUILD)/flow/1_floorplan.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+# incremental global route and detailed route of the touched nets
+export ECO_ROUTE_FROM = 8_spares
+$(ECO_BUILD)/route.md5: FORCE
+	$(call checksums,flow/eco_route.tcl $(SDC_FILE) $(SDC_INCLUDES) $(ECO_COMMON))
+$(ECO_BUILD)/9_route.odb: $(ECO_BUILD)/$(ECO_ROUTE_FROM).odb $(ECO_BUILD)/route.md5
+	$(call eco_stage,flow/eco_route.tcl,9_route)
+eco-route: $(ECO_BUILD)/9_route.odb
+
+# fill, final database and parasitics
+$(ECO_BUILD)/finish.md5: FORCE
+	$(call checksums,flow/eco_finish.tcl $(SDC_FILE) $(SDC_INCLUDES) $(ECO_COMMON))
+$(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/9_route.odb $(ECO_BUILD)/finish.md5
+	$(call eco_stage,flow/eco_finish.tcl,10_finish)
+
+$(ECO_BUILD)/routed.png: $(ECO_BUILD)/final.def $(ECO_BUILD)/added_registers.txt flow/eco_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_ADDED=$(ECO_BUILD)/added_registers.txt $(PICTURE) flow/eco_picture.tcl \
+		> $(ECO_LOGS)/routed_picture.log 2>&1 || { tail -20 $(ECO_LOGS)/routed_picture.log; exit 1; }
+	@test -s $@
+
+# every view of the ECO, under the names of the full flow
+eco:
+	$(MAKE) FLOW_BUILD=$(ECO_BUILD) $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_BUILD)/routed.png \
+		$(ECO_BUILD)/3_place.odb $(ECO_BUILD)/1_floorplan.def
