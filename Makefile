@@ -4,11 +4,13 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 COLUMNS ?= 8
+ECO_BUILD = $(BUILD)/eco
 
 include tools/tools.mk
 include grade/grade.mk
 include flow/stages.mk
 include flow/backend.mk
+include flow/eco.mk
 include flow/checks.mk
 include tools/checks.mk
 

@@ -15,6 +15,7 @@ $(FLOW_BUILD)/cts.md5: FORCE
 $(FLOW_BUILD)/route.md5: FORCE
 	$(call checksums,flow/route.tcl flow/balance.tcl flow/eco.tcl $(SHIFT_SDC_FILE) $(BACKEND_COMMON))
 
+ifneq ($(FLOW_BUILD),$(ECO_BUILD))
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/cts.md5
 	$(call run_stage,flow/cts.tcl,4_cts)
 
@@ -22,6 +23,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/route.md5
 	$(call run_stage,flow/route.tcl,5_1_route)
 	$(call run_stage,flow/balance.tcl,5_2_balance)
 	$(call run_stage,flow/eco.tcl,5_3_eco)
+endif
 
 # final views
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/5_route.odb flow/finish.tcl
@@ -33,10 +35,12 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/stream.py $(GDS_LAYER_MAP)
 	@tail -1 $(FLOW_LOGS)/6_stream.log
 	@mv $@.new $@
 
+ifneq ($(FLOW_BUILD),$(ECO_BUILD))
 $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def flow/routed_picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/routed_picture.tcl > $(FLOW_LOGS)/routed_picture.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/routed_picture.log; exit 1; }
 	@test -s $@
+endif
 
 # pin and scan chain tables of the integration notes, committed with the notes
 INTEGRATION_DEF ?= $(FLOW_BUILD)/final.def

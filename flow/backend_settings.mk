@@ -67,3 +67,14 @@ export SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_CEL
 # ECO on the routed layout
 export ECO_LEAF_REACH = 250
 export ECO_SLEW_MARGIN = 10
+
+# functional ECO: clock leaves, placement, spares and routing of the new logic
+export ECO_CLOCK_REACH = 100
+export ECO_PLACE_DENSITY = 0.4
+export ECO_SPARE_CLUSTERS = input u_input. lookup u_lookup. bank0 gen_bank[0]. bank12 gen_bank[1].,gen_bank[2]. \
+	bank3 gen_bank[3]. bank4 gen_bank[4]. bank56 gen_bank[5].,gen_bank[6]. bank7 gen_bank[7]. \
+	peak u_peak. fit u_fit. ring u_ring.
+export ECO_SPARE_CELLS = inv_2 inv_2 nand2_2 nand2_2 nor2_2 nor2_2 a21oi_2 o21ai_2 mux2_2 xor2_2 buf_4 buf_4 \
+	dfrtp_2 dfrtp_2
+export ECO_SPINE_CROSSING_LAYERS = met1-met3
+export ECO_CLOCK_SKEW = 0.57

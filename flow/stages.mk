@@ -40,6 +40,9 @@ define run_stage
 	@grep '^figure' $(FLOW_LOGS)/$(2).log || true
 endef
 
+# An ECO build holds no stage of the full flow, and its own rules in flow/eco.mk give
+# its placed checkpoint.
+ifneq ($(FLOW_BUILD),$(ECO_BUILD))
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/floorplan.md5
 	$(call run_stage,flow/floorplan.tcl,1_floorplan)
 
@@ -52,6 +55,7 @@ $(FLOW_BUILD)/2_scan.odb: $(FLOW_BUILD)/2_pdn.odb $(FLOW_BUILD)/scan.md5
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_scan.odb $(FLOW_BUILD)/place.md5
 	$(call run_stage,flow/place.tcl,3_place)
+endif
 
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/3_place.odb flow/picture.tcl
 	$(PICTURE) flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
