@@ -14,9 +14,9 @@ define eco_stage
 endef
 
 # base layout without fill
-$(ECO_BUILD)/unfill.md5: $(GRADE_FILES) $(NPC_PADDING) FORCE
+$(ECO_BUILD)/eco_unfill.md5: $(GRADE_FILES) $(NPC_PADDING) FORCE
 	$(call checksums,$(BASE_BUILD)/flow/5_route.odb flow/eco_unfill.tcl $(ECO_COMMON))
-$(ECO_BUILD)/2_unfill.odb: $(ECO_BUILD)/unfill.md5
+$(ECO_BUILD)/2_unfill.odb: $(ECO_BUILD)/eco_unfill.md5
 	$(call eco_stage,flow/eco_unfill.tcl,2_unfill)
 eco-unfill: $(ECO_BUILD)/2_unfill.odb
 
@@ -30,66 +30,65 @@ $(ECO_PATCH) $(ECO_BUILD)/added_registers.txt $(ECO_BUILD)/register_clocks.txt &
 		|| { tail -5 $(ECO_LOGS)/3_cones_patch.log; exit 1; }
 	@grep '^eco_patch' $(ECO_LOGS)/3_cones_patch.log
 	@mv $(ECO_PATCH).new $(ECO_PATCH)
-$(ECO_BUILD)/cones.md5: FORCE
+$(ECO_BUILD)/eco_cones.md5: FORCE
 	$(call checksums,flow/eco_cones.tcl $(ECO_COMMON))
-$(ECO_BUILD)/3_cones.odb: $(ECO_BUILD)/2_unfill.odb $(ECO_PATCH) $(ECO_BUILD)/cones.md5
+$(ECO_BUILD)/3_cones.odb: $(ECO_BUILD)/2_unfill.odb $(ECO_PATCH) $(ECO_BUILD)/eco_cones.md5
 	$(call eco_stage,flow/eco_cones.tcl,3_cones)
 eco-cones: $(ECO_BUILD)/3_cones.odb
 
 # scan twins and chain links of the new flops
-$(ECO_BUILD)/scan.md5: FORCE
+$(ECO_BUILD)/eco_scan.md5: FORCE
 	$(call checksums,flow/eco_scan.tcl $(BASE_BUILD)/flow/scan_chains.txt $(ECO_COMMON))
-$(ECO_BUILD)/4_scan.odb: $(ECO_BUILD)/3_cones.odb $(ECO_BUILD)/scan.md5
+$(ECO_BUILD)/4_scan.odb: $(ECO_BUILD)/3_cones.odb $(ECO_BUILD)/eco_scan.md5
 	$(call eco_stage,flow/eco_scan.tcl,4_scan)
 eco-scan: $(ECO_BUILD)/4_scan.odb
 
 # clock leaves of the new flops
-$(ECO_BUILD)/clock.md5: FORCE
+$(ECO_BUILD)/eco_clock.md5: FORCE
 	$(call checksums,flow/eco_clock.tcl $(ECO_COMMON))
-$(ECO_BUILD)/5_clock.odb: $(ECO_BUILD)/4_scan.odb $(ECO_BUILD)/clock.md5
+$(ECO_BUILD)/5_clock.odb: $(ECO_BUILD)/4_scan.odb $(ECO_BUILD)/eco_clock.md5
 	$(call eco_stage,flow/eco_clock.tcl,5_clock)
 eco-clock: $(ECO_BUILD)/5_clock.odb
 
 # legal places for the new cells, with every base cell held
-$(ECO_BUILD)/place.md5: FORCE
+$(ECO_BUILD)/eco_place.md5: FORCE
 	$(call checksums,flow/eco_place.tcl $(ECO_COMMON))
-$(ECO_BUILD)/6_place.odb: $(ECO_BUILD)/5_clock.odb $(ECO_BUILD)/place.md5
+$(ECO_BUILD)/6_place.odb: $(ECO_BUILD)/5_clock.odb $(ECO_BUILD)/eco_place.md5
 	$(call eco_stage,flow/eco_place.tcl,6_place)
 eco-place: $(ECO_BUILD)/6_place.odb
 
 # repair of the new logic at both corners and in both modes
-$(ECO_BUILD)/repair.md5: FORCE
+$(ECO_BUILD)/eco_repair.md5: FORCE
 	$(call checksums,flow/eco_repair.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(SDC_INCLUDES) $(ECO_COMMON))
-$(ECO_BUILD)/7_repair.odb: $(ECO_BUILD)/6_place.odb $(ECO_BUILD)/repair.md5
+$(ECO_BUILD)/7_repair.odb: $(ECO_BUILD)/6_place.odb $(ECO_BUILD)/eco_repair.md5
 	$(call eco_stage,flow/eco_repair.tcl,7_repair)
 eco-repair: $(ECO_BUILD)/7_repair.odb
 
 # spare cells, and the placed ECO layout under the name that the floorplan check reads
-$(ECO_BUILD)/spares.md5: FORCE
+$(ECO_BUILD)/eco_spares.md5: FORCE
 	$(call checksums,flow/eco_spares.tcl $(ECO_COMMON))
-$(ECO_BUILD)/8_spares.odb: $(ECO_BUILD)/7_repair.odb $(ECO_BUILD)/spares.md5
+$(ECO_BUILD)/8_spares.odb: $(ECO_BUILD)/7_repair.odb $(ECO_BUILD)/eco_spares.md5
 	$(call eco_stage,flow/eco_spares.tcl,8_spares)
 eco-spares: $(ECO_BUILD)/8_spares.odb
 
-$(ECO_BUILD)/3_place.odb: $(ECO_BUILD)/8_spares.odb
-	cp $(ECO_BUILD)/8_spares.def $(ECO_BUILD)/3_place.def
-	cp $< $@
+$(ECO_BUILD)/3_place.odb: $(ECO_BUILD)/8_spares.odb flow/eco_placed.tcl
+	$(call eco_stage,flow/eco_placed.tcl,8_placed)
 $(ECO_BUILD)/1_floorplan.def: $(BASE_BUILD)/flow/1_floorplan.def
 	@mkdir -p $(@D)
 	cp $< $@
 
 # incremental global route and detailed route of the touched nets
 export ECO_ROUTE_FROM = 8_spares
-$(ECO_BUILD)/route.md5: FORCE
+$(ECO_BUILD)/eco_route.md5: FORCE
 	$(call checksums,flow/eco_route.tcl $(SDC_FILE) $(SDC_INCLUDES) $(ECO_COMMON))
-$(ECO_BUILD)/9_route.odb: $(ECO_BUILD)/$(ECO_ROUTE_FROM).odb $(ECO_BUILD)/route.md5
+$(ECO_BUILD)/9_route.odb: $(ECO_BUILD)/$(ECO_ROUTE_FROM).odb $(ECO_BUILD)/eco_route.md5
 	$(call eco_stage,flow/eco_route.tcl,9_route)
 eco-route: $(ECO_BUILD)/9_route.odb
 
 # fill, final database and parasitics
-$(ECO_BUILD)/finish.md5: FORCE
+$(ECO_BUILD)/eco_finish.md5: FORCE
 	$(call checksums,flow/eco_finish.tcl $(SDC_FILE) $(SDC_INCLUDES) $(ECO_COMMON))
-$(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/9_route.odb $(ECO_BUILD)/finish.md5
+$(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/9_route.odb $(ECO_BUILD)/eco_finish.md5
 	$(call eco_stage,flow/eco_finish.tcl,10_finish)
 
 $(ECO_BUILD)/routed.png: $(ECO_BUILD)/final.def $(ECO_BUILD)/added_registers.txt flow/eco_picture.tcl
@@ -101,3 +100,16 @@ $(ECO_BUILD)/routed.png: $(ECO_BUILD)/final.def $(ECO_BUILD)/added_registers.txt
 eco:
 	$(MAKE) FLOW_BUILD=$(ECO_BUILD) $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_BUILD)/routed.png \
 		$(ECO_BUILD)/3_place.odb $(ECO_BUILD)/1_floorplan.def
+
+# table of spare cells for the integration notes, committed with the notes
+SPARE_DEF ?= $(ECO_BUILD)/final.def
+.PHONY: spare-table spare-table-fault
+spare-table: $(SPARE_DEF) flow/spare_table.py
+	python3 flow/spare_table.py $(SPARE_DEF) doc/spare_cells.inc
+
+# the generator must refuse a layout without spares, such as the base layout
+spare-table-fault: flow/spare_table.py
+	@mkdir -p $(ECO_BUILD)/fault
+	@if python3 flow/spare_table.py $(BASE_BUILD)/flow/final.def $(ECO_BUILD)/fault/spare_cells.inc \
+		> $(ECO_BUILD)/fault/spare_table.log 2>&1; then echo "the spare table passed a layout without spares"; exit 1; fi
+	@grep 'holds no spare cell' $(ECO_BUILD)/fault/spare_table.log

@@ -161,7 +161,7 @@ dict for {bin flops} $waiting {
       set copy [odb::dbInst_create $block [$cell getMaster] eco_clk_leaf_${clones}_$stage]
       $copy setLocation {*}[$cell getLocation]
       $copy setPlacementStatus PLACED
-      set output [odb::dbNet_create $block eco_clk_leaf_${clones}_$stage]
+      set output [odb::dbNet_create $block eco_clk_net_${clones}_$stage]
       $output setSigType CLOCK
       unroute $feed
       set held [$feed isDoNotTouch]

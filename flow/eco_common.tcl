@@ -63,16 +63,24 @@ proc is_new {inst} {
 
 # Base cells, and nets between base cells alone, are held by dont_touch, so
 # that repair sizes and buffers the new logic and the nets that it loads, and
-# leaves the rest of the signed-off layout as it is.
+# leaves the rest of the signed-off layout as it is. Base cells are locked in
+# place as well, because repair otherwise moved one of them by a site.
 proc hold_base {} {
   set held {}
   set new_cells [dict create]
+  set ::locked_base {}
   foreach inst [$::block getInsts] {
     if {[is_new $inst]} {
       dict set new_cells $inst 1
-    } elseif {![$inst isDoNotTouch]} {
+      continue
+    }
+    if {![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend held $inst
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend ::locked_base $inst
     }
   }
   foreach net [$::block getNets] {
@@ -95,6 +103,9 @@ proc hold_base {} {
 proc release_base {held} {
   foreach object $held {
     $object setDoNotTouch 0
+  }
+  foreach inst $::locked_base {
+    $inst setPlacementStatus PLACED
   }
 }
 

@@ -169,14 +169,29 @@ while {1} {
   lappend resized_leaves $leaf
 }
 
-set held [hold_base]
-repair_new_logic
-release_base $held
-set repairs [take_repairs $before route]
-legalize [concat $repairs $resized_leaves]
-report_figure eco_route_repair_cells_added [llength $repairs]
+proc repair_round {round before moving} {
+  set held [hold_base]
+  repair_new_logic
+  release_base $held
+  set repairs [take_repairs $before $round]
+  legalize [concat $repairs $moving]
+  report_figure eco_${round}_repair_cells_added [llength $repairs]
+  route_touched $round
+}
+
+repair_round second $before $resized_leaves
+extract_to 9_route_second
+report_timing_figures 9_route_second
+
+# A third round mends what the second round's wiring left over its limits.
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0
+    || [sta::worst_slack_scene $slow max] < 0 || [sta::worst_slack_scene $fast min] < 0} {
+  global_route -start_incremental
+  repair_round third [masters] {}
+}
 report_figure eco_route_base_cells_resized $base_resized
-route_touched second
 
 set faults [count_wiring_faults]
 report_figure wiring_faults $faults
