@@ -15,4 +15,5 @@ muon-decay trigger ASIC, a flat sky130 block with ten 512x32 SRAMs that runs at
    clock_tree
    checks
    integration
+   eco
    design_review

@@ -1,0 +1,167 @@
+Honeybee-TRK functional ECO
+===========================
+
+Release 1.1 adds a sector mask to the input unit and the configuration unit.
+Its layout is a functional ECO on the routed and filled database of release
+1.0: the base cells keep their places and wires, the logic that changed is
+built from new cells beside them, and only the nets whose pins changed are
+routed again. ``make eco`` builds it from ``BASE_BUILD`` (``build/r1.0`` by
+default) and the synthesized netlist of the new RTL, and writes every view
+under ``build/eco`` with the names of the full flow, so that the own checks and
+sign-off run on it with ``FLOW_BUILD=build/eco``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 16 44
+
+   * - Target
+     - Script
+     - Checkpoint
+     - Work
+   * - ``synth``
+     -
+     - ``build/synth``
+     - the new RTL synthesized as for the full flow
+   * - ``eco-unfill``
+     - ``flow/eco_unfill.tcl``
+     - ``2_unfill``
+     - fill taken out of the base database, its netlist written
+   * - ``eco-cones``
+     - ``flow/eco_patch.py``, ``flow/eco_cones.tcl``
+     - ``3_cones``
+     - cones of the changed and new registers, dead gates swept
+   * - ``eco-scan``
+     - ``flow/eco_scan.tcl``
+     - ``4_scan``
+     - scan twins of the new flops, linked into the chains
+   * - ``eco-clock``
+     - ``flow/eco_clock.tcl``
+     - ``5_clock``
+     - clock pins of the new flops on leaves of their clock
+   * - ``eco-place``
+     - ``flow/eco_place.tcl``
+     - ``6_place``
+     - new cells placed with every base cell held
+   * - ``eco-repair``
+     - ``flow/eco_repair.tcl``
+     - ``7_repair``
+     - slew, load, setup and hold of the new logic at both corners
+   * - ``eco-spares``
+     - ``flow/eco_spares.tcl``, ``flow/eco_placed.tcl``
+     - ``8_spares``, ``3_place``
+     - spare clusters beside each unit, and a copy without wires
+   * - ``eco-route``
+     - ``flow/eco_route.tcl``
+     - ``9_route``
+     - incremental global and detailed routing of the touched nets, repair
+       on the extracted wiring
+   * - ``eco``
+     - ``flow/eco_finish.tcl``, ``flow/finish.tcl``, ``flow/stream.py``,
+       ``flow/eco_picture.tcl``
+     - ``5_route``, ``final``
+     - fill, SPEF at both corners, final DEF, netlist, GDS and picture
+
+Each stage runs again when the checksum of its script, the settings or its
+input changes. ``build/eco/1_floorplan.def`` is a copy of the base floorplan,
+and ``3_place`` is ``8_spares`` without wires, which the floorplan check reads
+as the placed layout. The settings are in ``flow/backend_settings.mk``.
+
+Cone copy
+---------
+
+``flow/eco_patch.py`` reads the base and new synthesized netlists and the
+netlist and DEF of the unfilled base database. It gives every net a
+structural key, in which buffers are transparent and registers, ports, macros,
+clock gates and ties are leaves, so that equal keys carry equal logic. A
+register takes the new netlist's cone when it is new, when it lies in
+``u_input`` or ``u_config`` and the key of one of its inputs differs from the
+base netlist's, or when it lies in another unit and its new cone reaches a new
+register or a gate of those two units. The other registers keep their cones,
+because synthesis alone changes the structure of about 2,400 of them between
+the two releases. An output port or macro input that is driven from a changed
+unit and differs stops the script, because the patch does not drive it anew.
+
+A cone is built from the top down. A net whose key some base net carries is
+taken from the layout, from the copy whose driver lies nearest the new gate
+(a buffer of the reset tree or of an input port, for example), and every other
+gate becomes a new cell named ``eco_`` and a number. Each new cell starts at
+the mean of the pins around it. Pins whose key did not change keep their nets.
+Gates left without loads are swept up their cones, but never a register, a
+macro, a tap, fill, a tie, a clock gate, a clock tree cell or a spare.
+
+Scan and clock
+--------------
+
+A new flop becomes its scan twin, takes ``scan_en`` from the nearest branch of
+the ``scan_en`` tree with fewer than 16 loads, and is linked into the gap of a
+``core_clk`` chain that it lengthens least, between two rising-edge flops, so
+that no chain gets a new last flop. The chains are written to
+``build/eco/scan_chains.txt`` in the format of the full flow.
+
+The clock of a new flop is the port or the clock gate that clocks it in the new
+netlist. Its clock pin goes on a leaf of the same clock within
+``ECO_CLOCK_REACH`` (100 um) that has fewer than 16 sinks, and never on a leaf
+that holds SRAM read registers or a macro pin. Flops out of reach are grouped,
+16 at most, and each group gets a copy of its nearest leaf driver with the
+balance cells ahead of it, placed beside the cells that it copies and fed
+from the same tap. No clock tree is built.
+
+Placement, repair and routing
+-----------------------------
+
+The new cells are placed by a global placement of their own at a density of
+``ECO_PLACE_DENSITY`` (0.4) with every base cell locked, and then legalized.
+The copies of clock leaves are held beside their originals through the global
+placement.
+Repair runs with every base cell and every net between base cells dont_touch
+and locked, so that it sizes and buffers the new logic and the nets that the
+new logic loads. It reads the base layout's extracted parasitics for the base
+nets and placement estimates for the new ones, and lifts the case analysis
+of the scan ports as the full flow does. Cells added by repair are named
+``eco_repair_`` and a number.
+
+Every net that lost its wire is routed again by an incremental global route
+and the detailed router. Rerouted nets whose pins span the band of a clock
+spine wire are held to ``ECO_SPINE_CROSSING_LAYERS`` (met1 to met3), because
+each met4 wire under the west spine adds coupling to the clock of the tables.
+The routed nets are extracted and the new logic is repaired a second time,
+since its wires run longer than the placement estimate. A third round follows
+when the second leaves a limit or a slack missed.
+
+Before the second repair, the spread of ``core_clk`` arrivals at ss is read
+from the extracted wiring. While it is over ``ECO_CLOCK_SKEW`` (0.57 ns) and
+the latest pin is a macro clock pin, the leaf driver ahead of that pin's delay
+cell is taken one size up in ``CTS_BUFFERS``, as long as the pin stays
+``SRAM_PIN_MARGIN`` (0.03 ns) behind its read registers at ff.
+
+Spares
+------
+
+Eleven clusters of 15 cells each lie at the median place of the cells of
+their units: the input unit, the lookup, each bank or pair of banks sharing a
+channel, the peak finder and the fit in the spine, and the ring node. Each
+cluster has a tie cell, and every spare input is on its tie. Outputs are open,
+and the spares are dont_touch.
+
+=========================  =====  ==========================================
+Cell                       Count  Use
+=========================  =====  ==========================================
+``inv_2``                  2      inversion
+``nand2_2``, ``nor2_2``    2 + 2  gates
+``a21oi_2``, ``o21ai_2``   1 + 1  and-or and or-and
+``mux2_2``                 1      selection
+``xor2_2``                 1      comparison, parity
+``buf_4``                  2      buffering
+``dfrtp_2``                2      a register with reset
+``conb_1``                 1      tie
+=========================  =====  ==========================================
+
+The spare flops have their clock pins tied low, so no clock reaches them.
+``make spare-table`` writes the table below from the final DEF
+(``SPARE_DEF``), and ``make spare-table-fault`` must see it refuse the base
+layout, which has no spares.
+
+.. include:: spare_cells.inc
