@@ -41,6 +41,14 @@ equivalence: $(EQUIV_NETLIST) $(BUILD)/synth/trk_top.v
 	THREADS=$(THREADS) COLUMNS=$(COLUMNS) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(GRADE_SRAM_LIB) \
 		tools/eqcheck.sh $(EQUIV_NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv $(RTL_FILES)
 
+# The base layout's netlist lacks the sector mask of release 1.1, so the check, in a folder of its own,
+# must not prove it equal to the RTL. A difference ends with exit 1, and a search without answer with 2.
+equivalence-fault: $(BUILD)/synth/trk_top.v
+	@status=0; THREADS=$(THREADS) COLUMNS=$(COLUMNS) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(GRADE_SRAM_LIB) \
+		tools/eqcheck.sh $(BASE_BUILD)/flow/final.v $(BUILD)/synth/stages $(BUILD)/equiv_fault $(RTL_FILES) || status=$$?; \
+		test $$status -ne 0 || { echo "the equivalence check proved the base netlist equal to the RTL"; exit 1; }; \
+		echo "the base netlist is not proved equal (exit $$status)"
+
 # four-state check of the control outputs after reset
 # XCHECK_ARGS passes plusargs, such as +skip_ring_reset, which must make the check fail.
 SRAM_MODEL = $(KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
@@ -66,5 +74,5 @@ tools-check:
 		echo "$$tool $$version"; \
 	done
 
-.PHONY: synth equivalence sim-x tools-check FORCE
+.PHONY: synth equivalence equivalence-fault sim-x tools-check FORCE
 FORCE:
