@@ -67,6 +67,11 @@ def read_lef(paths):
 TOKEN = re.compile(r"\\\S+|\d+'[bh][0-9a-fA-FxzXZ]+|\d+|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*\])?|[().,;=\[\]:]|\S")
 
 
+def stem(name):
+    """A register's name without the flop type that synthesis appends, which can differ between runs."""
+    return name.split("$_")[0]
+
+
 def plain(name):
     name = name.strip()
     if name.startswith("\\"):
@@ -191,7 +196,9 @@ class Keys:
             cell, connections = netlist.insts[name]
             if function(cell) == "conb":
                 result = ("const", "1" if pin == "HI" else "0")
-            elif netlist.is_register(name) or netlist.is_macro(name) or function(cell) in CLOCK_GATES:
+            elif netlist.is_register(name):
+                result = ("leaf", stem(name), pin)
+            elif netlist.is_macro(name) or function(cell) in CLOCK_GATES:
                 result = ("leaf", name, pin)
             elif BUFFER.match(kind(cell)):
                 result = self.key(connections[netlist.inputs(name)[0]])
@@ -252,19 +259,26 @@ def main():
     table = {}
     base_keys, new_keys, layout_keys = Keys(base, table), Keys(new, table), Keys(layout, table)
 
-    # registers with new fan-in
+    # registers with new fan-in, matched by name without the flop type
+    layout_names = {stem(name): name for name in layout.insts if layout.is_register(name)}
+    base_names = {stem(name): name for name in base.insts if base.is_register(name)}
+    placed_as = {}
     changed, added, outside = [], [], []
     for name in sorted(new.insts):
         if not new.is_register(name):
             continue
-        if name not in layout.insts:
-            if name in base.insts:
+        if stem(name) not in layout_names:
+            if stem(name) in base_names:
                 fail(f"{name} is in the base netlist but not in the layout")
             added.append(name)
-        elif name not in base.insts:
+            continue
+        if stem(name) not in base_names:
             fail(f"{name} is in the layout but not in the base netlist")
-        elif function(new.insts[name][0]) != function(base.insts[name][0]) or any(
-                new_keys.pin(name, pin) != base_keys.pin(name, pin) for pin in new.inputs(name) if pin != "CLK"):
+        placed_as[name] = layout_names[stem(name)]
+        base_name = base_names[stem(name)]
+        if function(new.insts[name][0]) != function(base.insts[base_name][0]):
+            fail(f"{name} is a {kind(new.insts[name][0])} in the new netlist and a {kind(base.insts[base_name][0])} in the base")
+        if any(new_keys.pin(name, pin) != base_keys.pin(base_name, pin) for pin in new.inputs(name) if pin != "CLK"):
             (changed if name.startswith(units) else outside).append(name)
     for name in added:
         if not name.startswith(units):
@@ -291,7 +305,7 @@ def main():
     outside = [name for name in outside if name not in readers]
     changed += readers
     for name in changed:
-        if new_keys.pin(name, "CLK") != base_keys.pin(name, "CLK"):
+        if new_keys.pin(name, "CLK") != base_keys.pin(base_names[stem(name)], "CLK"):
             fail(f"the clock of {name} differs from the base netlist")
 
     # outputs and macro inputs, which the patch does not drive anew
@@ -345,9 +359,9 @@ def main():
     targets = []
     for name in added + changed:
         for pin in new.inputs(name):
-            if pin == "CLK" or name in base.insts and new_keys.pin(name, pin) == base_keys.pin(name, pin):
+            if pin == "CLK" or name in placed_as and new_keys.pin(name, pin) == base_keys.pin(base_names[stem(name)], pin):
                 continue
-            targets.append((name, pin, realize(new.insts[name][1][pin])))
+            targets.append((placed_as.get(name, name), pin, realize(new.insts[name][1][pin])))
 
     # first places: every new cell at the mean of the pins around it, from the
     # middle of its unit's registers
