@@ -43,24 +43,24 @@ $(ECO_BUILD)/4_scan.odb: $(ECO_BUILD)/3_cones.odb $(ECO_BUILD)/eco_scan.md5
 	$(call eco_stage,flow/eco_scan.tcl,4_scan)
 eco-scan: $(ECO_BUILD)/4_scan.odb
 
-# clock leaves of the new flops
-$(ECO_BUILD)/eco_clock.md5: FORCE
-	$(call checksums,flow/eco_clock.tcl $(ECO_COMMON))
-$(ECO_BUILD)/5_clock.odb: $(ECO_BUILD)/4_scan.odb $(ECO_BUILD)/eco_clock.md5
-	$(call eco_stage,flow/eco_clock.tcl,5_clock)
-eco-clock: $(ECO_BUILD)/5_clock.odb
-
 # legal places for the new cells, with every base cell held
 $(ECO_BUILD)/eco_place.md5: FORCE
 	$(call checksums,flow/eco_place.tcl $(ECO_COMMON))
-$(ECO_BUILD)/6_place.odb: $(ECO_BUILD)/5_clock.odb $(ECO_BUILD)/eco_place.md5
-	$(call eco_stage,flow/eco_place.tcl,6_place)
-eco-place: $(ECO_BUILD)/6_place.odb
+$(ECO_BUILD)/5_place.odb: $(ECO_BUILD)/4_scan.odb $(ECO_BUILD)/eco_place.md5
+	$(call eco_stage,flow/eco_place.tcl,5_place)
+eco-place: $(ECO_BUILD)/5_place.odb
+
+# clock leaves of the new flops where they were placed
+$(ECO_BUILD)/eco_clock.md5: FORCE
+	$(call checksums,flow/eco_clock.tcl $(ECO_COMMON))
+$(ECO_BUILD)/6_clock.odb: $(ECO_BUILD)/5_place.odb $(ECO_BUILD)/eco_clock.md5
+	$(call eco_stage,flow/eco_clock.tcl,6_clock)
+eco-clock: $(ECO_BUILD)/6_clock.odb
 
 # repair of the new logic at both corners and in both modes
 $(ECO_BUILD)/eco_repair.md5: FORCE
 	$(call checksums,flow/eco_repair.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(SDC_INCLUDES) $(ECO_COMMON))
-$(ECO_BUILD)/7_repair.odb: $(ECO_BUILD)/6_place.odb $(ECO_BUILD)/eco_repair.md5
+$(ECO_BUILD)/7_repair.odb: $(ECO_BUILD)/6_clock.odb $(ECO_BUILD)/eco_repair.md5
 	$(call eco_stage,flow/eco_repair.tcl,7_repair)
 eco-repair: $(ECO_BUILD)/7_repair.odb
 

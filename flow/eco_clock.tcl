@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] stage_common.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 read_libraries
-read_db $::env(FLOW_BUILD)/4_scan.odb
+read_db $::env(FLOW_BUILD)/5_place.odb
 
 set block [ord::get_db_block]
 index_insts
@@ -130,6 +130,7 @@ dict for {name group} $added {
 }
 
 set clones 0
+set copies {}
 dict for {bin flops} $waiting {
   set group [lindex $bin 0]
   for {set first 0} {$first < [llength $flops]} {incr first $::env(LEAF_SINKS)} {
@@ -159,6 +160,7 @@ dict for {bin flops} $waiting {
     set stage 0
     foreach cell $chain {
       set copy [odb::dbInst_create $block [$cell getMaster] eco_clk_leaf_${clones}_$stage]
+      lappend copies $copy
       $copy setLocation {*}[$cell getLocation]
       $copy setPlacementStatus PLACED
       set output [odb::dbNet_create $block eco_clk_net_${clones}_$stage]
@@ -183,8 +185,11 @@ dict for {bin flops} $waiting {
     incr clones
   }
 }
+source $::env(NPC_PADDING)
+set_placement_padding -masters $::env(SCAN_TIE_CELL) -left $::env(TIE_PADDING) -right $::env(TIE_PADDING)
+legalize $copies
 report_figure eco_clock_leaves_loaded [dict size $added_loads]
 report_figure eco_clock_leaf_clones $clones
 report_figure eco_clock_farthest_sink_um [format %.1f [expr {double($longest) / [$block getDbUnitsPerMicron]}]]
 
-save_checkpoint 5_clock
+save_checkpoint 6_clock

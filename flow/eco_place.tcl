@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] stage_common.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 read_libraries
-read_db $::env(FLOW_BUILD)/5_clock.odb
+read_db $::env(FLOW_BUILD)/4_scan.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,18 +27,7 @@ foreach inst [$block getInsts] {
 # The channel between the tables is full near the configuration registers, and
 # new cells packed there by the legalizer alone did not route. A global
 # placement of the new cells alone, around the held ones, spreads them first.
-# The copies of clock leaves stay beside their originals through it.
-set copies {}
-foreach inst $moving {
-  if {[string match eco_clk_* [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend copies $inst
-  }
-}
 global_placement -skip_initial_place -density $::env(ECO_PLACE_DENSITY)
-foreach inst $copies {
-  $inst setPlacementStatus PLACED
-}
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -57,4 +46,4 @@ report_figure eco_displacement_max_um [format %.1f [expr {double($farthest) / $d
 report_figure eco_displacement_mean_um [format %.1f [expr {double($total) / [llength $moving] / $dbu}]]
 report_area_figures
 
-save_checkpoint 6_place
+save_checkpoint 5_place

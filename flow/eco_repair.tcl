@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] stage_common.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 set ::clock_tree_built 1
 read_libraries
-read_db $::env(FLOW_BUILD)/6_place.odb
+read_db $::env(FLOW_BUILD)/6_clock.odb
 read_constraints
 
 set block [ord::get_db_block]
