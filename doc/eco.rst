@@ -37,14 +37,14 @@ Stages
      - ``flow/eco_scan.tcl``
      - ``4_scan``
      - scan twins of the new flops, linked into the chains
-   * - ``eco-clock``
-     - ``flow/eco_clock.tcl``
-     - ``5_clock``
-     - clock pins of the new flops on leaves of their clock
    * - ``eco-place``
      - ``flow/eco_place.tcl``
-     - ``6_place``
+     - ``5_place``
      - new cells placed with every base cell held
+   * - ``eco-clock``
+     - ``flow/eco_clock.tcl``
+     - ``6_clock``
+     - clock pins of the new flops on leaves of their clock
    * - ``eco-repair``
      - ``flow/eco_repair.tcl``
      - ``7_repair``
@@ -101,21 +101,24 @@ the ``scan_en`` tree with fewer than 16 loads, and is linked into the gap of a
 that no chain gets a new last flop. The chains are written to
 ``build/eco/scan_chains.txt`` in the format of the full flow.
 
-The clock of a new flop is the port or the clock gate that clocks it in the new
-netlist. Its clock pin goes on a leaf of the same clock within
+The clock pins are hooked up once the new flops are placed, because flops that
+the placement spread from a leaf made before it left pins over the clock slew
+limit at typical. The clock of a new flop is the port or the clock gate that
+clocks it in the new netlist. Its clock pin goes on a leaf of the same clock within
 ``ECO_CLOCK_REACH`` (100 um) that has fewer than 16 sinks, and never on a leaf
 that holds SRAM read registers or a macro pin. Flops out of reach are grouped,
 16 at most, and each group gets a copy of its nearest leaf driver with the
-balance cells ahead of it, placed beside the cells that it copies and fed
-from the same tap. No clock tree is built.
+balance cells ahead of it, legalized beside the cells that it copies and fed
+from the same tap, because a long branch on the tap delays all of its leaves.
+No clock tree is built.
 
 Placement, repair and routing
 -----------------------------
 
 The new cells are placed by a global placement of their own at a density of
 ``ECO_PLACE_DENSITY`` (0.4) with every base cell locked, and then legalized.
-The copies of clock leaves are held beside their originals through the global
-placement.
+Legalized alone, they packed the table channel to 93% and left 4,594
+violations after the first detailed route.
 Repair runs with every base cell and every net between base cells dont_touch
 and locked, so that it sizes and buffers the new logic and the nets that the
 new logic loads. It reads the base layout's extracted parasitics for the base
