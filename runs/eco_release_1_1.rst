@@ -118,6 +118,8 @@ with the worst data pin at 0.700 ns of transition (``eco_356/A2``, against
 0.626 ns in release 1.0 and a limit of 0.75 ns). On ``build/eco`` the scan
 shift passes on all eight chains, the trunk, layer and floorplan checks pass
 (141 floorplan checks), and each of their bad inputs fails as it must.
+``make handoff FLOW_BUILD=build/eco`` built the 21 hand-off views and read
+every one back.
 
 What failed or was not checked
 ------------------------------
