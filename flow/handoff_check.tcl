@@ -6,6 +6,44 @@ set results $::env(HANDOFF_CHECK_DIR)
 set lef [expr {[info exists ::env(HANDOFF_LEF)] ? $::env(HANDOFF_LEF) : "$views/trk_top.lef"}]
 set failures 0
 
+# Spare flops have their clock pins on a tie cell, so they are the only
+# registers that may stay unclocked.
+proc spare_clock_tied {inst} {
+  if {![string match spare_* $inst]} { return 0 }
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $inst/CLK]]] {
+    if {[get_property $pin direction] eq "output"} {
+      return [string match sky130_fd_sc_hd__conb_* [get_property [get_cells -of_objects $pin] ref_name]]
+    }
+  }
+  return 0
+}
+
+proc without_tied_spares {gaps file} {
+  set kept {}
+  set block {}
+  set spares 0
+  foreach line [concat [split $gaps \n] {{}}] {
+    if {[llength $block] && [regexp {^\s+(\S+)/CLK$} $line -> inst]} {
+      lappend block $line
+      if {[spare_clock_tied $inst]} { incr spares }
+      continue
+    }
+    if {[llength $block] && $spares < [llength $block] - 1} {
+      lappend kept {*}$block
+    } elseif {[llength $block]} {
+      puts "check $file: $spares spare flops with tied clock pins are unclocked"
+    }
+    set block {}
+    set spares 0
+    if {[regexp {unclocked register/latch pins} $line]} {
+      set block [list $line]
+    } elseif {$line ne ""} {
+      lappend kept $line
+    }
+  }
+  return [join $kept \n]
+}
+
 proc fail {message} {
   incr ::failures
   puts "fail $message"
@@ -325,8 +363,9 @@ switch -glob $check {
       fail "[file tail $sdc]: $message"
     } else {
       with_output_to_variable gaps {check_setup -verbose}
-      if {[string trim $gaps] ne ""} {
-        fail "[file tail $sdc]: check_setup finds gaps: [string trim $gaps]"
+      set gaps [without_tied_spares [string trim $gaps] [file tail $sdc]]
+      if {$gaps ne ""} {
+        fail "[file tail $sdc]: check_setup finds gaps: $gaps"
       }
       set slacks [worst_slacks]
       foreach clock {core_clk ring_clk} {
