@@ -256,9 +256,14 @@ the other two were fixed in the RTL.
 Sector mask review
 ------------------
 
-The review of the sector mask of release 1.1 found three faults in the change
-as first described. Each was fixed in the specification and the RTL before the
-tests below were written.
+Release 1.1 answers one change request: a sector mask that drops a dead or
+noisy chamber sector without a new layout, a count of the hits it drops, the
+change made as a functional ECO on the routed release-1.0 layout with spare
+cells, and hand-off views that stand alone. This change request is the reason
+for the only change of the RTL after its freeze for release 1.0. Its review
+worked operation, limits, mode changes and the ECO plan through the change as
+first described and found five faults. Each was fixed in the specification,
+the RTL or the ECO plan before the tests and runs below were made.
 
 .. list-table::
    :header-rows: 1
@@ -308,6 +313,36 @@ tests below were written.
        ``count_clear_drops_hit``. The ceiling is reached from a preset in
        the own simulation ``make count-ceiling``, because the sign-off bench
        may not reach into the design.
+   * - C4
+     - serious
+     - A frozen-placement ECO on the release-1.0 database cannot place new
+       cells, since fill takes the free sites. Sign-off's frozen check fails
+       on removed fill, swept gates, resized and moved cells and new clock
+       cells that the plan does not except, and spares with tied inputs are
+       swept as dead logic.
+     - Fill is removed first and placed again last. Spares are inserted
+       after the sweep and kept from it. Every changed start cell is listed
+       under the frozen exceptions, by name or pattern, with its reason.
+     - ``signoff run`` with ``[frozen]`` against the rebuilt release-1.0
+       final DEF, keeping ports, pins, pin order, outline, placement and
+       clock tree, in run ``signoff_release_1_1``, with its figures
+       cells_added, cells_removed, cells_resized, cells_moved and
+       nets_rerouted (README, release 1.1). ``make spare-table-fault`` shows
+       the spare table refusing a layout without spares.
+   * - C5
+     - serious
+     - New flops copied from synthesis are not scan flops, sit on no chain,
+       and their clock pins reach no leaf of the frozen tree, so they would
+       be clocked 3.3 to 3.9 ns early on the port net. Equivalence in
+       functional mode and the old scan-shift run would not see it.
+     - The ECO swaps the new flops to scan flops, links each into the
+       nearest ``core_clk`` chain, regenerates the scan chain table, and
+       hooks each clock pin to a nearby leaf, or to a copy of a leaf driver
+       with its balance cell, within the clock transition limit.
+     - ``make scan-sim`` on the ECO netlist with its chain file (all eight
+       chains, the 66 new flops in chain 0), and the clocks check of
+       sign-off and ``make check-clocks`` over every register, the new ones
+       included, in run ``signoff_release_1_1``.
 
 Mutants left standing
 ---------------------

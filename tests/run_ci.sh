@@ -40,14 +40,16 @@ step mutant_100_asserted make mutant-asserts-fault MUTANT=mutant_100_dropped_no_
 step count_ceiling make count-ceiling
 step count_ceiling_bad_input make count-ceiling-fault
 step synthesis make synth
-step floorplan make floorplan pdn scan
-step placement make place
-step equivalence make equivalence
-step early signoff run signoff/trk_top.toml --early build/flow/3_place.def --out build/signoff/ci-early
-step floorplan_targets make check-floorplan
-step floorplan_targets_bad_input make check-floorplan-fault
-step scan_shift make scan-sim
-step scan_shift_bad_input make scan-sim-fault
+step base_layout make base-1.0-check
+step early signoff run signoff/trk_top_1_0.toml --early build/r1.0/flow/3_place.def --out build/signoff/ci-early
+step floorplan_targets make check-floorplan FLOW_BUILD=build/r1.0/flow
+step floorplan_targets_bad_input make check-floorplan-fault FLOW_BUILD=build/r1.0/flow
+step eco make eco
+step equivalence make equivalence EQUIV_NETLIST=build/eco/final.v
+step frozen signoff run signoff/trk_top.toml --only frozen --out build/signoff/ci-frozen
+step scan_shift make scan-sim SCAN_NETLIST=build/eco/final.v SCAN_CHAINS=build/eco/scan_chains.txt
+step scan_shift_bad_input make scan-sim-fault SCAN_NETLIST=build/eco/final.v SCAN_CHAINS=build/eco/scan_chains.txt
+step spare_table_bad_input make spare-table-fault
 step four_state make sim-x
 # without the ring reset ring_out must be unknown, not the simulation stop for another reason
 four_state_refused() {
