@@ -10,7 +10,10 @@ eight scan chains. The ports and their protocols are given in the interface
 reference, and the rules behind them in the specification. These notes give
 what the parent level needs to place, clock, supply and time the block.
 
-Figures of the layout name the run that made them. Most come from the run
+Figures of the layout name the run that made them. Those that release 1.1
+changed are given in Release 1.1 below, for the run ``signoff_release_1_1``.
+The others are of release 1.0, whose layout the ECO of release 1.1 keeps
+apart from the changes listed there. Most come from the run
 ``signoff_closing`` (``make signoff`` from a clean checkout of ``e996989``),
 whose verdict is ``SIGNOFF PASS``. Its routed and final DEFs are
 byte-identical to those of the run ``signoff_fresh_balance`` (``8358efa``)
@@ -19,6 +22,95 @@ recorded still hold and keep their run's name. The ``core_clk`` insertion
 misses the project's own 3.5 ns target at ss, and the parent must balance to
 the larger figure given in Clocks (see Status). The pin and scan chain tables
 are generated from the build and name their source.
+
+Release 1.1
+-----------
+
+Release 1.1 adds a sector mask, with which the ring controller drops the
+hits of a dead or noisy chamber sector, and a count of the hits dropped. The
+ports, pins, outline, power grid and clock tree are those of release 1.0,
+and a parent that holds release 1.0 takes the new views as a whole.
+
+.. table:: Registers added in space 2
+
+   =======  =====  ========================  ======  ===========================================
+   Address  Bits   Reset                     Access  Function
+   =======  =====  ========================  ======  ===========================================
+   5        15:0   0, by a core reset        rw      ``sector_mask``, one bit per sector (hit bits 23:20)
+   6        31:0   0, by a core reset        rw      ``masked_hits``, hits dropped, holds at 2^32 - 1;
+                                                     a write of any value clears it
+   =======  =====  ========================  ======  ===========================================
+
+Addresses 7 to 2047 read 0. A ring reset clears neither register. A masked
+hit is taken at the port like any other and keeps the pacing, and its
+``last`` ends its event, which gives its words as usual. An event of masked
+hits only gives one word with found = 0. The mask applies from the first hit
+of the next event after the write. The interface reference and the
+specification (Sector mask) give the rules in full.
+
+The layout is a functional ECO on the routed release-1.0 database (see the
+ECO reference). The changed logic of the input and configuration units is
+built from new cells beside the old ones, and only the nets whose pins
+changed were routed again. Spare cells stand in 11 clusters, one beside each
+unit, for later metal fixes. Each holds two inverters, two ``nand2``, two
+``nor2``, an ``a21oi``, an ``o21ai``, a ``mux2``, an ``xor2``, two ``buf_4``,
+two ``dfrtp`` and a tie cell. Their inputs are on the tie cell, their outputs
+are open, and the spare flops' clock pins are tied low.
+
+.. include:: spare_cells.inc
+
+.. table:: Figures of the layout that changed from release 1.0 (ss, 1.60 V, 100 C, aged unless stated)
+
+   ==========================================  =================  =================
+   Figure                                      release 1.0        release 1.1
+   ==========================================  =================  =================
+   setup slack, every mode and corner          +1.228 ns          +1.213 ns
+   hold slack, every mode and corner           +0.061 ns          +0.061 ns
+   ``core_clk`` insertion, clock check         3.33 to 3.88 ns    3.33 to 3.84 ns
+   ``core_clk`` skew, clock check              0.545 ns           0.514 ns
+   ``core_clk`` clock pins                     5,132              5,198
+   flops in scan chain 0                       730                796
+   worst data pin transition                   0.626 ns           0.700 ns
+   cell area                                   275,841 um2        281,726 um2
+   power on the workload, tt                   93.9 mW            95.2 mW
+   static drop, worst rail, tt                 0.65%              0.67%
+   ==========================================  =================  =================
+
+The release-1.0 figures are those of the run ``signoff_release``. The parent
+balances to the ``core_clk`` insertion of release 1.1 below, taken by the
+clock check over 5,198 clock pins. The table in Clocks is that of release
+1.0.
+
+.. table:: ``core_clk`` insertion from the pin, release 1.1, run ``signoff_release_1_1``
+
+   =======  =====  ===========  ==========  =============  =========
+   Corner   Aging  Least (ns)   Mean (ns)   Largest (ns)   Skew (ns)
+   =======  =====  ===========  ==========  =============  =========
+   ss       aged   3.330        3.560       3.843          0.514
+   ss       fresh  3.152        3.368       3.635          0.483
+   tt       aged   1.840        1.948       2.122          0.282
+   tt       fresh  1.742        1.844       2.008          0.266
+   ff       aged   1.229        1.308       1.428          0.199
+   ff       fresh  1.164        1.239       1.352          0.188
+   =======  =====  ===========  ==========  =============  =========
+
+The ECO also moved the mean ``core_clk`` arrival, so the shipped constraints
+of release 1.1 take another reference register for the ``core_clk`` port
+budgets. The ``ring_clk`` register is the same. Their resolved budgets lie
+within 6.5 ps of the real constraints' at ss, aged (``budgets_func`` and
+``budgets_shift``). The tables in Shipped constraints are those of release
+1.0.
+
+.. table:: Reference registers of the port budgets, release 1.1, both modes
+
+   ============  ======================================  ===========================
+   Clock         Register (clock pin ``CLK``)            Mean at ss, tt, ff, aged
+   ============  ======================================  ===========================
+   ``core_clk``  ``u_peak.second_row[39]$_DFF_P_``       3.303, 1.808, 1.214 ns
+   ``ring_clk``  ``u_ring.segment[0]$_DFF_PN0_``         2.411, 1.346, 0.889 ns
+   ============  ======================================  ===========================
+
+The scan chain table under Scan is that of release 1.1.
 
 Hand-off views
 --------------
