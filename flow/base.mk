@@ -7,7 +7,7 @@ BASE_SCOPE = design.json rtl tb model
 BASE_PATCH = release/1.0/sources.patch
 BASE_SUMS = release/1.0/sources.md5
 
-.PHONY: base-sources base-1.0 base-1.0-check signoff-1.0
+.PHONY: base-sources base-1.0 base-1.0-check base-1.0-floorplan signoff-1.0
 
 base-sources: $(BASE_SOURCES)/design.json
 
@@ -27,9 +27,16 @@ $(BASE_SOURCES)/design.json: $(BASE_PATCH) $(BASE_SUMS) $(shell find $(BASE_SCOP
 # The layout is the full flow on the release-1.0 netlist in its own build folder.
 BASE_RTL_FILES = $(shell python3 -c 'import json; print(*json.load(open("$(BASE_SOURCES)/design.json"))["files"])')
 
+BASE_MAKE = $(MAKE) BUILD=$(BASE_BUILD) FLOW_BUILD=$(BASE_BUILD)/flow NETLIST=$(BASE_BUILD)/synth/trk_top.v \
+	RTL_FILES="$(BASE_RTL_FILES)"
+
 base-1.0: base-sources
-	$(MAKE) BUILD=$(BASE_BUILD) FLOW_BUILD=$(BASE_BUILD)/flow NETLIST=$(BASE_BUILD)/synth/trk_top.v \
-		RTL_FILES="$(BASE_RTL_FILES)" synth finish
+	$(BASE_MAKE) synth finish
+
+# The floorplan targets must see the release-1.0 netlist, or they would
+# place the new one in build/r1.0 and leave its scan chains there.
+base-1.0-floorplan: base-sources
+	$(BASE_MAKE) check-floorplan check-floorplan-fault
 
 base-1.0-check: base-1.0
 	cd $(BASE_BUILD)/flow && md5sum -c $(abspath release/1.0/final.def.md5) \

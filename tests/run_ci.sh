@@ -42,8 +42,7 @@ step count_ceiling_bad_input make count-ceiling-fault
 step synthesis make synth
 step base_layout make base-1.0-check
 step early signoff run signoff/trk_top_1_0.toml --early build/r1.0/flow/3_place.def --out build/signoff/ci-early
-step floorplan_targets make check-floorplan FLOW_BUILD=build/r1.0/flow
-step floorplan_targets_bad_input make check-floorplan-fault FLOW_BUILD=build/r1.0/flow
+step floorplan_targets make base-1.0-floorplan
 step eco make eco
 step equivalence make equivalence EQUIV_NETLIST=build/eco/final.v
 step frozen signoff run signoff/trk_top.toml --only frozen --out build/signoff/ci-frozen
