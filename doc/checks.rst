@@ -347,6 +347,38 @@ naming the moved net, which the unchanged DEF must not list, and fails on the
 placed DEF with ``fail signals_routed``. The timing target passes only if the
 report stops with ``missing: ring setup`` and with an unparsed line.
 
+Release 1.1
+-----------
+
+For release 1.1, ``make signoff`` runs every check on the ECO layout, with
+``FLOW_BUILD=build/eco``, ``SCAN_NETLIST=build/eco/final.v`` and
+``SCAN_CHAINS=build/eco/scan_chains.txt``, after three steps that the ECO
+needs:
+
+=======================  ============================================  ================================================
+Step                     Target                                        Passes when
+=======================  ============================================  ================================================
+release 1.0 rebuilt      ``base-1.0-check``                            the patched sources match ``release/1.0/sources.md5``
+                                                                       and the final DEF matches
+                                                                       ``release/1.0/final.def.md5``
+ECO equivalence          ``equivalence``                               the ECO netlist is proved equal to the RTL
+committed tables         ``spare-table``, ``integration-tables``       the spare, pin and scan chain tables written from
+                                                                       the final layout equal the committed ones
+=======================  ============================================  ================================================
+
+Three bad inputs are new. ``equivalence-fault`` must not see the
+release-1.0 netlist proved equal to the RTL of release 1.1.
+``spare-table-fault`` must see the spare table refuse the release-1.0
+layout, which holds no spare. The hand-off read-back has its own bad inputs
+(``handoff-sdc-fault`` and ``handoff-arc-fault``, see the integration notes).
+
+In the run ``signoff_release_1_1`` every own check passed but the clock
+insertion at ss: 3.33 to 3.84 ns aged and 3.15 to 3.64 ns fresh over 5,198
+clock pins, with a skew of 0.514 ns aged. The least read register margin is
++0.021 ns at ff, fresh. The scan shift passed on all eight chains, chain 0
+now holding 796 flops, the trunk check found 0 of 224 wires off the rule,
+and none of the 26,411 routed nets other than the trunk is above met4.
+
 Results
 -------
 

@@ -651,17 +651,21 @@ and the next ``last`` word waits for as long as the stall lasts.
 Status
 ~~~~~~
 
-The run ``signoff_closing`` ended ``SIGNOFF PASS``. All 29 sign-off checks
-passed, and five were not applicable (lock, frozen, rebuilt, levels and
-record). The lock had nothing to compare in the clean checkout. Routing passes with the clock trunk on met5, which the locked
-limits now allow.
+Release 1.1 is signed off by the run ``signoff_release_1_1``: ``make
+signoff`` and sign-off's release bars from clean clones of the release commit
+both ended ``SIGNOFF PASS``, with 30 sign-off checks passed, the frozen check
+of the ECO against the rebuilt release-1.0 layout among them. The lock had
+nothing to compare in the clean clones. Release 1.0, rebuilt from this
+repository with its final DEF identical, signs off under its own
+configuration. Release 1.0 itself was signed off by the run
+``signoff_closing`` with 29 checks passed.
 
 The project's own clock check fails only on the ``core_clk`` insertion at ss.
-It is 3.33 to 3.88 ns aged (3.16 to 3.67 ns fresh), against the target of
-3.5 ns, while the skew of 0.545 ns meets its 0.6 ns target. Sign-off does not
-check this target, and the verdict does not depend on it. The target is
-missed and stays open, listed in the open items of the sign-off
-configuration as ``clock_insertion``. An attempt to shorten the tree (run
-record ``cts_sram_branches``) was not adopted. The parent must therefore
+In release 1.1 it is 3.33 to 3.84 ns aged (3.15 to 3.64 ns fresh), against
+the target of 3.5 ns, while the skew of 0.514 ns meets its 0.6 ns target.
+Sign-off does not check this target, and the verdict does not depend on it.
+The target is missed and stays open, listed in the open items of the
+sign-off configuration as ``clock_insertion``. An attempt to shorten the tree
+(run record ``cts_sram_branches``) was not adopted. The parent must therefore
 balance its registers that talk to the block to the insertion given in
-Clocks, up to 3.88 ns at ss, aged, and not to 3.5 ns.
+Release 1.1, up to 3.84 ns at ss, aged, and not to 3.5 ns.

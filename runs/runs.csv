@@ -32,3 +32,4 @@ cts_sram_branches,20ec8c2,cts,1.322,0.000,0.083,,,262643
 signoff_closing,e996989,signoff,1.228,0.000,0.061,0,0,275841
 signoff_release,8e0154d,signoff,1.228,0.000,0.061,0,0,275841
 eco_release_1_1,9f443d0,eco,1.213,0.000,0.061,,0,281726
+signoff_release_1_1,8bcefd3,signoff,1.213,0.000,0.061,0,0,281726
