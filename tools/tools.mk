@@ -46,35 +46,45 @@ equivalence: $(EQUIV_NETLIST) $(BUILD)/synth/trk_top.v
 # difference at EQUIV_FAULT_POINT. Exit 0 is a proof of equality, 2 a search without answer, and
 # anything else a crash or the time-out, which all fail. The release 1.0 netlist against the 1.1 RTL
 # was no such input, because eqcheck ended it with exit 1 in one run and exit 2 in another.
-# The fault goes into the placed netlist, which has no cloned clock gates, and is searched with free
-# registers: in the paired job that the final netlist needs, a difference ends with exit 2, because
-# the clones' latches have no partner, and make equivalence fails on that as on any exit but 0.
-EQUIV_FAULT_NETLIST ?= $(BUILD)/flow/3_place.v
+# equivalence-fault runs the paired job of make equivalence on the final netlist, and fails today:
+# eqcheck 0.14.0 ends every difference there with exit 2 (unmatched-registers), because the stages
+# pair the registers only for a proof, and without them neither the reference's numbered registers
+# nor the cloned clock gates find a partner. equivalence-fault-free searches with free registers,
+# which find the difference in the placed and in the final netlist but cannot prove the final one.
+EQUIV_FAULT_NETLIST ?= $(BUILD)/flow/final.v
+EQUIV_FAULT_FREE_NETLIST ?= $(BUILD)/flow/3_place.v
 EQUIV_FAULT ?= tests/cases/equivalence_inverted_register.sed
 EQUIV_FAULT_POINT ?= hit_ready
 EQUIV_FAULT_BUDGET ?= 600
 EQUIV_FAULT_TIMEOUT ?= 900
-EQUIV_FAULT_BUILD = $(BUILD)/equiv_fault
+
+# planted difference, given netlist, folder and register pairing
+define equivalence_fault
+	@mkdir -p $(2)/netlist
+	sed -f $(EQUIV_FAULT) $(1) > $(2)/netlist/final.v
+	@cmp -s $(1) $(2)/netlist/final.v && { echo "$(EQUIV_FAULT) changed nothing"; exit 1; } || true
+	@status=0; THREADS=$(THREADS) COLUMNS=$(COLUMNS) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(GRADE_SRAM_LIB) BUDGET=$(EQUIV_FAULT_BUDGET) \
+		REGISTERS=$(3) timeout --kill-after=30 $(EQUIV_FAULT_TIMEOUT) \
+		tools/eqcheck.sh $(2)/netlist/final.v $(BUILD)/synth/stages $(2) $(RTL_FILES) || status=$$?; \
+	case $$status in \
+		0) echo "fail $@: eqcheck proved the faulty netlist equal to the RTL"; exit 1;; \
+		1) ;; \
+		2) echo "fail $@: eqcheck ended without an answer (exit 2), which shows no difference"; exit 1;; \
+		124|137) echo "fail $@: stopped after $(EQUIV_FAULT_TIMEOUT) s"; exit 1;; \
+		*) echo "fail $@: eqcheck or its set-up failed (exit $$status)"; exit 1;; \
+	esac; \
+	grep -qF 'Verdict: NOT-EQUIVALENT (exit 1)' $(2)/run.log \
+		|| { echo "fail $@: exit 1 without eqcheck's verdict in $(2)/run.log"; exit 1; }; \
+	grep -qE 'Found difference for PO: $(EQUIV_FAULT_POINT) \(' $(2)/run.log \
+		|| { echo "fail $@: no difference reported at $(EQUIV_FAULT_POINT)"; exit 1; }; \
+	echo "pass $@: eqcheck found the difference at $(EQUIV_FAULT_POINT) (exit 1, registers $(3))"
+endef
 
 equivalence-fault: $(EQUIV_FAULT_NETLIST) $(EQUIV_FAULT) $(BUILD)/synth/trk_top.v tools/eqcheck.sh
-	@mkdir -p $(EQUIV_FAULT_BUILD)/netlist
-	sed -f $(EQUIV_FAULT) $(EQUIV_FAULT_NETLIST) > $(EQUIV_FAULT_BUILD)/netlist/final.v
-	@cmp -s $(EQUIV_FAULT_NETLIST) $(EQUIV_FAULT_BUILD)/netlist/final.v && { echo "$(EQUIV_FAULT) changed nothing"; exit 1; } || true
-	@status=0; THREADS=$(THREADS) COLUMNS=$(COLUMNS) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(GRADE_SRAM_LIB) BUDGET=$(EQUIV_FAULT_BUDGET) \
-		REGISTERS=free timeout --kill-after=30 $(EQUIV_FAULT_TIMEOUT) \
-		tools/eqcheck.sh $(EQUIV_FAULT_BUILD)/netlist/final.v $(BUILD)/synth/stages $(EQUIV_FAULT_BUILD) $(RTL_FILES) || status=$$?; \
-	case $$status in \
-		0) echo "fail equivalence-fault: eqcheck proved the faulty netlist equal to the RTL"; exit 1;; \
-		1) ;; \
-		2) echo "fail equivalence-fault: eqcheck ended without an answer (exit 2), which shows no difference"; exit 1;; \
-		124|137) echo "fail equivalence-fault: stopped after $(EQUIV_FAULT_TIMEOUT) s"; exit 1;; \
-		*) echo "fail equivalence-fault: eqcheck or its set-up failed (exit $$status)"; exit 1;; \
-	esac; \
-	grep -qF 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_FAULT_BUILD)/run.log \
-		|| { echo "fail equivalence-fault: exit 1 without eqcheck's verdict in $(EQUIV_FAULT_BUILD)/run.log"; exit 1; }; \
-	grep -qE 'Found difference for PO: $(EQUIV_FAULT_POINT) \(' $(EQUIV_FAULT_BUILD)/run.log \
-		|| { echo "fail equivalence-fault: no difference reported at $(EQUIV_FAULT_POINT)"; exit 1; }; \
-	echo "pass equivalence-fault: eqcheck found the difference at $(EQUIV_FAULT_POINT) (exit 1)"
+	$(call equivalence_fault,$(EQUIV_FAULT_NETLIST),$(BUILD)/equiv_fault,paired)
+
+equivalence-fault-free: $(EQUIV_FAULT_FREE_NETLIST) $(EQUIV_FAULT) $(BUILD)/synth/trk_top.v tools/eqcheck.sh
+	$(call equivalence_fault,$(EQUIV_FAULT_FREE_NETLIST),$(BUILD)/equiv_fault_free,free)
 
 # four-state check of the control outputs after reset
 # XCHECK_ARGS passes plusargs, such as +skip_ring_reset, which must make the check fail.
@@ -101,5 +111,5 @@ tools-check:
 		echo "$$tool $$version"; \
 	done
 
-.PHONY: synth equivalence equivalence-fault sim-x tools-check FORCE
+.PHONY: synth equivalence equivalence-fault equivalence-fault-free sim-x tools-check FORCE
 FORCE:
