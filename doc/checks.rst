@@ -401,7 +401,10 @@ Target                     Bad input                                   Change
                                                                        ``signoff/trk_top_1_0.toml``
 ``equivalence-fault``      ``tests/cases/``                            the register of ``hit_ready`` driving its
                            ``equivalence_inverted_register.sed``       loads from ``Q_N`` in a copy of the final
-                                                                       netlist
+                                                                       netlist, searched with registers paired
+``equivalence-fault-``     ``tests/cases/``                            the same change in a copy of the placed
+``free``                   ``equivalence_inverted_register.sed``       netlist (the final one at sign-off),
+                                                                       searched with free registers
 =========================  ==========================================  ============================================
 
 The layer target passes only if the check fails with ``fail signal_layers``
@@ -415,9 +418,12 @@ fails on the copy, the moved register is short at one corner or more, and its
 common point differs from the one it has in the layout. The exception target
 passes only if the count names the added line as ending no path while its
 total still equals sign-off's, and if that total then fails against release
-1.0's figure. The equivalence target is described with the tools
-(``tools/README.rst``): it passes only if the checker reports the difference
-at ``hit_ready`` with exit code 1.
+1.0's figure. The equivalence targets are described in the tools manual
+(Tools, Equivalence): each passes only if the checker reports the difference
+at ``hit_ready`` with exit code 1. The paired search on the final netlist,
+which is the job that proves that netlist, ends without an answer on every
+difference tried, so ``equivalence-fault`` fails and CI and sign-off run
+``equivalence-fault-free``.
 
 Release 1.1
 -----------

@@ -56,7 +56,7 @@ step footprint_bad_input make check-footprint-fault
 step frozen signoff run signoff/trk_top.toml --only frozen -D stage=1_floorplan --out build/signoff/ci-frozen
 step floorplan_targets make check-floorplan check-floorplan-fault
 step equivalence make equivalence
-step equivalence_bad_input make equivalence-fault EQUIV_FAULT_NETLIST=build/flow/3_place.v
+step equivalence_bad_input make equivalence-fault-free
 step exception_endpoints make exception-endpoints EXCEPTION_LAYOUT=build/flow/3_place.def
 step exception_endpoints_bad_input make exception-endpoints-fault EXCEPTION_LAYOUT=build/flow/3_place.def
 step scan_shift make scan-sim

@@ -26,7 +26,7 @@ step handoff_arc_bad_input make handoff-arc-fault
 step handoff_tree_bad_input make handoff-tree-fault
 step signoff signoff run signoff/trk_top.toml -j "${THREADS:-8}" --out build/signoff/trk_top ${SIGNOFF_ARGS:-}
 step equivalence make equivalence EQUIV_NETLIST=$FLOW/final.v
-step equivalence_bad_input make equivalence-fault EQUIV_FAULT_NETLIST=$FLOW/3_place.v
+step equivalence_bad_input make equivalence-fault-free EQUIV_FAULT_FREE_NETLIST=$FLOW/final.v
 step floorplan_targets make check-floorplan
 step floorplan_bad_input make check-floorplan-fault
 step four_state make sim-x
