@@ -27,6 +27,8 @@ step handoff_tree_bad_input make handoff-tree-fault
 step signoff signoff run signoff/trk_top.toml -j "${THREADS:-8}" --out build/signoff/trk_top ${SIGNOFF_ARGS:-}
 step equivalence make equivalence EQUIV_NETLIST=$FLOW/final.v
 step equivalence_bad_input make equivalence-fault-free EQUIV_FAULT_FREE_NETLIST=$FLOW/final.v
+# listed miss: the paired job ends every planted difference in the final netlist without an answer
+step equivalence_paired_bad_input make equivalence-fault EQUIV_FAULT_NETLIST=$FLOW/final.v
 step floorplan_targets make check-floorplan
 step floorplan_bad_input make check-floorplan-fault
 step four_state make sim-x
