@@ -26,7 +26,8 @@ export CTS_MAX_SKEW = 0.08
 # tree stage and on the extracted wiring
 export REGION_TREE_CELL = sky130_fd_sc_hd__clkinv_16
 export REGION_BRANCH_INVERTER = sky130_fd_sc_hd__clkinv_8
-export REGION_FEED_SEGMENT = 1800
+export REGION_FEED_SEGMENT = 900
+export REGION_ROOT_CELL = sky130_fd_sc_hd__clkinv_16
 export REGION_LINE_SEGMENT = 700
 export REGION_LOAD_FANOUT = 10
 export REGION_LEAF_SINKS = 16
@@ -82,6 +83,11 @@ export SPARE_PIN_CLUSTERS = ring ring_*
 
 # routing
 export SIGNAL_LAYERS = met1-met4
+ifeq ($(FLOW_RELEASE),1.0)
+export TRUNK_ALONE_PASSES =
+else
+export TRUNK_ALONE_PASSES = 0
+endif
 export TRUNK_LAYERS = met4-met5
 export CLOCK_LAYERS = met1-met5
 export LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1

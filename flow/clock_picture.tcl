@@ -90,7 +90,7 @@ foreach name [dict get $levels trunk] {
 }
 
 # root, hub and line starts
-# The hub is the last feed repeater. A line is named a little way along it,
+# The hub is where the lines leave the last feed segment. A line is named a little way along it,
 # because the lines of the hub start within a few microns of each other.
 proc centre {inst} {
   set box [$inst getBBox]
@@ -109,8 +109,15 @@ foreach inst [$block getInsts] {
   }
 }
 if {$hub eq ""} { error "no feed repeater in $::env(PICTURE_DEF)" }
-lassign [centre [lindex $hub 1]] x y
-lappend marks [list [lindex $hub 1] hub [expr {$x - 25}] [expr {$y - 25}] "top right"]
+set hub_cell [lindex $hub 1]
+foreach term [[[$hub_cell findITerm Y] getNet] getITerms] {
+  if {[regexp {^clk_trunk_.+_0_driver$} [[$term getInst] getName]]} {
+    set hub_cell [$term getInst]
+    break
+  }
+}
+lassign [centre $hub_cell] x y
+lappend marks [list $hub_cell hub [expr {$x - 25}] [expr {$y - 25}] "top right"]
 
 set along 90
 set aside 25

@@ -349,31 +349,39 @@ foreach line $lines {
 
 # feed
 # From the pin the feed rises on met4 up the west strip and runs east on met5
-# FEED_OFFSET from the spine, with a repeater at the turn and then evenly
-# spaced, no more than REGION_FEED_SEGMENT apart, the last at the hub. A clkinv_16 stage
-# takes about 0.24 ns at ss aged for 0.1 to 0.13 pF and 1.2 ns more for every
-# further pF, so long light segments cross the die fastest.
+# FEED_OFFSET from the spine to the hub, with a repeater at the turn and then
+# evenly spaced, no more than REGION_FEED_SEGMENT apart. The last segment ends
+# at the line drivers of the hub, which a repeater of its own there would only
+# delay by 0.3 ns. The root is a buffer, so that the lines leave the hub with
+# the clock inverted and their first segments, which carry most loads, take
+# clkinv_8 branch cells.
+set root_master $::env(REGION_ROOT_CELL)
 set feed_master $::env(FEED_CELL)
 set root_y [expr {$core_y0 + 5.0}]
 set run [expr {$rib_x - $pin_x}]
-set segments [expr {1 + max(1, int(ceil($run / $::env(REGION_FEED_SEGMENT))))}]
+set segments [expr {max(1, int(ceil($run / $::env(REGION_FEED_SEGMENT))))}]
 set trunk_nets {}
 set parity {}
 proc flip {net input} {
   dict set ::parity [$net getName] [expr {([dict get $::parity [$input getName]] + 1) % 2}]
 }
+proc inverts {master} {
+  return [get_property [lindex [get_lib_cells */$master] 0] is_inverter]
+}
 set feed [make_net clk_trunk_feed_0]
-make_buffer clk_trunk_root $feed_master $pin_x $root_y $clock_net $feed
+make_buffer clk_trunk_root $root_master $pin_x $root_y $clock_net $feed
 lappend trunk_nets $feed
-dict set parity [$feed getName] 1
+dict set parity [$feed getName] [inverts $root_master]
+if {![inverts $feed_master]} { error "the feed cell $feed_master is no inverter" }
 for {set index 1} {$index <= $segments} {incr index} {
-  set x [expr {$pin_x + ($index - 1) * $run / ($segments - 1)}]
+  set x [expr {$pin_x + ($index - 1) * $run / $segments}]
   set next [make_net clk_trunk_feed_$index]
   make_buffer clk_trunk_feed_repeater_$index $feed_master $x [expr {$spine_y + $::env(FEED_OFFSET)}] $feed $next
   flip $next $feed
   lappend trunk_nets $next
   set feed $next
 }
+report_figure hub_clock_inverted [dict get $parity [$feed getName]]
 report_figure feed_segments $segments
 
 # lines and their loads

@@ -151,9 +151,15 @@ proc repair_hold_all_modes {margin} {
 # the rest is routed around it afterwards. Routed nets keep their wires, which
 # the router leaves alone in its first passes. The caller's detailed route
 # follows.
+# On a routed layout the later passes move routed signal wires out of the way,
+# and those can then only go to met4 and met5: around the hub the violations
+# rose from 6 to 5,779 in four passes. Where TRUNK_ALONE_PASSES is set, a route
+# with routed signals stops after that many passes and leaves what remains to
+# the caller's route, which has every layer.
 proc route_trunk_alone {drc_report} {
   set block [ord::get_db_block]
   set trunk_open 0
+  set routed 0
   set held {}
   set untouched {}
   foreach net [$block getNets] {
@@ -162,7 +168,10 @@ proc route_trunk_alone {drc_report} {
       if {[$net getWire] eq "NULL"} { incr trunk_open }
       continue
     }
-    if {[$net getWire] ne "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
+      incr routed
+      continue
+    }
     if {[$net isDoNotTouch]} {
       lappend untouched $net
     }
@@ -184,7 +193,11 @@ proc route_trunk_alone {drc_report} {
   lassign [split $::env(TRUNK_LAYERS) -] bottom top
   set_routing_layers -signal $::env(TRUNK_LAYERS) -clock $::env(TRUNK_LAYERS)
   global_route
-  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $drc_report -verbose 1
+  set passes {}
+  if {$routed && [info exists ::env(TRUNK_ALONE_PASSES)] && $::env(TRUNK_ALONE_PASSES) ne ""} {
+    set passes [list -droute_end_iter $::env(TRUNK_ALONE_PASSES)]
+  }
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $drc_report -verbose 1 {*}$passes
   foreach {term net} $held {
     $term connect $net
   }
