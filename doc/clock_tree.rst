@@ -287,6 +287,54 @@ Release 1.2 is a new layout of the release-1.1 RTL whose ``core_clk``
 distribution is rebuilt for the insertion cap, by ``flow/cts_regions.tcl``
 under ``FLOW_RELEASE=1.2``. Releases 1.0 and 1.1 keep the tree above.
 
+Trunk segments
+~~~~~~~~~~~~~~
+
+Every trunk segment is driven by a ``clkinv_16`` and is held to 0.45 ns of
+transition at its far pin at ss, 0.05 ns under the limit on clock nets. The
+longest segment follows from the load that a ``clkinv_16`` can drive and from
+the capacitance of the double-width trunk wire, both taken from sign-off's
+extraction of the release-1.2 layout of commit ``6a40fbc`` (PDK maximum
+rules, ss, run ``signoff_release_1_2``):
+
+=====================================  ===================================
+Quantity                               Value at ss
+=====================================  ===================================
+``clkinv_16`` output transition        0.45 ns at 0.42 pF (input 0.30 to
+                                       0.45 ns), 0.54 ns at 0.55 pF
+far pin over driver output             +0.003 ns (met5, 1,770 um),
+                                       +0.006 ns (met4, 694 um)
+met5 trunk wire, with coupling         0.19 to 0.27 fF/um along the row
+                                       channels, 0.29 fF/um on the feed
+met4 trunk wire, with coupling         0.12 to 0.18 fF/um
+input of ``clkinv_16``                 0.038 pF
+input of ``clkinv_8``, ``clkbuf_16``   0.020 pF, 0.0075 pF
+=====================================  ===================================
+
+A segment's wire and inputs together are therefore kept under 0.40 pF, so
+that its far pin stays near 0.43 ns. At 0.29 fF/um and with one repeater
+input, that is 1,250 um of met5, and at 0.18 fF/um 2,000 um of met4. The feed
+runs 1,790 um on met5 from its turn to the hub and needs two segments; its
+rise of 1,063 um on met4 fits in one. A line segment of
+``REGION_LINE_SEGMENT`` (700 um) carries up to 0.20 pF of wire, which leaves
+0.20 pF for branch cells, SRAM roots and the next repeater. On the layout of
+``6a40fbc`` the line segments measured 0.23 to 0.39 ns at their far pins,
+and the single feed segment 0.583 ns.
+
+The feed was split first with a repeater at the hub kept, which adds one
+inverter and turns the clock of every line. The first segments from the hub,
+which carry most loads, then take ``clkinv_8`` branch cells in place of
+``clkbuf_16``, but on the clock tree stage's global route the branch stage
+gained only 0.09 ns while the extra stage cost 0.17 ns, and the latest pin
+before balance moved from 3.24 to 3.36 ns. A ``clkbuf_16`` root in place of the
+``clkinv_16`` (the same polarity change without a stage) took 0.49 ns in
+place of 0.28 ns, and the latest pin came to 3.41 ns. The hub repeater is therefore dropped: the second feed
+segment ends at the three line drivers of the hub, and the lines keep the
+polarity of release 1.2's first layout (``REGION_ROOT_CELL``, ``clkinv_16``).
+The hub repeater had also restored the edge for the line drivers, which now
+take 0.05 to 0.1 ns longer, and the latest pin before balance came to
+3.28 ns on the global route.
+
 Design
 ~~~~~~
 
@@ -300,10 +348,12 @@ repeaters stand ``REGION_LINE_SEGMENT`` (700 um) apart.
 Part               Design
 =================  ===============================================================
 root               ``clkinv_16`` at the pin, 5 um inside the core
-feed               up the west strip on met4 to the turn at mid-height, then one
-                   segment of 1,790 um on met5 (``REGION_FEED_SEGMENT``) to the hub
-hub                the last feed repeater, in the middle of the spine channel
-                   (x = 1825.7 um), which drives the starters of three lines
+                   (``REGION_ROOT_CELL``)
+feed               up the west strip on met4 to the turn at mid-height, then two
+                   segments of 895 um on met5 (``REGION_FEED_SEGMENT``, 900 um),
+                   with repeaters at the turn and half-way
+hub                the end of the feed in the middle of the spine channel
+                   (x = 1825.7 um), where the starters of three lines take it
 lines              east along the spine, north and south along the rib in the
                    spine channel, and west and east from the rib along the two
                    channels between the macro rows (y = 571 and 1591 um); a west

@@ -426,6 +426,88 @@ and in the flow and release lineage, and five faults were found.
        checksums, and ``make signoff-1.0`` and ``make signoff-1.1``, in run
        ``signoff_release_1_2``.
 
+Review of the release-1.2 layout
+--------------------------------
+
+The first release-1.2 layout (commit ``6a40fbc``, run
+``signoff_release_1_2``) was read once, with its run records, pictures and
+open items, for what kept it from being declared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - The hub's input (``clk_trunk_feed_repeater_2/A``) saw 0.583 ns of
+       transition at ss against the 0.5 ns limit on clock nets, at the end
+       of one feed segment of 1,790 um. The first try of a repeater at
+       900 um did not converge in detailed routing.
+     - The longest trunk segment, from sign-off's extraction at ss with an
+       aim of 0.45 ns at the far pin, is derived in the clock tree
+       reference (Trunk segments) and applied to the feed and the lines:
+       the feed runs in two segments and ends at the line drivers. The
+       router's violations of the first try (met4 shorts around the hub,
+       from the trunk route after the balance) were read and their cause
+       fixed (``TRUNK_ALONE_PASSES``).
+     - ``make check-transition`` at every corner and mode, and ``make
+       check-clocks``, in run ``release_1_2``; the attempts in run record
+       ``route_feed_segments``.
+   * - F2
+     - serious
+     - No own check failed on a clock-net transition. Sign-off's electrical
+       check holds the clock pins of a propagated tree to the data limit,
+       while the checks reference gave it the specification's transition
+       result. Releases 1.0 and 1.1 rested on the same claim.
+     - ``make check-transition`` judges every pin of every session of a
+       sign-off run, clock-network pins against 0.5 ns, with two bad
+       inputs. The checks reference is corrected, and the pending list
+       keeps the sign-off limitation with this check standing in.
+     - ``make check-transition`` and ``make check-transition-fault`` on
+       release 1.2 (``make signoff``) and on releases 1.0 and 1.1 (``make
+       signoff-lineage``), in run ``release_1_2``.
+   * - F3
+     - serious
+     - The flow's clock transition at the route stage (0.476 ns) and
+       sign-off's (0.583 ns) differed by 0.11 ns on the same layout.
+     - The cause is the extraction: the place and route tool's own gave
+       the met5 feed segment 19% less capacitance, most of it the coupling
+       to the met4 wires below. The route stage now measures clock
+       transition on an extraction made as sign-off's, with the check's
+       own procedure.
+     - The stage's figure beside the check's on the same layout, in run
+       record ``route_feed_segments``.
+   * - F4
+     - serious
+     - Skew at ss, aged, was 0.577 ns against 0.6 ns and the least SRAM
+       read margin +0.010 ns, while each change of the flow moved both by
+       up to 0.1 ns.
+     - Aims of 0.55 ns of skew and +0.03 ns of read margin, with the limits
+       unchanged. Skew meets its aim. The read margin aim is missed: an
+       SRAM pin trails its registers about 3.7 times as far at ss as at ff
+       (0.149 against 0.040 ns on the worst unit), and the pin aim that
+       gave the margin at ff took the skew at ss to 0.632 ns.
+     - ``make check-clocks`` at every corner, fresh and aged, in run
+       ``release_1_2``; the trial in run record ``route_feed_segments``.
+   * - F5
+     - moderate
+     - The final netlist is proved by the paired job, which was never seen
+       to find a difference in a netlist with the gate clones.
+     - A difference planted in the final netlist and searched by the same
+       job. The job ends every planted difference there without an answer,
+       because it pairs registers only through a proof and the clones have
+       no partner, so the bad input fails and stays as a listed miss. The
+       search with free registers finds the same difference in the final
+       netlist.
+     - ``make equivalence-fault`` (fails, listed) and ``make
+       equivalence-fault-free`` on the final netlist, in run
+       ``release_1_2``; tools reference, Equivalence.
+
 Mutants left standing
 ---------------------
 
