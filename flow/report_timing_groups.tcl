@@ -2,58 +2,12 @@ set aging $::env(TIMING_AGING)
 set out $::env(TIMING_OUT)
 file mkdir $out
 
-# sign-off's own inputs
-# The timing script of sign-off's run names its libraries, layout, parasitics,
-# constraints and mode variables in its opening lines. They are read in a safe
-# interpreter, so that nothing else of that script runs here.
-set script $::env(TIMING_SIGNOFF_SCRIPT)
-set reader [interp create -safe]
-$reader eval {namespace eval ::so {}}
-set channel [open $script]
-while {[gets $channel line] >= 0} {
-  if {[regexp {^set ::so::(libs|odb|spef|sdc|vars|root) } $line]} {
-    $reader eval $line
-  }
-}
-close $channel
-foreach name {libs odb spef sdc vars root} {
-  if {![$reader eval [list info exists ::so::$name]]} {
-    error "$script sets no ::so::$name"
-  }
-  set signoff($name) [$reader eval [list set ::so::$name]]
-}
-interp delete $reader
+# sign-off's own inputs, layout and constraints
+set signoff_script $::env(TIMING_SIGNOFF_SCRIPT)
+source [file join [file dirname [info script]] signoff_session.tcl]
 if {![dict exists $signoff(vars) AGING] || [dict get $signoff(vars) AGING] ne $aging} {
-  error "$script does not time with AGING $aging"
+  error "$signoff_script does not time with AGING $aging"
 }
-if {$signoff(spef) eq ""} {
-  error "$script reads no parasitics"
-}
-
-# the layout as sign-off times it
-foreach lib $signoff(libs) {
-  read_liberty $lib
-}
-read_db $signoff(odb)
-read_spef $signoff(spef)
-
-# constraints
-# The SDC is read after the parasitics, because its port budgets count from the
-# mean clock arrival at the registers.
-set ::clock_tree_built 1
-dict for {name value} $signoff(vars) {
-  set ::$name $value
-  set ::env($name) $value
-}
-foreach sdc $signoff(sdc) {
-  read_sdc $sdc
-}
-foreach clock [all_clocks] {
-  set_propagated_clock $clock
-}
-set_operating_conditions -analysis_type on_chip_variation
-set ::sta_recovery_removal_checks_enabled 1
-set ::sta_gated_clock_checks_enabled 1
 
 set fields {slew cap input_pins fanout}
 proc report {file args} {
@@ -62,7 +16,7 @@ proc report {file args} {
 
 set summary [open $out/summary.txt w]
 puts $summary "aging $aging"
-puts $summary "script $script"
+puts $summary "script $signoff_script"
 puts $summary "root $signoff(root)"
 puts $summary "layout $signoff(odb)"
 puts $summary "parasitics $signoff(spef)"
