@@ -120,7 +120,8 @@ TIMING_REPORT = $(TIMING_BUILD)/timing_func_aged.rst
 TIMING_FORMAT = python3 flow/timing_groups.py
 # Sign-off's own timer, because the place and route tool picks another reference register for the port
 # budgets of the SDC (Tools, Timing report).
-TIMER = openroad -no_init -no_splash -exit -threads $(THREADS)
+TIMER_THREADS ?= $(THREADS)
+TIMER = openroad -no_init -no_splash -exit -threads $(TIMER_THREADS)
 
 define timing_session
 	TIMING_SIGNOFF_SCRIPT=$(TIMING_RUN)/timing/func_$(1)/$(TIMING_CORNER)/sta.tcl TIMING_AGING=$(1) \
@@ -161,6 +162,73 @@ report-timing-fault: flow/timing_groups.py
 		--out $(TIMING_FAULT_BUILD)/cut.rst 2> $(TIMING_FAULT_BUILD)/cut.log; then \
 		echo "the report passed a line it cannot read"; exit 1; fi
 	@grep 'unparsed line' $(TIMING_FAULT_BUILD)/cut.log
+
+# worst transition of every pin in each mode and corner of a sign-off run
+# TRANSITION_RUN names the run folder, and TRANSITION_LAYOUT a copy of its layout in which the nets
+# keep their names. Two sessions run at once with two threads each.
+TRANSITION_RUN ?= $(BUILD)/signoff/trk_top
+TRANSITION_LAYOUT ?=
+TRANSITION_BUILD = $(CHECKS_BUILD)/transition
+TRANSITION_OUT ?= $(TRANSITION_BUILD)/layout
+TRANSITION_MODES = func_aged func_fresh shift_aged shift_fresh
+TRANSITION_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+TRANSITION_JUDGE = python3 flow/transition_check.py --modes $(TRANSITION_MODES) --corners $(TRANSITION_CORNERS) \
+	--clock-limit 0.5 --data-limit 0.75 --sram-cell $(SRAM_CELL)
+TRANSITION_SCRIPTS = flow/check_transition.tcl flow/signoff_session.tcl flow/transition_check.py
+
+.PHONY: check-transition check-transition-fault
+check-transition: TIMER_THREADS = 2
+check-transition: $(TRANSITION_SCRIPTS)
+	@rm -rf $(TRANSITION_OUT)
+	@mkdir -p $(TRANSITION_OUT)
+	@for mode in $(TRANSITION_MODES); do for corner in $(TRANSITION_CORNERS); do echo $$mode $$corner; done; done \
+		| xargs -P 2 -L 1 sh -c 'TRANSITION_SCRIPT=$(TRANSITION_RUN)/timing/$$0/$$1/sta.tcl TRANSITION_LAYOUT=$(TRANSITION_LAYOUT) \
+			TRANSITION_OUT=$(TRANSITION_OUT)/$$0_$$1.tsv $(TIMER) flow/check_transition.tcl > $(TRANSITION_OUT)/$$0_$$1.log 2>&1 \
+			|| echo "session $$0 $$1 stopped: $$(grep -m1 -E "^(Error|\[ERROR)" $(TRANSITION_OUT)/$$0_$$1.log)"'
+	@$(TRANSITION_JUDGE) $(TRANSITION_OUT) --report $(TRANSITION_OUT)/transition.rpt
+
+# The check must fail on each bad input, a copy of the run's layout with the cells of a case file resized,
+# at the pin that the case expects. That pin must not fail in the layout itself, and every session of the
+# copy must be judged on as many clock and other pins as the layout. The judge must then refuse the
+# layout's own tables with the last session removed and one line of the first cut short.
+TRANSITION_FAULTS = tests/cases/transition_trunk_repeater.cells tests/cases/transition_data_driver.cells
+TRANSITION_FAULT_BUILD = $(TRANSITION_BUILD)/fault
+TRANSITION_TABLES = $(TRANSITION_FAULT_BUILD)/tables
+TRANSITION_FIRST = $(firstword $(TRANSITION_MODES))_$(firstword $(TRANSITION_CORNERS))
+check-transition-fault: TIMER_THREADS = 2
+check-transition-fault: $(TRANSITION_SCRIPTS) tests/resize_cells.tcl $(TRANSITION_FAULTS)
+	@test -s $(TRANSITION_OUT)/transition.rpt || { echo "no $(TRANSITION_OUT)/transition.rpt: run make check-transition first"; exit 1; }
+	@test $$(grep -c '^counts' $(TRANSITION_OUT)/transition.rpt) -eq $$(( $(words $(TRANSITION_MODES)) * $(words $(TRANSITION_CORNERS)) )) \
+		|| { echo "$(TRANSITION_OUT)/transition.rpt does not count every session"; exit 1; }
+	@mkdir -p $(TRANSITION_FAULT_BUILD)
+	@for fault in $(TRANSITION_FAULTS); do \
+		name=$(TRANSITION_FAULT_BUILD)/$$(basename $$fault .cells); \
+		pin=$$(awk '$$1 == "expect" { print $$2 }' $$fault); \
+		test -n "$$pin" || { echo "$$fault expects no pin"; exit 1; }; \
+		FAULT_LAYOUT=$(TRANSITION_RUN)/layout/final.odb FAULT_CELLS=$$fault FAULT_OUT=$$name.odb \
+			$(TIMER) tests/resize_cells.tcl > $$name.resize.log 2>&1 || { tail -5 $$name.resize.log; exit 1; }; \
+		grep '^resized' $$name.resize.log; \
+		if grep -E '^fail transition' $(TRANSITION_OUT)/transition.rpt | grep -qF " $$pin "; then \
+			echo "$$pin fails in the layout itself"; exit 1; fi; \
+		if $(MAKE) -s check-transition TRANSITION_LAYOUT=$$name.odb TRANSITION_OUT=$$name > $$name.log 2>&1; then \
+			echo "the transition check passed $$fault"; exit 1; fi; \
+		grep -E '^fail transition' $$name.log | grep -F " $$pin " \
+			|| { echo "the transition check did not name $$pin"; tail -5 $$name.log; exit 1; }; \
+		diff <(grep '^counts' $(TRANSITION_OUT)/transition.rpt) <(grep '^counts' $$name/transition.rpt) \
+			|| { echo "$$fault was judged on other sessions or counts of pins than the layout"; exit 1; }; \
+		rm $$name.odb; \
+	done
+	@rm -rf $(TRANSITION_TABLES) && mkdir -p $(TRANSITION_TABLES)
+	@ln $(TRANSITION_OUT)/*.tsv $(TRANSITION_TABLES)/
+	@rm $(TRANSITION_TABLES)/$(lastword $(TRANSITION_MODES))_$(lastword $(TRANSITION_CORNERS)).tsv
+	@rm $(TRANSITION_TABLES)/$(TRANSITION_FIRST).tsv
+	@awk -F '\t' -v OFS='\t' '$$1 == "pin" && !cut { NF--; cut = 1 } { print }' $(TRANSITION_OUT)/$(TRANSITION_FIRST).tsv \
+		> $(TRANSITION_TABLES)/$(TRANSITION_FIRST).tsv
+	@if $(TRANSITION_JUDGE) $(TRANSITION_TABLES) --report $(TRANSITION_TABLES)/transition.rpt > $(TRANSITION_TABLES).log; then \
+		echo "the transition check passed a missing session and a cut line"; exit 1; fi
+	@grep -E '^fail transition .*: no session table' $(TRANSITION_TABLES).log
+	@grep -E '^fail transition .*: unparsed line' $(TRANSITION_TABLES).log
+
 # delays of the routed layout at ss and ff for the SRAM read-register simulation
 SDF_LAYOUT ?= $(FLOW_BUILD)/5_route.odb
 SDF_BUILD = $(CHECKS_BUILD)/sram_read
