@@ -127,6 +127,7 @@ base-1.1-check: base-1.0-check
 
 signoff-1.1: base-1.1-check
 	signoff run signoff/trk_top_1_1.toml -j $(THREADS) --out $(BUILD)/signoff/trk_top_1_1 $(SIGNOFF_ARGS)
+	$(MAKE) check-transition TRANSITION_RUN=$(BUILD)/signoff/trk_top_1_1 TRANSITION_OUT=$(TRANSITION_BUILD)/1.1
 
 # the checksum must refuse the ECO's DEF with two pins swapped
 base-1.1-check-fault: $(ECO_BUILD)/final.def $(SWAPPED_PINS)

@@ -25,6 +25,8 @@ step handoff_budget_bad_input make handoff-budget-fault
 step handoff_arc_bad_input make handoff-arc-fault
 step handoff_tree_bad_input make handoff-tree-fault
 step signoff signoff run signoff/trk_top.toml -j "${THREADS:-8}" --out build/signoff/trk_top ${SIGNOFF_ARGS:-}
+step transition make check-transition TRANSITION_RUN=build/signoff/trk_top
+step transition_bad_input make check-transition-fault TRANSITION_RUN=build/signoff/trk_top
 step equivalence make equivalence EQUIV_NETLIST=$FLOW/final.v
 step equivalence_bad_input make equivalence-fault EQUIV_FAULT_NETLIST=$FLOW/3_place.v
 step floorplan_targets make check-floorplan
