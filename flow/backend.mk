@@ -10,7 +10,7 @@ STREAM = $(or $(PYTHON_EXE),python3) flow/stream.py
 cts: $(FLOW_BUILD)/4_cts.odb
 spares: $(FLOW_BUILD)/4_spares.odb
 route: $(FLOW_BUILD)/5_route.odb
-finish: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/routed.png
+finish: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/routed.png $(if $(filter 1.0,$(FLOW_RELEASE)),,route-transition)
 
 # release 1.2 distributes core_clk through regions, 1.0 and 1.1 through arms
 CTS_SCRIPT = $(if $(filter 1.0,$(FLOW_RELEASE)),flow/cts.tcl,flow/cts_regions.tcl)

@@ -229,6 +229,37 @@ check-transition-fault: $(TRANSITION_SCRIPTS) tests/resize_cells.tcl $(TRANSITIO
 	@grep -E '^fail transition .*: no session table' $(TRANSITION_TABLES).log
 	@grep -E '^fail transition .*: unparsed line' $(TRANSITION_TABLES).log
 
+# clock transition of the route stage, measured as the transition check measures it
+# The routed DEF is extracted by the open timer with the via resistances of sign-off's extraction and the
+# kit's maximum rules, and its func_aged session at ss is judged by the transition check's own scripts.
+ROUTE_TRANSITION = $(FLOW_BUILD)/transition
+ROUTE_CUT_RESISTANCES = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+ROUTE_TRANSITION_SESSION = func_aged ss_100C_1v60 aged
+
+$(FLOW_BUILD)/5_route.def: $(FLOW_BUILD)/5_route.odb
+
+$(ROUTE_TRANSITION)/transition.rpt: $(FLOW_BUILD)/5_route.def flow/route_extract.tcl $(TRANSITION_SCRIPTS)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	EXTRACT_DEF=$< EXTRACT_OUT=$(@D)/5_route RCX_CUT_RESISTANCES="$(ROUTE_CUT_RESISTANCES)" \
+		$(TIMER) flow/route_extract.tcl > $(@D)/extract.log 2>&1 || { tail -5 $(@D)/extract.log; exit 1; }
+	@set -- $(ROUTE_TRANSITION_SESSION); { \
+		echo 'set ::so::libs [list $(abspath $(LIB_SLOW)) $(abspath $(SRAM_LIB))]'; \
+		echo 'set ::so::odb $(abspath $(@D))/5_route.odb'; \
+		echo 'set ::so::spef $(abspath $(@D))/5_route.spef'; \
+		echo 'set ::so::sdc [list $(abspath constraints/func.sdc)]'; \
+		echo "set ::so::vars [list AGING $$3 SIGNOFF_CORNER $$2 SIGNOFF_MODE $$1]"; \
+		echo 'set ::so::root $(CURDIR)'; \
+	} > $(@D)/session.tcl
+	@set -- $(ROUTE_TRANSITION_SESSION); TRANSITION_SCRIPT=$(@D)/session.tcl TRANSITION_OUT=$(@D)/$$1_$$2.tsv \
+		$(TIMER) flow/check_transition.tcl > $(@D)/session.log 2>&1 || { grep -m1 -E '^(Error|\[ERROR)' $(@D)/session.log; exit 1; }
+	@set -- $(ROUTE_TRANSITION_SESSION); python3 flow/transition_check.py --modes $$1 --corners $$2 \
+		--clock-limit 0.5 --data-limit 0.75 --sram-cell $(SRAM_CELL) $(@D) --report $@.new | tee $(@D)/judge.log; \
+		status=$${PIPESTATUS[0]}; mv $@.new $@; exit $$status
+
+route-transition: $(ROUTE_TRANSITION)/transition.rpt
+
+.PHONY: route-transition
+
 # delays of the routed layout at ss and ff for the SRAM read-register simulation
 SDF_LAYOUT ?= $(FLOW_BUILD)/5_route.odb
 SDF_BUILD = $(CHECKS_BUILD)/sram_read
