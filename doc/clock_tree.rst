@@ -520,30 +520,36 @@ Results
 ~~~~~~~
 
 All figures are at ss with the aged derate unless stated, on the parasitics
-extracted with the PDK's maximum rules, from ``make check-clocks`` in run
-``signoff_release_1_2``. The stage figures by kind of load, against the
-budget above, are in run record ``cts_release_1_2``.
+extracted with the PDK's maximum rules, from ``make check-clocks`` and ``make
+check-transition`` in run ``release_1_2``. The stage figures by kind of load
+of the first layout are in run record ``cts_release_1_2``, and the feed's
+segments in run record ``route_feed_segments``.
 
 =====================================  ==========  ===========================
 Item                                   Budget      Release 1.2
 =====================================  ==========  ===========================
-``core_clk`` insertion                 3.5 ns      2.562 to 3.139 ns
-``core_clk`` skew                      0.6 ns      0.577 ns (ff: 0.239 ns)
-latest pin, clock tree stage           3.1 ns      3.24 ns before balance
+``core_clk`` insertion                 3.5 ns      2.699 to 3.211 ns
+``core_clk`` skew                      0.6 ns      0.512 ns (ff: 0.201 ns)
+                                       (aim 0.55)
+latest pin, clock tree stage           3.1 ns      3.28 ns before balance
 SRAM read margin                       0 ns        +0.010 ns least (ff, aged)
-transition on clock nets               0.5 ns      0.583 ns (missed)
+                                       (aim 0.03)
+transition on clock nets               0.5 ns      0.419 ns (trunk: 0.401 ns)
 =====================================  ==========  ===========================
 
-The latest pins are SRAM macro pins and gated registers behind the branch of
-a line whose clock is not inverted. The clock tree stage ended 0.14 ns over
+The latest pins are gated registers behind the branch of a line whose clock
+is not inverted, and SRAM macro pins. The clock tree stage ended 0.18 ns over
 its aim, and the routed tree came out earlier than on the global route.
 
-The transition limit on clock nets is missed at the input of the hub
-(``clk_trunk_feed_repeater_2/A``, 0.583 ns at ss, aged and fresh, in the
-timing report of run ``signoff_release_1_2``), at the end of the single
-feed segment of 1,790 um. The flow's own figure at the route stage gave
-0.476 ns, and sign-off's electrical check lists no clock-path pin, so it did
-not judge the SDC's ``-clock_path`` limit there. A repeater in the middle of
-the feed (``REGION_FEED_SEGMENT`` of 900 um) is the fix. It puts one more
-inverter ahead of the hub, so every line takes the other polarity, which the
-branch cells and SRAM roots follow.
+The skew meets its aim of 0.55 ns and the read margin misses its aim of
++0.03 ns. Each unit's macro pin trails its read registers about 3.7 times as
+far at ss as at ff, and a pin aim that reached the margin at ff took the
+skew at ss to 0.632 ns (run record ``route_feed_segments``).
+
+The worst clock pin is the input of the ``ring_clk`` tree builder's first
+buffer, and the worst trunk pin is the end of the feed's second segment
+(``clk_trunk_south_0_driver/A``). The first layout of release 1.2 had
+0.583 ns at the hub's input, at the end of a single feed segment of
+1,790 um, which the flow's own extraction put at 0.476 ns. The route stage
+now measures clock transition on an extraction made as sign-off's
+(``make route-transition``).
