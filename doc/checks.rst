@@ -11,42 +11,46 @@ clock trunk is held to its layers and width, and every other net is held
 below met5. Sign-off's routing limit allows met5 to every net, because the
 trunk needs it, so the last check carries the rest of the layer rule. A
 timing report by path group is written from sign-off's own parasitics beside
-the checks. That no
-net exceeds its transition limit at the aged slow corner is judged by
-sign-off's electrical check in the mode ``func_aged`` at ss, so the trunk check
-does not repeat it. On the RTL, the bench runs once more with a checker of
-the register rules on which the arguments for sign-off's surviving mutants
-rest, and the count of masked hits is taken to its ceiling from a preset.
+the checks. Sign-off's electrical check does not judge the transition limit of
+clock nets. The timer applies the constraints' clock limit of 0.5 ns only where
+a clock is ideal, and with the clocks propagated it holds clock pins to the
+data limit of 0.75 ns. The transition check therefore judges every pin of the
+routed layout in every mode and corner of a sign-off run. On the RTL, the
+bench runs once more with a checker of the register rules on which the
+arguments for sign-off's surviving mutants rest, and the count of masked hits
+is taken to its ceiling from a preset.
 The endpoints under each timing exception are counted on the layout and
 matched with sign-off's recorded figure. Each check is a make target
 that ends with a non-zero exit and a line starting with ``fail``, ``ERROR`` or
 ``Error`` when its bar is not met. A check that cannot run fails in the same
 way, whether a file is missing, a tool stops or a report line cannot be read.
 
-======================  ==================================  ===============================================
-Target                  Script                              Reads
-======================  ==================================  ===============================================
-``scan-sim``            ``tests/scan_shift_tb.sv``          ``build/flow/3_place.v`` (``SCAN_NETLIST``) and
-                                                            ``build/flow/scan_chains.txt``
-``check-clocks``        ``flow/check_clocks.tcl``           ``build/flow/4_cts.odb`` (``CLOCK_LAYOUT``)
-                        and ``flow/clock_paths.tcl``
-``check-trunk``         ``flow/check_trunk.tcl``            ``build/flow/5_route.odb`` (``TRUNK_LAYOUT``)
-``check-layers``        ``flow/check_layers.tcl``           ``build/flow/5_route.odb`` (``TRUNK_LAYOUT``)
-``sram-read-sim``       ``tests/sram_read_model.v``         ``build/flow/final.v`` (``SRAM_READ_NETLIST``)
-                        and ``tb/trk_tb.sv``                and ``build/flow/5_route.odb`` (``SDF_LAYOUT``)
-``own-checks``                                              the checks above and their bad inputs
-``exception-endpoints`` ``flow/exception_endpoints.tcl``    ``build/flow/final.def`` (``EXCEPTION_LAYOUT``),
-                        and ``flow/exception_endpoints.py`` the modes of ``signoff/trk_top.toml``
-                                                            (``EXCEPTION_CONFIG``) and ``runs/signoff.csv``
-``exception-table``     the same                            ``build/r1.0/flow/final.def`` and
-                                                            ``build/eco/final.def``
-``report-timing``       ``flow/report_timing_groups.tcl``   ``build/signoff/trk_top`` (``TIMING_RUN``)
-                        and ``flow/timing_groups.py``
-``mutant-asserts``      ``tests/trk_invariants.sv``         the RTL of ``design.json`` and the bench runs
-                        and ``tb/trk_tb.sv``                that it lists
-``count-ceiling``       ``tests/trk_count_preset.sv``       the RTL of ``design.json`` and bench test
-                        and ``tb/trk_tb.sv``                ``mask_count``
-======================  ==================================  ===============================================
+========================  ======================================  ===============================================
+Target                    Script                                  Reads
+========================  ======================================  ===============================================
+``scan-sim``              ``tests/scan_shift_tb.sv``              ``build/flow/3_place.v`` (``SCAN_NETLIST``) and
+                                                                  ``build/flow/scan_chains.txt``
+``check-clocks``          ``flow/check_clocks.tcl``               ``build/flow/4_cts.odb`` (``CLOCK_LAYOUT``)
+                          and ``flow/clock_paths.tcl``
+``check-trunk``           ``flow/check_trunk.tcl``                ``build/flow/5_route.odb`` (``TRUNK_LAYOUT``)
+``check-layers``          ``flow/check_layers.tcl``               ``build/flow/5_route.odb`` (``TRUNK_LAYOUT``)
+``sram-read-sim``         ``tests/sram_read_model.v``             ``build/flow/final.v`` (``SRAM_READ_NETLIST``)
+                          and ``tb/trk_tb.sv``                    and ``build/flow/5_route.odb`` (``SDF_LAYOUT``)
+``own-checks``                                                    the checks above and their bad inputs
+``exception-endpoints``   ``flow/exception_endpoints.tcl``        ``build/flow/final.def`` (``EXCEPTION_LAYOUT``),
+                          and ``flow/exception_endpoints.py``     the modes of ``signoff/trk_top.toml``
+                                                                  (``EXCEPTION_CONFIG``) and ``runs/signoff.csv``
+``exception-table``       the same                                ``build/r1.0/flow/final.def`` and
+                                                                  ``build/eco/final.def``
+``report-timing``         ``flow/report_timing_groups.tcl``       ``build/signoff/trk_top`` (``TIMING_RUN``)
+                          and ``flow/timing_groups.py``
+``check-transition``      ``flow/check_transition.tcl``           ``build/signoff/trk_top`` (``TRANSITION_RUN``)
+                          and ``flow/transition_check.py``
+``mutant-asserts``        ``tests/trk_invariants.sv``             the RTL of ``design.json`` and the bench runs
+                          and ``tb/trk_tb.sv``                    that it lists
+``count-ceiling``         ``tests/trk_count_preset.sv``           the RTL of ``design.json`` and bench test
+                          and ``tb/trk_tb.sv``                    ``mask_count``
+========================  ======================================  ===============================================
 
 The make variables in parentheses name another netlist or layout, such as
 ``build/flow/final.v`` or ``build/flow/final.def``. A layout may be an
@@ -318,6 +322,108 @@ and ``hold_slack_func_aged_ss_100C_1v60_ns`` in its ``report.json``, which the
 report sets beside its own worst slack of the whole mode and which must agree with
 it to 2 ps. ``RUN_NAME`` names
 the run in the report.
+
+Transitions
+-----------
+
+``make check-transition`` judges the transition at every pin of the routed
+layout in each session of a finished sign-off run (``TRANSITION_RUN``, by
+default ``build/signoff/trk_top``): the modes ``func_aged``, ``func_fresh``,
+``shift_aged`` and ``shift_fresh`` at each of the three corners, twelve
+sessions in all. A session reads sign-off's libraries, layout, parasitics,
+constraints and mode variables from sign-off's timing script of that mode and
+corner, as the timing report by path group does, and both source the same
+script for it (``flow/signoff_session.tcl``). At every pin and port the worse
+of the rising and falling maximum slew is taken. Power pins are left out.
+
+A pin is on the clock network when the timer's own clock network holds it,
+that is when a clock reaches it from its port through the tree, whatever the
+names of its net and cell. The network takes in every pin of the tree cells
+and clock gates on the way and ends at the clock pins of the registers and
+SRAMs. Each pin is held to the tightest limit that applies to it:
+
+=======  ==================================================================
+Limit    Pins
+=======  ==================================================================
+0.5 ns   on the clock network
+0.75 ns  every other pin
+Liberty  the pin's own ``max_transition``, or for an output the library's
+         ``default_max_transition``, where it is tighter, as the timer takes
+         them from the libraries that sign-off reads
+=======  ==================================================================
+
+Only the run-time SRAM view is tighter than the constraints, with 0.1 ns on
+the address and mask pins and 0.5 ns on the data outputs. Note that sign-off
+holds the listed address and mask pins to 0.75 ns, while this check holds them
+to the view's 0.1 ns.
+
+For each mode and corner the check prints the number of clock and other pins
+judged, the worst pin of each kind (the least margin to its limit), the pin of
+each kind with the highest transition, and a line ``fail transition MODE
+CORNER PIN KIND ...`` for every pin over its limit. The same lines, with the
+ten highest pins of each kind, are written to ``transition.rpt`` beside the
+session tables in ``build/checks/transition/layout`` (``TRANSITION_OUT``).
+The check fails on any pin over its limit, and on a session whose table is
+missing, unfinished or holds a line that cannot be read. It also fails when a
+session has fewer clock pins than the netlist has register and SRAM clock
+pins, counted from the cells whose Liberty view has an ``ff`` group and from
+``clk0`` and ``clk1`` of each SRAM (5,322 on release 1.2). The 22 flops of
+the spare clusters are among them, but their clock pins are tied low, so they
+are listed as off the clock network and do not fail the check. ``make
+signoff`` runs the check and its bad inputs on its own sign-off run, and
+``signoff-1.0`` and ``signoff-1.1`` run the check on theirs, with the reports
+in ``build/checks/transition/1.0`` and ``1.1``.
+
+``make check-transition-fault`` needs the report of the layout and puts two
+bad inputs into copies of the run's layout, resized by
+``tests/resize_cells.tcl``. The nets keep their names, so sign-off's
+parasitics still apply.
+
+======================================  ====================================  ==========================================
+Case in ``tests/cases``                 Change                                Must fail at
+======================================  ====================================  ==========================================
+``transition_trunk_repeater.cells``     ``clk_trunk_west_1_repeater`` from    ``clk_trunk_west_1_repeater/Y``, a clock
+                                        ``clkinv_16`` to ``clkinv_1``         pin
+``transition_data_driver.cells``        the driver of                         that pin, against its Liberty limit of
+                                        ``u_lookup.u_table_low.u_macro/``     0.1 ns
+                                        ``addr1[3]`` to ``buf_1``
+======================================  ====================================  ==========================================
+
+Each copy must fail with a line that names its pin, the pin must not fail in
+the layout itself, and every session of the copy must count as many clock and
+other pins as the layout. The check must then refuse the layout's own tables
+with the last session removed and one pin line cut short.
+
+The transitions were judged on the sign-off runs of the three releases, of
+release 1.2 with the timing and electrical checks only. They do not change with
+the mode or the aging, because the derates scale delays and not slews and the
+shift constraints clock the same tree, so each figure holds for all four
+modes.
+
+=====================================  ==========  ==========  ==========
+Figure                                 1.0         1.1         1.2
+=====================================  ==========  ==========  ==========
+clock pins judged                      8,080       8,166       7,798
+other pins judged                      79,100      81,074      78,050
+register and SRAM clock pins           5,234       5,322       5,322
+worst clock pin, ss                    0.450 ns    0.450 ns    0.583 ns
+worst clock pin, tt                    0.300 ns    0.300 ns    0.346 ns
+worst clock pin, ff                    0.218 ns    0.219 ns    0.260 ns
+highest other pin, ss                  0.626 ns    0.700 ns    0.629 ns
+highest other pin, tt                  0.383 ns    0.434 ns    0.377 ns
+highest other pin, ff                  0.279 ns    0.301 ns    0.267 ns
+worst SRAM address pin, ss (0.1 ns)    0.078 ns    0.079 ns    0.088 ns
+verdict                                pass        pass        fail
+=====================================  ==========  ==========  ==========
+
+Releases 1.0 and 1.1 have their worst clock pin at ss at
+``clkbuf_1_0__f_clk_sram_leaf_1/A``. Release 1.2 fails at ss in every mode at
+the hub's input ``clk_trunk_feed_repeater_2/A`` (0.583 ns) and at the output
+of the repeater that drives it, ``clk_trunk_feed_repeater_1/Y`` (0.580 ns),
+and nowhere else. On its layout both bad inputs failed as intended, the trunk
+repeater with 4.406 ns at ss and 1.474 ns at ff at its output, and the address
+pin with 0.444 ns at ss and 0.187 ns at ff behind a ``buf_1`` that had been a
+``buf_12``. The twelve sessions of one run take about four minutes.
 
 Endpoints under the exceptions
 ------------------------------
