@@ -394,36 +394,41 @@ the layout itself, and every session of the copy must count as many clock and
 other pins as the layout. The check must then refuse the layout's own tables
 with the last session removed and one pin line cut short.
 
-The transitions were judged on the sign-off runs of the three releases, of
-release 1.2 with the timing and electrical checks only. They do not change with
-the mode or the aging, because the derates scale delays and not slews and the
-shift constraints clock the same tree, so each figure holds for all four
-modes.
+The transitions were judged on the sign-off runs of releases 1.0 and 1.1 and
+of the first release-1.2 layout (``6a40fbc``, with the timing and electrical
+checks only), and on run ``release_1_2`` of the declared release-1.2 layout.
+They do not change with the mode or the aging, because the derates scale
+delays and not slews and the shift constraints clock the same tree, so each
+figure holds for all four modes.
 
-=====================================  ==========  ==========  ==========
-Figure                                 1.0         1.1         1.2
-=====================================  ==========  ==========  ==========
-clock pins judged                      8,080       8,166       7,798
-other pins judged                      79,100      81,074      78,050
-register and SRAM clock pins           5,234       5,322       5,322
-worst clock pin, ss                    0.450 ns    0.450 ns    0.583 ns
-worst clock pin, tt                    0.300 ns    0.300 ns    0.346 ns
-worst clock pin, ff                    0.218 ns    0.219 ns    0.260 ns
-highest other pin, ss                  0.626 ns    0.700 ns    0.629 ns
-highest other pin, tt                  0.383 ns    0.434 ns    0.377 ns
-highest other pin, ff                  0.279 ns    0.301 ns    0.267 ns
-worst SRAM address pin, ss (0.1 ns)    0.078 ns    0.079 ns    0.088 ns
-verdict                                pass        pass        fail
-=====================================  ==========  ==========  ==========
+=====================================  ==========  ==========  ===========  ==========
+Figure                                 1.0         1.1         1.2, first   1.2
+=====================================  ==========  ==========  ===========  ==========
+clock pins judged                      8,080       8,166       7,798        7,830
+other pins judged                      79,100      81,074      78,050       77,958
+register and SRAM clock pins           5,234       5,322       5,322        5,322
+worst clock pin, ss                    0.450 ns    0.450 ns    0.583 ns     0.419 ns
+worst clock pin, tt                    0.300 ns    0.300 ns    0.346 ns     0.281 ns
+worst clock pin, ff                    0.218 ns    0.219 ns    0.260 ns     0.205 ns
+highest other pin, ss                  0.626 ns    0.700 ns    0.629 ns     0.626 ns
+highest other pin, tt                  0.383 ns    0.434 ns    0.377 ns     0.372 ns
+highest other pin, ff                  0.279 ns    0.301 ns    0.267 ns     0.268 ns
+worst SRAM address pin, ss (0.1 ns)    0.078 ns    0.079 ns    0.088 ns     0.088 ns
+verdict                                pass        pass        fail         pass
+=====================================  ==========  ==========  ===========  ==========
 
 Releases 1.0 and 1.1 have their worst clock pin at ss at
-``clkbuf_1_0__f_clk_sram_leaf_1/A``. Release 1.2 fails at ss in every mode at
-the hub's input ``clk_trunk_feed_repeater_2/A`` (0.583 ns) and at the output
-of the repeater that drives it, ``clk_trunk_feed_repeater_1/Y`` (0.580 ns),
-and nowhere else. On its layout both bad inputs failed as intended, the trunk
-repeater with 4.406 ns at ss and 1.474 ns at ff at its output, and the address
-pin with 0.444 ns at ss and 0.187 ns at ff behind a ``buf_1`` that had been a
-``buf_12``. The twelve sessions of one run take about four minutes.
+``clkbuf_1_0__f_clk_sram_leaf_1/A``. The first release-1.2 layout failed at
+ss in every mode at the hub's input ``clk_trunk_feed_repeater_2/A``
+(0.583 ns) and at the output of the repeater that drives it,
+``clk_trunk_feed_repeater_1/Y`` (0.580 ns), and nowhere else. The declared
+layout has its worst clock pin at the input of the ``ring_clk`` tree's first
+buffer, ``clkbuf_1_0__f_ring_clk/A``, and its worst trunk pin at the end of
+the feed, 0.401 ns. On the first layout both bad inputs failed as intended,
+the trunk repeater with 4.406 ns at ss and 1.474 ns at ff at its output, and
+the address pin with 0.444 ns at ss and 0.187 ns at ff behind a ``buf_1``
+that had been a ``buf_12``. The twelve sessions of one run take about four
+minutes.
 
 Endpoints under the exceptions
 ------------------------------

@@ -10,10 +10,11 @@ eight scan chains. The ports and their protocols are given in the interface
 reference, and the rules behind them in the specification. These notes give
 what the parent level needs to place, clock, supply and time the block.
 
-The release delivered is release 1.1. The generated tables below are written
-from the layout that this repository builds, the release-1.2 layout of run
-``signoff_release_1_2``, which is not declared (README). The tables of release
-1.1 are those of these notes at its release commit.
+The release delivered is release 1.2, a new layout of the release-1.1 RTL
+with the same footprint, ports and pins, and a rebuilt ``core_clk`` tree
+(clock tree reference, Release 1.2 tree). The generated tables below are
+written from the release-1.2 layout of run ``release_1_2``. The tables of
+release 1.1 are those of these notes at its release commit.
 
 Figures of the layout name the run that made them. Those that release 1.1
 changed are given in Release 1.1 below, for the run ``signoff_release_1_1``.
@@ -624,6 +625,15 @@ and the next ``last`` word waits for as long as the stall lasts.
 
 Status
 ~~~~~~
+
+Release 1.2 is signed off by the run ``release_1_2``: ``make signoff`` and
+sign-off's release bars from clean checkouts of the release commit (README).
+Its ``core_clk`` insertion at ss, aged, is 2.699 to 3.211 ns, under the
+target of 3.5 ns, with 0.512 ns of skew, and no clock pin exceeds 0.5 ns of
+transition at any corner (0.419 ns at ss, ``make check-transition``). The
+parent balances its registers that talk to the block to the insertion given
+in Clocks. The figures below this paragraph are those of releases 1.0 and
+1.1.
 
 Release 1.1 is signed off by the run ``signoff_release_1_1``: ``make
 signoff`` and sign-off's release bars from clean clones of the release commit
