@@ -36,3 +36,5 @@ signoff_release_1_1,8bcefd3,signoff,1.213,0.000,0.061,0,0,281726
 cts_release_1_2,6a40fbc,route,0.870,0.000,0.100,0,0,283327
 signoff_release_1_2,6a40fbc,signoff,0.994,0.000,0.094,0,0,283327
 route_feed_segments,0324306,route,0.846,0.000,0.099,0,0,283877
+release_1_2_record,e3f86fd,signoff,1.073,0.000,0.095,0,0,283877
+release_1_2,d40dfde,signoff,1.073,0.000,0.095,0,0,283877
