@@ -20,7 +20,8 @@ bench runs once more with a checker of the register rules on which the
 arguments for sign-off's surviving mutants rest, and the count of masked hits
 is taken to its ceiling from a preset.
 The endpoints under each timing exception are counted on the layout and
-matched with sign-off's recorded figure. Each check is a make target
+matched with sign-off's recorded figure. The wiring of the metal-only ECO of
+release 1.3 is compared with that of the release-1.2 layout it starts from. Each check is a make target
 that ends with a non-zero exit and a line starting with ``fail``, ``ERROR`` or
 ``Error`` when its bar is not met. A check that cannot run fails in the same
 way, whether a file is missing, a tool stops or a report line cannot be read.
@@ -34,6 +35,11 @@ Target                    Script                                  Reads
                           and ``flow/clock_paths.tcl``
 ``check-trunk``           ``flow/check_trunk.tcl``                ``build/flow/5_route.odb`` (``TRUNK_LAYOUT``)
 ``check-layers``          ``flow/check_layers.tcl``               ``build/flow/5_route.odb`` (``TRUNK_LAYOUT``)
+``check-wiring``          ``flow/compare_wiring.py``              ``build/flow/final.def`` (``WIRING_BASE``),
+                                                                  ``build/r1.3/eco/final.def``
+                                                                  (``WIRING_LAYOUT``) and
+                                                                  ``build/r1.3/eco/touched_nets.txt``
+                                                                  (``WIRING_TOUCHED``)
 ``sram-read-sim``         ``tests/sram_read_model.v``             ``build/flow/final.v`` (``SRAM_READ_NETLIST``)
                           and ``tb/trk_tb.sv``                    and ``build/flow/5_route.odb`` (``SDF_LAYOUT``)
 ``own-checks``                                                    the checks above and their bad inputs
@@ -220,6 +226,50 @@ Each net above met4 is written to ``build/checks/layers/layers.rpt`` with its
 count of wires and vias and the first place found. The check must refuse a
 layout that is not routed, because a placed layout has nothing above met4 and
 would otherwise pass.
+
+Wiring of the metal-only ECO
+----------------------------
+
+Release 1.3 is made on the routed layout of release 1.2 with new wires on
+met1 to met3 only. The ECO stage writes its final DEF and the list of the
+nets that it rewired, one net a line and spelled as in the ``NETS`` section
+of the DEF. ``make check-wiring`` compares the two DEFs and passes only when
+all of the following hold:
+
+* the nets whose connections or wiring differ are exactly the listed nets. A
+  net in one DEF only counts as changed, and a listed net that did not change
+  fails.
+* no wiring statement on via3, met4, via4 or met5 differs in any net, listed
+  or not.
+* the components, pins and special nets are unchanged, and every via of the
+  release-1.2 DEF keeps its definition.
+
+The wiring statements of a net are compared as written, in any order, so a
+wire moved by one database unit counts as a change. A statement is on the
+held layers when its layer is met4 or met5 or it places a via with a cut or
+metal on via3 to met5. That covers the kit's ``M3M4_PR`` and ``M4M5_PR``
+vias, which the trunk nets use as well, and the grid's own vias
+``via4_5_*`` and ``via5_6_*``. Note that these names count the layers from
+li1, so ``via3_4_*`` joins met2 and met3. The layers of each via are taken
+from the technology LEF (``TECH_LEF``) and from the DEF's ``VIAS`` section.
+
+The check fails on a missing file, section or touched list, on a section
+whose declared count differs from the entries read, and on any line that it
+cannot read. It prints the counts of nets compared, changed and touched, a
+line for each touched net with what changed, and a line ``fail wiring NET``
+or ``fail held_layers NET`` for each net at fault. The same lines go to
+``build/checks/wiring/wiring.rpt``. The DEFs are read as they stand and are
+not prerequisites of the target, so the check never starts a rebuild of the
+release-1.2 layout. Both DEFs, of about a million lines each, are read in
+about 12 s.
+
+Before the ECO's DEF existed, the check was run on a copy of the release-1.2
+DEF with three nets edited: an input of ``spare_bank0_0`` moved from its tie
+net to ``_0001_``, with a met1 wire added there, and a new net on its output.
+With those three nets listed, the copy passed. It failed with ``fail
+held_layers _0001_`` when that net also gained an ``M3M4_PR`` via, and with
+``fail wiring _0005_: not touched, but routing differs`` when a met2 wire of
+``_0005_`` was moved by one track.
 
 Register rules of the surviving mutants
 ---------------------------------------
@@ -485,6 +535,10 @@ Target                     Bad input                                   Change
                                                                        signal net moved to met5 in a copy of the
                                                                        routed DEF, and the placed DEF
                                                                        (``PLACED_DEF``) as it is
+``check-wiring-fault``     ``tests/cases/wiring_moved_point.awk``      the far end of the first met1 wire of the
+                                                                       first signal net that is not touched moved
+                                                                       by one met1 track (0.34 um) in a copy of the
+                                                                       ECO's DEF
 ``sram-read-sim-fault``    ``tests/cases/late_read_register.sdf.sed``  the clock wire of
                                                                        ``gen_bank[6].u_bank.u_sram.read_data1[0]``
                                                                        set to 1.0 ns in a copy of the SDF at ss
@@ -520,8 +574,11 @@ Target                     Bad input                                   Change
 
 The layer target passes only if the check fails with ``fail signal_layers``
 naming the moved net, which the unchanged DEF must not list, and fails on the
-placed DEF with ``fail signals_routed``. The timing target passes only if the
-report stops with ``missing: ring setup`` and with an unparsed line.
+placed DEF with ``fail signals_routed``. The wiring target passes only if the
+check fails on the copy with ``fail wiring NET: not touched`` for the net
+moved, which it must not name on the ECO's DEF itself. The timing target
+passes only if the report stops with ``missing: ring setup`` and with an
+unparsed line.
 
 The layout itself may fail the clock check, so the branch target reads the
 read register report of ``make check-clocks`` and passes only if the check

@@ -110,6 +110,38 @@ check-layers-fault: $(TRUNK_DEF) $(PLACED_DEF) flow/check_layers.tcl $(LAYER_FAU
 		echo "the layer check passed a layout without signal wires"; exit 1; fi
 	@grep -E '^fail signals_routed' $(LAYER_FAULT_BUILD)/placed.log
 
+# wiring of the metal-only ECO against the layout that it starts from
+# The DEFs are read as they stand and are no prerequisites, so that the check never rebuilds the base layout.
+WIRING_BASE ?= $(BUILD)/flow/final.def
+WIRING_LAYOUT ?= $(BUILD)/r1.3/eco/final.def
+WIRING_TOUCHED ?= $(BUILD)/r1.3/eco/touched_nets.txt
+WIRING_BUILD = $(CHECKS_BUILD)/wiring
+WIRING_FAULT = tests/cases/wiring_moved_point.awk
+COMPARE_WIRING = python3 flow/compare_wiring.py --lef $(TECH_LEF) --touched $(WIRING_TOUCHED) $(WIRING_BASE)
+
+.PHONY: check-wiring check-wiring-fault
+check-wiring: flow/compare_wiring.py
+	@mkdir -p $(WIRING_BUILD)
+	@$(COMPARE_WIRING) $(WIRING_LAYOUT) --report $(WIRING_BUILD)/wiring.rpt
+
+# The check must name the net of one wire point moved by a track in a copy of the ECO's DEF, a net that
+# it does not name on the DEF itself.
+WIRING_FAULT_BUILD = $(WIRING_BUILD)/fault
+check-wiring-fault: flow/compare_wiring.py $(WIRING_FAULT)
+	@mkdir -p $(WIRING_FAULT_BUILD)
+	awk -v net_file=$(WIRING_FAULT_BUILD)/net.txt -f $(WIRING_FAULT) $(WIRING_TOUCHED) $(WIRING_LAYOUT) \
+		> $(WIRING_FAULT_BUILD)/moved_point.def
+	@$(COMPARE_WIRING) $(WIRING_LAYOUT) > $(WIRING_FAULT_BUILD)/unchanged.log; \
+		net=$$(cat $(WIRING_FAULT_BUILD)/net.txt); \
+		if grep -qF -- " $$net: " $(WIRING_FAULT_BUILD)/unchanged.log; then \
+			echo "$$net fails in the ECO's DEF itself"; exit 1; fi
+	@if $(COMPARE_WIRING) $(WIRING_FAULT_BUILD)/moved_point.def > $(WIRING_FAULT_BUILD)/check.log; then \
+		echo "the wiring check passed a moved wire point"; exit 1; fi
+	@grep -E '^nets compared' $(WIRING_FAULT_BUILD)/check.log
+	@net=$$(cat $(WIRING_FAULT_BUILD)/net.txt); \
+		grep -F -- "fail wiring $$net: not touched" $(WIRING_FAULT_BUILD)/check.log \
+			|| { echo "the wiring check did not name $$net"; tail -5 $(WIRING_FAULT_BUILD)/check.log; exit 1; }
+
 # worst path of each group in func_aged at ss, and the same paths fresh
 # TIMING_RUN names the folder of a sign-off run and RUN_NAME the run in the report.
 TIMING_RUN ?= $(BUILD)/signoff/trk_top
