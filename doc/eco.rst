@@ -164,8 +164,17 @@ Cell                       Count  Use
 
 The spare flops have their clock pins tied low, so no clock reaches them.
 ``make spare-table`` writes the table below from the final DEF
-(``SPARE_DEF``), and ``make spare-table-fault`` must see it refuse the base
-layout, which has no spares.
+(``SPARE_DEF``), with the pin directions of the cell LEF. It lists a spare
+only while the spare is free, that is while every input is on the net of its
+cluster's tie and every output is open, with no net or a net without another
+pin. A spare that a later ECO takes into use is left out, so the integration
+notes never offer it, and the cluster table then gains a column with the
+count in use. The ties are always listed. ``make spare-table-fault`` must see
+the generator refuse the base layout, which has no spares. ``make
+spare-table-used-fault`` moves input ``A`` of the first spare on a tie net to
+the first other net in a copy of ``SPARE_DEF``
+(``tests/cases/spare_input_taken.awk``) and passes only when that spare is
+listed from ``SPARE_DEF`` and left out of the table of the copy.
 
 .. include:: spare_cells.inc
 

@@ -101,18 +101,38 @@ eco:
 	$(MAKE) FLOW_RELEASE=1.0 FLOW_BUILD=$(ECO_BUILD) $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_BUILD)/routed.png \
 		$(ECO_BUILD)/3_place.odb $(ECO_BUILD)/1_floorplan.def
 
-# table of spare cells for the integration notes, committed with the notes
+# table of unused spare cells for the integration notes, committed with the notes
 SPARE_DEF ?= $(ECO_BUILD)/final.def
-.PHONY: spare-table spare-table-fault
+SPARE_TABLE = python3 flow/spare_table.py --lef $(SC_LEF)
+.PHONY: spare-table spare-table-fault spare-table-used-fault
 spare-table: $(SPARE_DEF) flow/spare_table.py
-	python3 flow/spare_table.py $(SPARE_DEF) doc/spare_cells.inc
+	$(SPARE_TABLE) $(SPARE_DEF) doc/spare_cells.inc
 
 # the generator must refuse a layout without spares, such as the base layout
 spare-table-fault: flow/spare_table.py
 	@mkdir -p $(ECO_BUILD)/fault
-	@if python3 flow/spare_table.py $(BASE_BUILD)/flow/final.def $(ECO_BUILD)/fault/spare_cells.inc \
+	@if $(SPARE_TABLE) $(BASE_BUILD)/flow/final.def $(ECO_BUILD)/fault/spare_cells.inc \
 		> $(ECO_BUILD)/fault/spare_table.log 2>&1; then echo "the spare table passed a layout without spares"; exit 1; fi
 	@grep 'holds no spare cell' $(ECO_BUILD)/fault/spare_table.log
+
+# The table of a copy of SPARE_DEF with one spare input moved off its tie net must leave out that spare,
+# which the table of SPARE_DEF itself lists.
+SPARE_USED_FAULT = tests/cases/spare_input_taken.awk
+SPARE_USED_BUILD = $(ECO_BUILD)/fault/spare_used
+spare-table-used-fault: flow/spare_table.py $(SPARE_USED_FAULT)
+	@mkdir -p $(SPARE_USED_BUILD)
+	awk -v spare_file=$(SPARE_USED_BUILD)/spare.txt -f $(SPARE_USED_FAULT) $(SPARE_DEF) $(SPARE_DEF) \
+		> $(SPARE_USED_BUILD)/final.def
+	$(SPARE_TABLE) $(SPARE_DEF) $(SPARE_USED_BUILD)/unchanged.inc > $(SPARE_USED_BUILD)/unchanged.log
+	$(SPARE_TABLE) $(SPARE_USED_BUILD)/final.def $(SPARE_USED_BUILD)/spare_cells.inc > $(SPARE_USED_BUILD)/spare_table.log
+	@spare=$$(cat $(SPARE_USED_BUILD)/spare.txt); \
+		grep -qF -- "\`\`$$spare\`\`" $(SPARE_USED_BUILD)/unchanged.inc \
+			|| { echo "$$spare is not in the table of $(SPARE_DEF) either"; exit 1; }; \
+		if grep -F -- "\`\`$$spare\`\`" $(SPARE_USED_BUILD)/spare_cells.inc; then \
+			echo "the spare table lists $$spare, which is in use"; exit 1; fi; \
+		grep -F -- "$$spare in use" $(SPARE_USED_BUILD)/spare_table.log \
+			|| { echo "the spare table did not name $$spare as in use"; exit 1; }; \
+		echo "$$spare is in the table of $(SPARE_DEF) and left out of that of the copy"
 
 # release 1.1 rebuilt: the ECO on the rebuilt release 1.0, with its final DEF checked
 RELEASE_1_1_SUM = release/1.1/final.def.md5

@@ -47,6 +47,7 @@ step base_floorplan_targets make base-1.0-floorplan
 step eco make base-1.1-check
 step eco_bad_input make base-1.1-check-fault
 step spare_table_bad_input make spare-table-fault
+step spare_table_used_bad_input make spare-table-used-fault
 
 # release 1.2 through placement, in the footprint of release 1.1
 step placement make place

@@ -11,6 +11,7 @@ step base_layout make base-1.0-check
 step eco make base-1.1-check
 step eco_bad_input make base-1.1-check-fault
 step spare_table_bad_input make spare-table-fault
+step spare_table_used_bad_input make spare-table-used-fault
 
 # release 1.2, the full flow in the footprint of release 1.1
 FLOW=build/flow

@@ -95,7 +95,7 @@ The build needs the installed tools named in [tools/](tools/README.rst), the sky
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, as CI runs it: the testbench, coverage and mutants on the RTL by sign-off, the reference model's self-test and its bad input, the table generator and its bad input, the mutant proof's bad input, the invariant assertions on the RTL with mutants 1, 6 and 105, mutant 100 of the release 1.1 draw and an early release as bad inputs, the masked-hit count from presets with a wrapping count as bad input, the grade step, synthesis, releases 1.0 and 1.1 rebuilt with their DEF checks and the floorplan targets on release 1.0, the spare table's bad input, the release 1.2 flow through placement with sign-off's early run, the footprint check, sign-off's frozen check on its floorplan, the floorplan targets, equivalence and the scan shift on its placed netlist, the four-state simulation, each own check on its bad input |
+| `make ci` | the test command, as CI runs it: the testbench, coverage and mutants on the RTL by sign-off, the reference model's self-test and its bad input, the table generator and its bad input, the mutant proof's bad input, the invariant assertions on the RTL with mutants 1, 6 and 105, mutant 100 of the release 1.1 draw and an early release as bad inputs, the masked-hit count from presets with a wrapping count as bad input, the grade step, synthesis, releases 1.0 and 1.1 rebuilt with their DEF checks and the floorplan targets on release 1.0, the spare table's bad inputs (a layout without spares, a spare taken into use), the release 1.2 flow through placement with sign-off's early run, the footprint check, sign-off's frozen check on its floorplan, the floorplan targets, equivalence and the scan shift on its placed netlist, the four-state simulation, each own check on its bad input |
 | `make signoff` | releases 1.0 and 1.1 rebuilt with their DEF checks, the release 1.2 flow to GDS with its footprint check, the hand-off views with their read-back and bad inputs, the whole sign-off run of release 1.2 with `[frozen]`, the transition check on it with its bad inputs, equivalence, the own checks on the final netlist and layout with their bad inputs, the exception endpoints, the committed tables against the layout, and the timing report by path group |
 | `make signoff-lineage` | the sign-off runs of releases 1.0 and 1.1 under their own configurations, each with the transition check, apart from `make signoff` |
 | `make base-1.0-check`, `make signoff-1.0` | release 1.0 rebuilt in `build/r1.0` from `release/1.0` with its DEF checksum compared, and its sign-off under `signoff/trk_top_1_0.toml` |
