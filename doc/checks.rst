@@ -392,15 +392,28 @@ names of its net and cell. The network takes in every pin of the tree cells
 and clock gates on the way and ends at the clock pins of the registers and
 SRAMs. Each pin is held to the tightest limit that applies to it:
 
-=======  ==================================================================
-Limit    Pins
-=======  ==================================================================
-0.5 ns   on the clock network
-0.75 ns  every other pin
-Liberty  the pin's own ``max_transition``, or for an output the library's
-         ``default_max_transition``, where it is tighter, as the timer takes
-         them from the libraries that sign-off reads
-=======  ==================================================================
+==================================  ==========================================
+Limit                               Pins
+==================================  ==========================================
+``set_max_transition -clock_path``  on the clock network
+``set_max_transition``              every other pin
+Liberty                             the pin's own ``max_transition``, or for
+                                    an output the library's
+                                    ``default_max_transition``, where it is
+                                    tighter, as the timer takes them from the
+                                    libraries that sign-off reads
+==================================  ==========================================
+
+The first two limits are read from ``build/grade/limits.sdc``
+(``TRANSITION_LIMITS``), which the grade step writes from the kit and both
+constraint files source. Today they are 0.5 ns and 0.75 ns. The file is read
+as it stands and is no prerequisite of the target, so the check judges against
+the limits with which the sessions were timed. The judge reads the line
+``set_max_transition -clock_path VALUE [all_clocks]`` and the line
+``set_max_transition VALUE [current_design]`` and prints both values with
+their line numbers and the file. It fails before it reads a session when the
+file is missing, when either line is absent or given twice, or when a
+``set_max_transition`` line has any other form.
 
 Only the run-time SRAM view is tighter than the constraints, with 0.1 ns on
 the address and mask pins and 0.5 ns on the data outputs. Note that sign-off
@@ -442,7 +455,18 @@ Case in ``tests/cases``                 Change                                Mu
 Each copy must fail with a line that names its pin, the pin must not fail in
 the layout itself, and every session of the copy must count as many clock and
 other pins as the layout. The check must then refuse the layout's own tables
-with the last session removed and one pin line cut short.
+with the last session removed and one pin line cut short. Three copies of the
+limits file are judged on the layout's own tables:
+
+=================================  ==========================================  =========================================
+Case in ``tests/cases``            Change                                      Must fail with
+=================================  ==========================================  =========================================
+``limits_no_clock_path.sed``       the clock-path line removed                 ``fail transition limits``, and no
+                                                                               session read
+``limits_data_other_form.sed``     the data limit set on                       ``fail transition limits``, and no
+                                   ``[get_designs trk_top]``                   session read
+``limits_tight_clock.sed``         the clock-path limit lowered to 0.1 ns      clock pins over 0.100 ns
+=================================  ==========================================  =========================================
 
 The transitions were judged on the sign-off runs of releases 1.0 and 1.1 and
 of the first release-1.2 layout (``6a40fbc``, with the timing and electrical

@@ -198,14 +198,18 @@ report-timing-fault: flow/timing_groups.py
 # worst transition of every pin in each mode and corner of a sign-off run
 # TRANSITION_RUN names the run folder, and TRANSITION_LAYOUT a copy of its layout in which the nets
 # keep their names. Two sessions run at once with two threads each.
+# The limits are read from the grade step's file that the constraints source, as it stands. It is no
+# prerequisite, so that the check judges against the limits that the sessions were timed with.
 TRANSITION_RUN ?= $(BUILD)/signoff/trk_top
+TRANSITION_LIMITS ?= $(GRADE_DIR)/limits.sdc
 TRANSITION_LAYOUT ?=
 TRANSITION_BUILD = $(CHECKS_BUILD)/transition
 TRANSITION_OUT ?= $(TRANSITION_BUILD)/layout
 TRANSITION_MODES = func_aged func_fresh shift_aged shift_fresh
 TRANSITION_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-TRANSITION_JUDGE = python3 flow/transition_check.py --modes $(TRANSITION_MODES) --corners $(TRANSITION_CORNERS) \
-	--clock-limit 0.5 --data-limit 0.75 --sram-cell $(SRAM_CELL)
+TRANSITION_JUDGE_SESSIONS = python3 flow/transition_check.py --modes $(TRANSITION_MODES) --corners $(TRANSITION_CORNERS) \
+	--sram-cell $(SRAM_CELL)
+TRANSITION_JUDGE = $(TRANSITION_JUDGE_SESSIONS) --limits $(TRANSITION_LIMITS)
 TRANSITION_SCRIPTS = flow/check_transition.tcl flow/signoff_session.tcl flow/transition_check.py
 
 .PHONY: check-transition check-transition-fault
@@ -222,13 +226,18 @@ check-transition: $(TRANSITION_SCRIPTS)
 # The check must fail on each bad input, a copy of the run's layout with the cells of a case file resized,
 # at the pin that the case expects. That pin must not fail in the layout itself, and every session of the
 # copy must be judged on as many clock and other pins as the layout. The judge must then refuse the
-# layout's own tables with the last session removed and one line of the first cut short.
+# layout's own tables with the last session removed and one line of the first cut short. On the layout's
+# tables, it must refuse a copy of the limits without one line or with one in another form before it reads
+# a session, and must fail clock pins against the lower clock limit of a third copy.
 TRANSITION_FAULTS = tests/cases/transition_trunk_repeater.cells tests/cases/transition_data_driver.cells
+TRANSITION_LIMIT_FAULTS = tests/cases/limits_no_clock_path.sed tests/cases/limits_data_other_form.sed
+TRANSITION_LIMIT_TIGHT = tests/cases/limits_tight_clock.sed
 TRANSITION_FAULT_BUILD = $(TRANSITION_BUILD)/fault
 TRANSITION_TABLES = $(TRANSITION_FAULT_BUILD)/tables
 TRANSITION_FIRST = $(firstword $(TRANSITION_MODES))_$(firstword $(TRANSITION_CORNERS))
 check-transition-fault: TIMER_THREADS = 2
-check-transition-fault: $(TRANSITION_SCRIPTS) tests/resize_cells.tcl $(TRANSITION_FAULTS)
+check-transition-fault: $(TRANSITION_SCRIPTS) tests/resize_cells.tcl $(TRANSITION_FAULTS) $(TRANSITION_LIMIT_FAULTS) \
+		$(TRANSITION_LIMIT_TIGHT)
 	@test -s $(TRANSITION_OUT)/transition.rpt || { echo "no $(TRANSITION_OUT)/transition.rpt: run make check-transition first"; exit 1; }
 	@test $$(grep -c '^counts' $(TRANSITION_OUT)/transition.rpt) -eq $$(( $(words $(TRANSITION_MODES)) * $(words $(TRANSITION_CORNERS)) )) \
 		|| { echo "$(TRANSITION_OUT)/transition.rpt does not count every session"; exit 1; }
@@ -260,6 +269,23 @@ check-transition-fault: $(TRANSITION_SCRIPTS) tests/resize_cells.tcl $(TRANSITIO
 		echo "the transition check passed a missing session and a cut line"; exit 1; fi
 	@grep -E '^fail transition .*: no session table' $(TRANSITION_TABLES).log
 	@grep -E '^fail transition .*: unparsed line' $(TRANSITION_TABLES).log
+	@for fault in $(TRANSITION_LIMIT_FAULTS) $(TRANSITION_LIMIT_TIGHT); do \
+		name=$(TRANSITION_FAULT_BUILD)/$$(basename $$fault .sed); \
+		sed -f $$fault $(TRANSITION_LIMITS) > $$name.sdc || exit 1; \
+		if cmp -s $(TRANSITION_LIMITS) $$name.sdc; then echo "$$fault changed nothing"; exit 1; fi; \
+		if $(TRANSITION_JUDGE_SESSIONS) --limits $$name.sdc $(TRANSITION_OUT) --report $$name.rpt > $$name.log; then \
+			echo "the transition check passed $$fault"; exit 1; fi; \
+	done
+	@for fault in $(TRANSITION_LIMIT_FAULTS); do \
+		name=$(TRANSITION_FAULT_BUILD)/$$(basename $$fault .sed); \
+		grep -E '^fail transition limits: ' $$name.log || { echo "$$fault failed for another reason"; tail -3 $$name.log; exit 1; }; \
+		if grep -q '^session' $$name.log; then echo "the judge read sessions with $$fault"; exit 1; fi; \
+	done
+	@name=$(TRANSITION_FAULT_BUILD)/$$(basename $(TRANSITION_LIMIT_TIGHT) .sed); \
+		grep -E '^limits: ' $$name.log; \
+		over=$$(grep -cE '^fail transition .* clock [0-9.]+ ns over 0\.100 ns' $$name.log); \
+		test $$over -gt 0 || { echo "no clock pin failed against 0.1 ns"; tail -3 $$name.log; exit 1; }; \
+		echo "$$over clock pins over 0.1 ns in the sessions of $(TRANSITION_OUT)"
 
 # clock transition of the route stage, measured as the transition check measures it
 # The routed DEF is extracted by the open timer with the via resistances of sign-off's extraction and the
@@ -285,7 +311,7 @@ $(ROUTE_TRANSITION)/transition.rpt: $(FLOW_BUILD)/5_route.def flow/route_extract
 	@set -- $(ROUTE_TRANSITION_SESSION); TRANSITION_SCRIPT=$(@D)/session.tcl TRANSITION_OUT=$(@D)/$$1_$$2.tsv \
 		$(TIMER) flow/check_transition.tcl > $(@D)/session.log 2>&1 || { grep -m1 -E '^(Error|\[ERROR)' $(@D)/session.log; exit 1; }
 	@set -- $(ROUTE_TRANSITION_SESSION); python3 flow/transition_check.py --modes $$1 --corners $$2 \
-		--clock-limit 0.5 --data-limit 0.75 --sram-cell $(SRAM_CELL) $(@D) --report $@.new | tee $(@D)/judge.log; \
+		--limits $(TRANSITION_LIMITS) --sram-cell $(SRAM_CELL) $(@D) --report $@.new | tee $(@D)/judge.log; \
 		status=$${PIPESTATUS[0]}; mv $@.new $@; exit $$status
 
 route-transition: $(ROUTE_TRANSITION)/transition.rpt

@@ -12,6 +12,7 @@ BUS_BIT = re.compile(r"^(.*)\[\d+\]$")
 IDENTIFIER = re.compile(r"[A-Za-z_]\w*")
 SLEW = r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
 PIN_LINE = re.compile(rf"^(pin|port)\t(\S+)\t(clock|data)\t(input|output|bidirect|tristate|internal)\t({SLEW})\t({SLEW})$")
+LIMIT_LINE = re.compile(r"^set_max_transition\s+(?:(-clock_path)\s+)?(\d+(?:\.\d*)?)\s+\[(current_design|all_clocks)\]$")
 
 
 class Unread(Exception):
@@ -72,6 +73,29 @@ class Liberty:
         if attributes.get("direction") == "output":
             return self.default_max_transition
         return None
+
+
+def read_limits(path):
+    """Clock and data limits of the grade step's limits file, with the line of each."""
+    limits = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        line = line.strip()
+        if not line.startswith("set_max_transition"):
+            continue
+        match = LIMIT_LINE.match(line)
+        if not match or bool(match.group(1)) != (match.group(3) == "all_clocks"):
+            raise Unread(f"{path}:{number}: unparsed line: {line}")
+        kind = "clock" if match.group(1) else "data"
+        if kind in limits:
+            raise Unread(f"{path}:{number}: a second {kind} limit")
+        limits[kind] = (float(match.group(2)), number)
+    for kind, form in (("data", "set_max_transition VALUE [current_design]"),
+                       ("clock", "set_max_transition -clock_path VALUE [all_clocks]")):
+        if kind not in limits:
+            raise Unread(f"{path}: no line {form}")
+        if limits[kind][0] <= 0:
+            raise Unread(f"{path}:{limits[kind][1]}: a {kind} limit of {limits[kind][0]} ns")
+    return limits
 
 
 def read_session(path):
@@ -150,16 +174,27 @@ def main():
     parser.add_argument("folder", type=Path, help="folder of the session tables MODE_CORNER.tsv")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--clock-limit", type=float, required=True)
-    parser.add_argument("--data-limit", type=float, required=True)
+    parser.add_argument("--limits", type=Path, required=True,
+                        help="the grade step's limits.sdc, which the constraints source")
     parser.add_argument("--sram-cell", required=True)
     parser.add_argument("--report", type=Path, required=True)
     parser.add_argument("--worst", type=int, default=10, help="pins of each kind listed in the report")
     args = parser.parse_args()
 
-    limits = {"clock": args.clock_limit, "data": args.data_limit}
+    # limits before any session
+    try:
+        read = read_limits(args.limits)
+    except (Unread, OSError, ValueError) as error:
+        lines = [f"fail transition limits: {error}", "fail transition: no limits, so no session judged"]
+        print("\n".join(lines))
+        args.report.write_text("\n".join(lines) + "\n")
+        return 1
+    limits = {kind: value for kind, (value, _) in read.items()}
+    source = (f"limits: {limits['clock']:g} ns on the clock network (line {read['clock'][1]}) and "
+              f"{limits['data']:g} ns on other pins (line {read['data'][1]}), from {args.limits}")
+    print(source)
     libraries = {}
-    report = []
+    report = [source]
     failures = []
     sessions = 0
     for mode in args.modes:
