@@ -252,6 +252,8 @@ vias, which the trunk nets use as well, and the grid's own vias
 ``via4_5_*`` and ``via5_6_*``. Note that these names count the layers from
 li1, so ``via3_4_*`` joins met2 and met3. The layers of each via are taken
 from the technology LEF (``TECH_LEF``) and from the DEF's ``VIAS`` section.
+On release 1.2, 16,643 wiring statements of 2,775 nets are on the held
+layers.
 
 The check fails on a missing file, section or touched list, on a section
 whose declared count differs from the entries read, and on any line that it

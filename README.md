@@ -107,6 +107,7 @@ The build needs the installed tools named in [tools/](tools/README.rst), the sky
 | `make finish` | clock tree, routing, clock balance, ECO, final DEF, netlist and GDS in `build/flow/` |
 | `make handoff` | GDS, abstract LEF, netlists with and without supply pins, SPEF (slow, typical, fast), Liberty for ss aged and fresh, tt aged and ff fresh and aged, both SDC files with the grade step's files, read back into `build/handoff/listing.txt` |
 | `make check-transition` | the transition of every pin in the 12 sessions of a finished sign-off run (`TRANSITION_RUN`), clock-network pins against the clock-path limit of the grade step's `build/grade/limits.sdc` (0.5 ns) and the others against its design limit (0.75 ns) or their Liberty limit, in `build/checks/transition/`; `check-transition-fault` runs its bad inputs |
+| `make check-wiring` | the final DEF of the release-1.3 ECO (`WIRING_LAYOUT`) against release 1.2's (`WIRING_BASE`): only the nets of its `touched_nets.txt` changed, nothing on via3 to met5, and components, pins and special nets unchanged; `check-wiring-fault` runs its bad input |
 | `make route-transition` | the route stage's clock transition, on the routed DEF extracted as sign-off extracts it and judged by the transition check (part of `make finish`) |
 | `make report-timing` | the report of `func_aged` at ss by path group, from a finished sign-off run, in `build/timing/` |
 | `make equivalence EQUIV_NETLIST=build/flow/final.v` | proves the final netlist equal to the RTL (by default the placed one) |
