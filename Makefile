@@ -5,6 +5,8 @@ BUILD ?= build
 THREADS ?= 8
 COLUMNS ?= 8
 ECO_BUILD = $(BUILD)/eco
+R13_BUILD ?= $(BUILD)/r1.3
+METAL_ECO_BUILD = $(R13_BUILD)/eco
 
 include tools/tools.mk
 include grade/grade.mk
@@ -12,6 +14,7 @@ include flow/stages.mk
 include flow/backend.mk
 include flow/base.mk
 include flow/eco.mk
+include flow/metal_eco.mk
 include flow/checks.mk
 include tools/checks.mk
 

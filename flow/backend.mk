@@ -28,7 +28,7 @@ $(FLOW_BUILD)/spares.md5: FORCE
 $(FLOW_BUILD)/route.md5: FORCE
 	$(call checksums,flow/route.tcl flow/balance.tcl flow/eco.tcl $(SHIFT_SDC_FILE) $(BACKEND_COMMON))
 
-ifneq ($(FLOW_BUILD),$(ECO_BUILD))
+ifeq ($(filter $(FLOW_BUILD),$(ECO_BUILD) $(METAL_ECO_BUILD)),)
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/cts.md5
 	$(call run_stage,$(CTS_SCRIPT),4_cts)
 
@@ -42,8 +42,10 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/$(ROUTE_FROM).odb $(FLOW_BUILD)/route.m
 endif
 
 # final views
+ifneq ($(FLOW_BUILD),$(METAL_ECO_BUILD))
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/5_route.odb flow/finish.tcl
 	$(call run_stage,flow/finish.tcl,6_finish)
+endif
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/stream.py $(GDS_LAYER_MAP) $(SC_GDS) $(SRAM_GDS)
 	$(STREAM) $(GDS_LAYER_MAP) $< $@.new --lef $(abspath $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)) --gds $(SC_GDS) $(SRAM_GDS) \
@@ -51,7 +53,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/stream.py $(GDS_LAYER_MAP)
 	@tail -1 $(FLOW_LOGS)/6_stream.log
 	@mv $@.new $@
 
-ifneq ($(FLOW_BUILD),$(ECO_BUILD))
+ifeq ($(filter $(FLOW_BUILD),$(ECO_BUILD) $(METAL_ECO_BUILD)),)
 $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def flow/routed_picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/routed_picture.tcl > $(FLOW_LOGS)/routed_picture.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/routed_picture.log; exit 1; }

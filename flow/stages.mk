@@ -43,7 +43,7 @@ endef
 
 # An ECO build holds no stage of the full flow, and its own rules in flow/eco.mk give
 # its placed checkpoint.
-ifneq ($(FLOW_BUILD),$(ECO_BUILD))
+ifeq ($(filter $(FLOW_BUILD),$(ECO_BUILD) $(METAL_ECO_BUILD)),)
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/floorplan.md5
 	$(call run_stage,flow/floorplan.tcl,1_floorplan)
 
@@ -93,7 +93,7 @@ release-1.1-pins: $(FOOTPRINT_REFERENCE) flow/footprint.py
 		|| { echo "$< is not the final DEF of release 1.1"; exit 1; }
 	$(FOOTPRINT) pins $< $(TECH_LEF) release/1.1/pins.tcl
 
-ifneq ($(FLOW_BUILD),$(ECO_BUILD))
+ifeq ($(filter $(FLOW_BUILD),$(ECO_BUILD) $(METAL_ECO_BUILD)),)
 $(FLOW_BUILD)/1_floorplan.def: $(FLOW_BUILD)/1_floorplan.odb
 endif
 

@@ -1,0 +1,73 @@
+# release 1.3: metal-only ECO of the release-1.2 routed layout in its own build folder
+METAL_ECO_LOGS = $(METAL_ECO_BUILD)/logs
+R13_NETLIST = $(R13_BUILD)/synth/trk_top.v
+RELEASE_1_2_SUM = release/1.2/final.def.md5
+export METAL_ECO_BUILD
+export METAL_ECO_BASE = $(BUILD)/flow/final.def
+export METAL_ECO_PATCH = $(METAL_ECO_BUILD)/patch.tcl
+export METAL_ECO_TOUCHED = $(METAL_ECO_BUILD)/touched_nets.txt
+export METAL_ECO_LAYERS = met1-met3
+METAL_ECO_COMMON = flow/load.tcl flow/settings.mk flow/backend_settings.mk $(ROUTER_HOOKS)
+
+.PHONY: base-1.2-check metal-eco metal-eco-views
+
+# release 1.2 rebuilt, with its final DEF checked
+base-1.2-check:
+	$(MAKE) finish
+	cd $(BUILD)/flow && md5sum -c $(abspath $(RELEASE_1_2_SUM)) \
+		|| { echo "the rebuilt release-1.2 DEF differs from that of release 1.2"; exit 1; }
+
+define metal_eco_stage
+	@mkdir -p $(METAL_ECO_LOGS) $(METAL_ECO_BUILD)/reports
+	$(PNR) $(1) > $(METAL_ECO_LOGS)/$(2).log 2>&1 || { tail -20 $(METAL_ECO_LOGS)/$(2).log; exit 1; }
+	@grep '^figure' $(METAL_ECO_LOGS)/$(2).log || true
+endef
+
+# patch from the changed registers' cones of the new netlist
+$(METAL_ECO_BUILD)/patch.md5: FORCE
+	$(call checksums,$(NETLIST) $(R13_NETLIST) $(METAL_ECO_BASE) flow/metal_eco_patch.py)
+$(METAL_ECO_PATCH) $(METAL_ECO_TOUCHED) &: $(METAL_ECO_BUILD)/patch.md5
+	@mkdir -p $(METAL_ECO_LOGS)
+	python3 flow/metal_eco_patch.py $(NETLIST) $(R13_NETLIST) $(METAL_ECO_BASE) $(METAL_ECO_PATCH).new \
+		--liberty $(LIB_SLOW) --liberty $(SRAM_LIB) --report $(METAL_ECO_BUILD)/patch.rpt \
+		--touched $(METAL_ECO_TOUCHED).new > $(METAL_ECO_LOGS)/0_patch.log 2>&1 \
+		|| { tail -5 $(METAL_ECO_LOGS)/0_patch.log; exit 1; }
+	@grep -E 'mapping|touched' $(METAL_ECO_LOGS)/0_patch.log
+	@mv $(METAL_ECO_TOUCHED).new $(METAL_ECO_TOUCHED)
+	@mv $(METAL_ECO_PATCH).new $(METAL_ECO_PATCH)
+
+# patched connections, with the touched nets unrouted
+$(METAL_ECO_BUILD)/patched.md5: $(METAL_ECO_PATCH) FORCE
+	$(call checksums,$(METAL_ECO_PATCH) flow/metal_eco.tcl $(METAL_ECO_COMMON))
+$(METAL_ECO_BUILD)/1_patched.def: $(METAL_ECO_BUILD)/patched.md5
+	$(call metal_eco_stage,flow/metal_eco.tcl,1_patched)
+
+# touched nets routed on the lower layers in a scratch session, every other net held
+$(METAL_ECO_BUILD)/scratch.md5: $(METAL_ECO_BUILD)/1_patched.def FORCE
+	$(call checksums,$(METAL_ECO_BUILD)/1_patched.def flow/metal_eco_route.tcl $(METAL_ECO_COMMON))
+$(METAL_ECO_BUILD)/2_scratch.def: $(METAL_ECO_BUILD)/scratch.md5
+	$(call metal_eco_stage,flow/metal_eco_route.tcl,2_scratch)
+
+# their wiring spliced into the patched layout
+$(METAL_ECO_BUILD)/final.def: $(METAL_ECO_BUILD)/1_patched.def $(METAL_ECO_BUILD)/2_scratch.def flow/metal_eco_splice.py
+	python3 flow/metal_eco_splice.py $(METAL_ECO_BUILD)/1_patched.def $(METAL_ECO_BUILD)/2_scratch.def \
+		$(METAL_ECO_TOUCHED) $@.new > $(METAL_ECO_LOGS)/3_splice.log 2>&1 \
+		|| { tail -5 $(METAL_ECO_LOGS)/3_splice.log; exit 1; }
+	@tail -1 $(METAL_ECO_LOGS)/3_splice.log
+	@mv $@.new $@
+
+# database, netlist, parasitics and timing of the final layout
+$(METAL_ECO_BUILD)/5_route.odb $(METAL_ECO_BUILD)/final.v &: $(METAL_ECO_BUILD)/final.def flow/metal_eco_finish.tcl \
+		flow/stage_common.tcl $(SDC_FILE) $(SDC_INCLUDES)
+	$(call metal_eco_stage,flow/metal_eco_finish.tcl,4_finish)
+
+$(METAL_ECO_BUILD)/scan_chains.txt: $(BUILD)/flow/scan_chains.txt
+	cp $< $@
+
+metal-eco-views: $(METAL_ECO_BUILD)/final.def $(METAL_ECO_BUILD)/5_route.odb $(METAL_ECO_BUILD)/final.v \
+	$(METAL_ECO_BUILD)/scan_chains.txt
+	$(MAKE) FLOW_BUILD=$(METAL_ECO_BUILD) $(METAL_ECO_BUILD)/final.gds
+
+# the ECO on the rebuilt release 1.2 and the fresh synthesis of release 1.3
+metal-eco: base-1.2-check synth-1.3
+	$(MAKE) metal-eco-views
