@@ -383,3 +383,23 @@ exception-table: flow/exception_endpoints.tcl flow/exception_endpoints.py
 	$(MAKE) -s exception-endpoints EXCEPTION_LAYOUT=$(FLOW_BUILD)/final.def EXCEPTION_CONFIG=signoff/trk_top.toml \
 		EXCEPTION_OUT=$(EXCEPTION_BUILD)/1.2 $(if $(EXCEPTION_TABLE_FIGURE),"EXCEPTION_FIGURE=$(EXCEPTION_TABLE_FIGURE)")
 	$(EXCEPTIONS) table $(EXCEPTION_TABLE) 1.0=$(EXCEPTION_BUILD)/1.0 1.1=$(EXCEPTION_BUILD)/1.1 1.2=$(EXCEPTION_BUILD)/1.2
+
+# clock figures of the metal-only ECO against those of its base, whose tree it keeps
+CLOCK_BASE_CHECKS ?= $(CHECKS_BUILD)/r1.2
+CLOCK_NOISE = 0.002
+CLOCK_COMPARE_FAULT = tests/cases/clocks_moved_margin.awk
+.PHONY: check-clocks-compare check-clocks-compare-fault
+
+check-clocks-compare: flow/compare_clocks.py
+	@python3 flow/compare_clocks.py $(CLOCK_BASE_CHECKS)/clocks $(CHECKS_BUILD)/clocks --tolerance $(CLOCK_NOISE) \
+		> $(CHECKS_BUILD)/clocks/compare.log 2>&1; status=$$?; grep -E '^(clock comparison|pass|fail)' $(CHECKS_BUILD)/clocks/compare.log; exit $$status
+
+# the comparison must fail with one read register moved by 10 ps
+check-clocks-compare-fault: flow/compare_clocks.py $(CLOCK_COMPARE_FAULT)
+	@rm -rf $(CHECKS_BUILD)/clocks/compare_fault && mkdir -p $(CHECKS_BUILD)/clocks/compare_fault
+	cp $(CHECKS_BUILD)/clocks/clocks.rpt $(CHECKS_BUILD)/clocks/compare_fault/
+	awk -f $(CLOCK_COMPARE_FAULT) $(CHECKS_BUILD)/clocks/clocks_read.rpt > $(CHECKS_BUILD)/clocks/compare_fault/clocks_read.rpt
+	@if python3 flow/compare_clocks.py $(CLOCK_BASE_CHECKS)/clocks $(CHECKS_BUILD)/clocks/compare_fault --tolerance $(CLOCK_NOISE) \
+		> $(CHECKS_BUILD)/clocks/compare_fault/compare.log 2>&1; then \
+		echo "the clock comparison passed a read register moved by 10 ps"; exit 1; fi
+	@grep -E '^fail read_register ff_n40C_1v95 aged u_lookup.u_table_low.read_data1\[0\]' $(CHECKS_BUILD)/clocks/compare_fault/compare.log

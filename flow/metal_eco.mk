@@ -66,8 +66,19 @@ $(METAL_ECO_BUILD)/scan_chains.txt: $(BUILD)/flow/scan_chains.txt
 
 metal-eco-views: $(METAL_ECO_BUILD)/final.def $(METAL_ECO_BUILD)/5_route.odb $(METAL_ECO_BUILD)/final.v \
 	$(METAL_ECO_BUILD)/scan_chains.txt
-	$(MAKE) FLOW_BUILD=$(METAL_ECO_BUILD) $(METAL_ECO_BUILD)/final.gds
+	$(MAKE) FLOW_BUILD=$(METAL_ECO_BUILD) $(METAL_ECO_BUILD)/final.gds $(METAL_ECO_BUILD)/routed.png $(METAL_ECO_BUILD)/patched_nets.png
 
 # the ECO on the rebuilt release 1.2 and the fresh synthesis of release 1.3
 metal-eco: base-1.2-check synth-1.3
 	$(MAKE) metal-eco-views
+
+# routed picture, and a close-up of the patched nets
+$(METAL_ECO_BUILD)/routed.png: $(METAL_ECO_BUILD)/final.def flow/routed_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/routed_picture.tcl > $(METAL_ECO_LOGS)/routed_picture.log 2>&1 \
+		|| { tail -20 $(METAL_ECO_LOGS)/routed_picture.log; exit 1; }
+	@test -s $@
+
+$(METAL_ECO_BUILD)/patched_nets.png: $(METAL_ECO_BUILD)/final.def $(METAL_ECO_TOUCHED) flow/metal_eco_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_NETS=$(METAL_ECO_TOUCHED) $(PICTURE) flow/metal_eco_picture.tcl \
+		> $(METAL_ECO_LOGS)/patched_picture.log 2>&1 || { tail -20 $(METAL_ECO_LOGS)/patched_picture.log; exit 1; }
+	@test -s $@
