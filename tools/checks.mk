@@ -64,6 +64,7 @@ SRAM_READ_NETLIST ?= $(FLOW_BUILD)/final.v
 SRAM_READ_BUILD = $(BUILD)/checks/sram_read
 SRAM_READ_TEST = +test=readback +period_ns=12.5
 SRAM_READ_FAULT = tests/cases/late_read_register.sdf.sed
+SRAM_READ_BENCH ?= model/trk_model_pkg.sv tb/trk_tb.sv
 
 $(SRAM_READ_BUILD)/read_%.sdf: $(SRAM_READ_BUILD)/trk_top_%.sdf
 	awk '/\(CELLTYPE/ { sram = /$(SRAM_CELL)/ } !(sram && /IOPATH/)' $< > $@
@@ -71,7 +72,7 @@ $(SRAM_READ_BUILD)/read_%.sdf: $(SRAM_READ_BUILD)/trk_top_%.sdf
 define sram_read_sim
 	$(SIM) sim --threads $(THREADS) --build-threads $(THREADS) --cache $(SRAM_READ_BUILD)/cache --timescale 1ns/1ps \
 		--top trk_tb -v tests/sram_read_model.v $(addprefix -v ,$(CELL_MODELS)) $(SRAM_READ_NETLIST) \
-		model/trk_model_pkg.sv tb/trk_tb.sv -sdf max:trk_tb.dut=$(1) +neg_tchk -tchk_report $(2).tchk \
+		$(SRAM_READ_BENCH) -sdf max:trk_tb.dut=$(1) +neg_tchk -tchk_report $(2).tchk \
 		$(SRAM_READ_TEST) > $(2).log 2>&1
 endef
 
@@ -86,7 +87,7 @@ define sram_read_judge
 	echo "pass sram_read $(1): bench passed, $$(($$(wc -l < $(1).tchk) - 1)) timing check rows, none at a read register"
 endef
 
-sram-read-sim: $(SRAM_READ_BUILD)/read_slow.sdf $(SRAM_READ_BUILD)/read_fast.sdf $(SRAM_READ_NETLIST) tests/sram_read_model.v tb/trk_tb.sv
+sram-read-sim: $(SRAM_READ_BUILD)/read_slow.sdf $(SRAM_READ_BUILD)/read_fast.sdf $(SRAM_READ_NETLIST) tests/sram_read_model.v $(SRAM_READ_BENCH)
 	@mkdir -p $(SRAM_READ_BUILD)/ss $(SRAM_READ_BUILD)/ff
 	-$(call sram_read_sim,$(SRAM_READ_BUILD)/read_slow.sdf,$(SRAM_READ_BUILD)/ss/sim)
 	-$(call sram_read_sim,$(SRAM_READ_BUILD)/read_fast.sdf,$(SRAM_READ_BUILD)/ff/sim)
@@ -94,7 +95,7 @@ sram-read-sim: $(SRAM_READ_BUILD)/read_slow.sdf $(SRAM_READ_BUILD)/read_fast.sdf
 	@$(call sram_read_judge,$(SRAM_READ_BUILD)/ff/sim)
 
 # the run must fail with one bank read register clocked 1 ns late at ss
-sram-read-sim-fault: $(SRAM_READ_BUILD)/read_slow.sdf $(SRAM_READ_NETLIST) tests/sram_read_model.v tb/trk_tb.sv $(SRAM_READ_FAULT)
+sram-read-sim-fault: $(SRAM_READ_BUILD)/read_slow.sdf $(SRAM_READ_NETLIST) tests/sram_read_model.v $(SRAM_READ_BENCH) $(SRAM_READ_FAULT)
 	@mkdir -p $(SRAM_READ_BUILD)/fault
 	sed -f $(SRAM_READ_FAULT) $(SRAM_READ_BUILD)/read_slow.sdf > $(SRAM_READ_BUILD)/fault/late.sdf
 	@test $$(diff $(SRAM_READ_BUILD)/read_slow.sdf $(SRAM_READ_BUILD)/fault/late.sdf | grep -c '^>') -eq 1 \
