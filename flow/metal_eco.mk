@@ -82,3 +82,27 @@ $(METAL_ECO_BUILD)/patched_nets.png: $(METAL_ECO_BUILD)/final.def $(METAL_ECO_TO
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_NETS=$(METAL_ECO_TOUCHED) $(PICTURE) flow/metal_eco_picture.tcl \
 		> $(METAL_ECO_LOGS)/patched_picture.log 2>&1 || { tail -20 $(METAL_ECO_LOGS)/patched_picture.log; exit 1; }
 	@test -s $@
+
+# register inputs that the patch connects to new nets
+$(METAL_ECO_BUILD)/patched_pins.txt: $(METAL_ECO_PATCH)
+	awk '$$1 == "{eco_connect}" && $$2 !~ /^{spare_/ && $$4 ~ /^{eco13_/ { gsub(/[{}]/, ""); print $$2 "/" $$3 }' $< > $@
+	@test -s $@ || { echo "the patch connects no register input"; exit 1; }
+
+# worst setup and hold path into each patched input in every session of a sign-off run
+PATCHED_RUN ?= $(BUILD)/signoff/trk_top
+PATCHED_OUT = $(CHECKS_BUILD)/patched
+.PHONY: report-patched-paths
+report-patched-paths: $(METAL_ECO_BUILD)/patched_pins.txt flow/patched_paths.tcl flow/signoff_session.tcl
+	@rm -rf $(PATCHED_OUT) && mkdir -p $(PATCHED_OUT)
+	@for mode in $(TRANSITION_MODES); do for corner in $(TRANSITION_CORNERS); do echo $$mode $$corner; done; done \
+		| xargs -P 2 -L 1 sh -c 'PATCHED_SCRIPT=$(PATCHED_RUN)/timing/$$0/$$1/sta.tcl PATCHED_PINS=$(METAL_ECO_BUILD)/patched_pins.txt \
+			PATCHED_OUT=$(PATCHED_OUT)/$$0_$$1.tsv $(TIMER) flow/patched_paths.tcl > $(PATCHED_OUT)/$$0_$$1.log 2>&1 \
+			|| echo "session $$0 $$1 stopped: $$(grep -m1 -E "^(Error|\[ERROR)" $(PATCHED_OUT)/$$0_$$1.log)"'
+	@sessions=$$(ls $(PATCHED_OUT)/*.tsv 2>/dev/null | wc -l); \
+		test $$sessions -eq $$(( $(words $(TRANSITION_MODES)) * $(words $(TRANSITION_CORNERS)) )) \
+		|| { echo "paths of $$sessions sessions, not of every mode and corner"; exit 1; }
+	@cat $(PATCHED_OUT)/*.tsv | sort -k4,4 -k5,5g > $(PATCHED_OUT)/patched_paths.tsv
+	@! grep -P '\tuntimed\t' $(PATCHED_OUT)/patched_paths.tsv || { echo "untimed patched inputs"; exit 1; }
+	@awk -F '\t' '{ n[$$4]++; if (!($$4 in worst) || $$5 < worst[$$4]) { worst[$$4] = $$5; at[$$4] = $$1 " " $$2 " " $$3 } } \
+		END { for (kind in worst) printf "patched inputs: worst %s slack %+.3f ns of %d paths (%s)\n", kind, worst[kind], n[kind], at[kind] }' \
+		$(PATCHED_OUT)/patched_paths.tsv
