@@ -213,3 +213,108 @@ driven by a tie cell.
 ``make spare-table SPARE_DEF=build/flow/final.def`` writes the table of a
 release-1.2 layout. The committed table stays that of release 1.1 until a
 release-1.2 layout is declared.
+
+Metal-only ECO of release 1.3
+-----------------------------
+
+Release 1.3 changes the candidate quality from the peak count divided by 16 to
+the count divided by 4, held at 7. The base layers of release 1.2 are kept, so
+the change is made in metal on its routed database: no cell is added,
+removed, moved, resized or turned, fill included, and the new logic is built
+from free spare cells. The sources of release 1.3 are ``eco/sources.patch`` on
+a copy of the release-1.2 sources (``make sources-1.3``), synthesized on their
+own (``make synth-1.3``), and the ECO runs in ``build/r1.3/eco``, apart from
+``build/eco``, which holds release 1.1. ``make metal-eco`` first rebuilds
+release 1.2 and compares its final DEF with ``release/1.2/final.def.md5``
+(``make base-1.2-check``).
+
+=============  ==============================  ==============================================
+Stage          Script                          Output
+=============  ==============================  ==============================================
+patch          ``flow/metal_eco_patch.py``     ``patch.tcl``, ``touched_nets.txt``, ``patch.rpt``
+patched        ``flow/metal_eco.tcl``          ``1_patched.def``, touched nets unrouted
+scratch        ``flow/metal_eco_route.tcl``    ``2_scratch.def``, touched nets routed
+splice         ``flow/metal_eco_splice.py``    ``final.def``
+finish         ``flow/metal_eco_finish.tcl``   ``5_route.odb``, ``final.v``, parasitics
+views          ``flow/stream.py``, pictures    ``final.gds``, ``routed.png``, ``patched_nets.png``
+=============  ==============================  ==============================================
+
+Patch
+~~~~~
+
+``flow/metal_eco_patch.py`` simulates the release-1.2 and release-1.3
+synthesized netlists on the same random values of every register output,
+macro output and input port (256 patterns), and compares every register,
+clock gate and macro input and every output port. The inputs that differ are
+the changed registers. Each one's cone in the new netlist gives its leaves and
+its truth table, which must not depend on more than three leaves. The leaves
+are found in the layout by register name, on the net of the register's output
+pin, so a buffered copy of that net is not used.
+
+The truth table is then mapped onto the free spare cells. Every function of
+the leaves is built from the spare cell kinds with the fewest cells, up to
+four, and the cell with the fewest inputs is preferred for each inner
+function. Each target may take any top gate whose tree is at most one cell
+above its cheapest, and a search picks the combination that fits into the
+fewest clusters, nearest first, and then the fewest cells, with shared inner
+functions counted once. Clusters are ranked by their distance from the mean
+place of the changed registers and of the registers that drive their leaves.
+A constant input is taken from the cluster's tie cell: low from the net it
+already drives, high from its ``HI`` pin on a new net. The patch lists every
+net whose pins change: the leaf nets, the nets that lose a register input, the
+tie nets and the new nets, which are named ``eco13_`` and the driving pin.
+
+Release 1.3 changes the data inputs of the three ``fitted_quality`` flops, each
+an ``or3`` of ``g_step[9].count`` bits in the fresh synthesis. The bank56
+cluster is nearest (about 150 um from the registers; fit is 360 um and peak
+590 um away) and holds all six cells:
+
+==================  =======  ========================================  ============================
+Spare               Cell     Inputs                                    Drives
+==================  =======  ========================================  ============================
+``spare_bank56_4``  nor2_2   ``count[5]``, ``count[6]``                the three quality inputs
+``spare_bank56_8``  mux2_2   S from bank56_4, A1 ``count[2]``, A0 high  ``fitted_quality[0]`` D
+``spare_bank56_5``  nor2_2   ``count[3]``, ``count[6]``                bank56_2
+``spare_bank56_2``  nand2_2  bank56_4, bank56_5                        ``fitted_quality[1]`` D
+``spare_bank56_6``  a21oi_2  A1 ``count[5]``, A2 ``count[6]``, B1 ``count[4]``  bank56_3
+``spare_bank56_3``  nand2_2  bank56_4, bank56_6                        ``fitted_quality[2]`` D
+==================  =======  ========================================  ============================
+
+Fifteen nets are touched: the five ``count`` bits, ``net3204`` and ``net3205``
+(the buffered bits 4 and 5 that fed two of the flops), the tie net
+``spare_bank56_low``, the new tie-high net and six new outputs. The scan inputs
+of the three flops, the chains and the clock tree are untouched.
+
+Routing
+~~~~~~~
+
+The router reroutes nets that it is not given, so the touched nets are routed
+in a scratch session. The patched DEF is read, and every other net becomes
+special wiring with exactly the shapes of its wires, vias and patches, so that
+it stands as an obstacle that can be neither ripped up nor routed. The touched
+nets are held to ``METAL_ECO_LAYERS`` (met1 to met3) in both routers. After
+routing, the antenna check and the wiring check run, and the held shapes are
+removed again before the DEF is written, because some patches have odd sizes
+that special wiring cannot express. ``flow/metal_eco_splice.py`` then replaces
+the entries of the touched nets in the patched DEF by those of the scratch DEF,
+after checking that each has the same pins and is routed. Every other line of
+the final DEF is that of the patched DEF.
+
+The finish stage reads the final DEF, fails on a wiring fault or an antenna
+violation, and writes the database, the netlist and the parasitics at both
+corners. No diode can be added, so an antenna violation would have to be
+mended by a jumper on met1 to met3. None was found.
+
+Checks of the change
+~~~~~~~~~~~~~~~~~~~~
+
+``make check-wiring`` compares the final DEF with that of release 1.2 and
+passes only when the nets whose connections or wiring differ are exactly the
+touched nets and nothing on via3, met4, via4 or met5 changed.
+``make check-clocks-compare`` holds the clock check of the ECO layout to that
+of release 1.2 within 0.002 ns. ``make report-patched-paths`` times the worst
+setup and hold path into each patched input in every session of the sign-off
+run. Sign-off's ``[frozen]`` check holds the base layers, ports, pins, pin
+order, outline, clock tree and via3 to met5 against the rebuilt release-1.2
+final DEF. The spare table and the integration notes leave out the six spares
+in use.
