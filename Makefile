@@ -11,6 +11,7 @@ include grade/grade.mk
 include flow/stages.mk
 include flow/backend.mk
 include flow/base.mk
+include flow/release_1_3.mk
 include flow/eco.mk
 include flow/checks.mk
 include tools/checks.mk
