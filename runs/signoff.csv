@@ -44,3 +44,18 @@ trk_top_1_1,setup_slack_ns,1.21335
 trk_top_1_1,synth_cells,15487
 trk_top_1_1,timed_endpoints,45814
 trk_top_1_1,wire_length_um,1.72377e+06
+trk_top_1_2,bench_cycles_per_hit,4
+trk_top_1_2,bench_latency_cycles,543
+trk_top_1_2,cell_area_um2,283877
+trk_top_1_2,core_area_um2,6.85362e+06
+trk_top_1_2,die_area_um2,6.96708e+06
+trk_top_1_2,excepted_endpoints,1544
+trk_top_1_2,exceptions,18
+trk_top_1_2,hold_slack_ns,0.09496
+trk_top_1_2,max_delays_ns,62.5
+trk_top_1_2,period_ns,12.5
+trk_top_1_2,power_mw,96.037
+trk_top_1_2,setup_slack_ns,1.07305
+trk_top_1_2,synth_cells,15487
+trk_top_1_2,timed_endpoints,46544
+trk_top_1_2,wire_length_um,1.65813e+06

@@ -1,16 +1,15 @@
-# release 1.2, the full flow on the RTL of release 1.1 in build/flow
+# release 1.3, the new candidate quality on the sources that make sources-1.3 writes in build/r1.3/src,
+# as a metal-only change of the release-1.2 layout in build/r1.3/eco
 include = "signoff/trk_top.limits.toml"
-design = "design.json"
+design = "build/r1.3/src/design.json"
 patience = 3
 
-# stage names an earlier DEF of the flow for the frozen check, such as -D stage=1_floorplan
 [vars]
-layout = "build/flow"
-stage = "final"
+layout = "build/r1.3/eco"
 
 [files]
-synth = "build/synth/trk_top.v"
-def = "$layout/$stage.def"
+synth = "build/r1.3/synth/trk_top.v"
+def = "$layout/final.def"
 gds = "$layout/final.gds"
 
 # timing modes
@@ -85,26 +84,38 @@ says = "is looser than the kit's"
 # table pins under a core reset
 [[fault]]
 name = "table_phase_async_reset"
-patch = "tests/faults/table_phase_async_reset.patch"
+patch = "eco/faults/table_phase_async_reset.patch"
 fails = "bench"
 
 # sector mask
 [[fault]]
 name = "sector_mask_ignored"
-patch = "tests/faults/sector_mask_ignored.patch"
+patch = "eco/faults/sector_mask_ignored.patch"
 fails = "bench"
 
 [[fault]]
 name = "sector_mask_not_latched"
-patch = "tests/faults/sector_mask_not_latched.patch"
+patch = "eco/faults/sector_mask_not_latched.patch"
 fails = "bench"
 
 [[fault]]
 name = "count_clear_drops_hit"
-patch = "tests/faults/count_clear_drops_hit.patch"
+patch = "eco/faults/count_clear_drops_hit.patch"
 fails = "bench"
 
-# the footprint of release 1.1: outline, ports and pins of its rebuilt final DEF
+# quality held at 7
+[[fault]]
+name = "quality_hold_bit_6"
+patch = "eco/faults/quality_hold_bit_6.patch"
+fails = "bench"
+
+[[fault]]
+name = "quality_hold_dropped"
+patch = "eco/faults/quality_hold_dropped.patch"
+fails = "bench"
+
+# the rebuilt release-1.2 final DEF, with its base layers, footprint, clock tree and top layers held
 [frozen]
-start = "build/eco/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "build/flow/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["via3", "met4", "via4", "met5"]
