@@ -162,7 +162,7 @@ Bits     Field        Meaning
 18:9     azimuth      back-to-back azimuth at the timing counter,
                       1/1024 turn
 8:3      curvature    0 to 63
-2:0      quality      count of the peak cell divided by 16
+2:0      quality      count of the peak cell divided by 4, held at 7
 =======  ===========  ==================================================
 
 An event without a peak gives exactly one word with its tag, last = 1 and every
@@ -373,13 +373,16 @@ For a peak at (k, c) with n0 = n[c][k] and the sums Sx and Sw of that cell:
    phi_tc    = (phi_ref + ((P * (curvature - 32)) >>> 3)) mod 1024
                                                    (P = projection_slope, signed 8 bits)
    azimuth   = (phi_tc + 512) mod 1024
-   quality   = n0 >> 4
+   quality   = min(n0 >> 2, 7)
 
 Because (k, c) is a peak, NL is at most 3 x n0 - 2, NR at most 3 x n0 - 1
 and NC at least n0, so d lies in -2 to 2. It is never below 0 in column 0 and
 never above 0 in the last column, so the curvature stays within 0 to 63. The
 numerator fits 20 signed bits (its magnitude is at most
 6,096 + 2 x 128 x 1,016 = 266,192).
+
+A count of 28 or more gives quality 7, and a word with found = 0 has quality 0.
+Releases up to 1.2 gave the count divided by 16 (n0 >> 4) as the quality.
 
 Release rule
 ------------
