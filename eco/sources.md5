@@ -18,4 +18,4 @@ e705361d9beff911f1e0d01c06c23f9e  rtl/trk_ring.sv
 0c18ed15986e6c6cb2cddf50b80f15d5  rtl/trk_sync.sv
 52484a82f43230c3dd334f86fd211690  rtl/trk_top.sv
 11034a6dcee9f52b06054bc7d9e93d48  tb/trk_model_test.sv
-a67e1700d085332e4e4eb1df89266022  tb/trk_tb.sv
+6f02f2e810caa40e973f35a8e5c56f3a  tb/trk_tb.sv

@@ -180,21 +180,18 @@ diff -ruN a/tb/trk_model_test.sv b/tb/trk_model_test.sv
 diff -ruN a/tb/trk_tb.sv b/tb/trk_tb.sv
 --- a/tb/trk_tb.sv
 +++ b/tb/trk_tb.sv
-@@ -1558,6 +1558,17 @@
-     send_plan();
-     for (int i = 0; i < 140; i++) hits.push_back(planner.hit(3, i % 2 == 0 ? second : first));
-     planner.close(hits);
-+
-+    // the same cell at exactly 40, where the quality holds at 7 and count[4:2] alone gives 2
-+    count = 0;
-+    for (int i = 0; count < 40; i++) begin
-+      hits.push_back(planner.hit(3, i % 2 == 0 ? second : first));
-+      count_peaks(hits, 20, peaks);
-+      count = geometry_model.count[planner.pool_column[0]][planner.pool_cell(0, 3)];
-+    end
-+    if (count != 40 || !geometry_model.is_peak(planner.pool_cell(0, 3), planner.pool_column[0]))
-+      fail($sformatf("bench error: the cell meant for a count of 40 holds %0d", count));
-+    planner.close(hits);
-     reconfigure(20);
-     send_plan();
+@@ -2662,6 +2662,14 @@
+     repeat (6) hits.push_back(planner.hit(14, pair));
+     close_tie(hits, 2, "V", 1'b1);
  
++    // one cell of exactly 40 in column 2, where the quality holds at 7 and count[4:2] alone gives 2
++    pair = planner.free_pair();
++    planner.set_entry(pair, 1'b0, 2, 3, 1);
++    repeat (40) hits.push_back(planner.hit(6, pair));
++    close_tie(hits, 1, "count of 40", 1'b0);
++    if (geometry_model.count[2][16 * 6 + 8 + 3] != 40)
++      fail($sformatf("bench error: the cell meant for 40 holds %0d", geometry_model.count[2][16 * 6 + 8 + 3]));
++
+     // across the wrap: cells 255 and 0 of column 4, then diagonal, anti-diagonal and 2x2 across it
+     pair = planner.free_pair();
+     planner.set_entry(pair, 1'b0, 4, 7, 2);
