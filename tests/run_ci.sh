@@ -6,7 +6,19 @@ LOGS=build/ci
 mkdir -p "$LOGS"
 source tests/steps.sh
 
-step function signoff run signoff/trk_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step function signoff run signoff/trk_top_1_2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+# release 1.3 on its patched copy of the sources in build/r1.3
+function_1_3() {
+    make sources-1.3 &&
+        signoff run signoff/trk_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-1.3
+}
+
+step function_1_3 function_1_3
+step sources_1_3_bad_input make sources-1.3-fault
+step model_test_1_3 make model-test-1.3
+step model_test_1_3_bad_input make model-test-1.3-fault
+
 tables_match() {
     mkdir -p build/ci/tables &&
         python3 model/gen_tables.py --out build/ci/tables &&
@@ -40,6 +52,8 @@ step mutant_100_asserted make mutant-asserts-fault MUTANT=mutant_100_dropped_no_
 step count_ceiling make count-ceiling
 step count_ceiling_bad_input make count-ceiling-fault
 step synthesis make synth
+step synthesis_1_3 make synth-1.3
+step equivalence_1_3 make equivalence-1.3
 
 # releases 1.0 and 1.1 rebuilt, with their final DEFs checked
 step base_layout make base-1.0-check
@@ -50,10 +64,10 @@ step spare_table_bad_input make spare-table-fault
 
 # release 1.2 through placement, in the footprint of release 1.1
 step placement make place
-step early signoff run signoff/trk_top.toml --early build/flow/3_place.def --out build/signoff/ci-early
+step early signoff run signoff/trk_top_1_2.toml --early build/flow/3_place.def --out build/signoff/ci-early
 step footprint make check-footprint
 step footprint_bad_input make check-footprint-fault
-step frozen signoff run signoff/trk_top.toml --only frozen -D stage=1_floorplan --out build/signoff/ci-frozen
+step frozen signoff run signoff/trk_top_1_2.toml --only frozen -D stage=1_floorplan --out build/signoff/ci-frozen
 step floorplan_targets make check-floorplan check-floorplan-fault
 step equivalence make equivalence
 step equivalence_bad_input make equivalence-fault-free
