@@ -95,7 +95,7 @@ The build needs the installed tools named in [tools/](tools/README.rst), the sky
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, as CI runs it: the testbench, coverage and mutants on the RTL by sign-off, the reference model's self-test and its bad input, the table generator and its bad input, the mutant proof's bad input, the invariant assertions on the RTL with mutants 1, 6 and 105, mutant 100 of the release 1.1 draw and an early release as bad inputs, the masked-hit count from presets with a wrapping count as bad input, the grade step, synthesis, releases 1.0 and 1.1 rebuilt with their DEF checks and the floorplan targets on release 1.0, the spare table's bad input, the release 1.2 flow through placement with sign-off's early run, the footprint check, sign-off's frozen check on its floorplan, the floorplan targets, equivalence and the scan shift on its placed netlist, the four-state simulation, each own check on its bad input |
+| `make ci` | the test command, as CI runs it: the testbench, coverage and mutants on the RTL by sign-off, the same on the release-1.3 copy with its checksums' bad input, its model self-test and bad input, synthesis and equivalence, the reference model's self-test and its bad input, the table generator and its bad input, the mutant proof's bad input, the invariant assertions on the RTL with mutants 1, 6 and 105, mutant 100 of the release 1.1 draw and an early release as bad inputs, the masked-hit count from presets with a wrapping count as bad input, the grade step, synthesis, releases 1.0 and 1.1 rebuilt with their DEF checks and the floorplan targets on release 1.0, the spare table's bad input, the release 1.2 flow through placement with sign-off's early run, the footprint check, sign-off's frozen check on its floorplan, the floorplan targets, equivalence and the scan shift on its placed netlist, the four-state simulation, each own check on its bad input |
 | `make signoff` | releases 1.0 and 1.1 rebuilt with their DEF checks, the release 1.2 flow to GDS with its footprint check, the hand-off views with their read-back and bad inputs, the whole sign-off run of release 1.2 with `[frozen]`, the transition check on it with its bad inputs, equivalence, the own checks on the final netlist and layout with their bad inputs, the exception endpoints, the committed tables against the layout, and the timing report by path group |
 | `make signoff-lineage` | the sign-off runs of releases 1.0 and 1.1 under their own configurations, each with the transition check, apart from `make signoff` |
 | `make base-1.0-check`, `make signoff-1.0` | release 1.0 rebuilt in `build/r1.0` from `release/1.0` with its DEF checksum compared, and its sign-off under `signoff/trk_top_1_0.toml` |
@@ -103,6 +103,8 @@ The build needs the installed tools named in [tools/](tools/README.rst), the sky
 | `make eco` | the ECO of release 1.1 on `build/r1.0`, every view in `build/eco` under the full flow's names |
 | `make check-footprint` | die, core, ports, pins and pin order of `build/flow/1_floorplan.def` (`FOOTPRINT_LAYOUT`) against the release-1.1 DEF in `build/eco`, with two swapped pins as bad input (`check-footprint-fault`) |
 | `make synth` | synthesis to `build/synth/trk_top.v` |
+| `make sources-1.3`, `make synth-1.3`, `make equivalence-1.3` | the release-1.3 sources in `build/r1.3/src` with their checksums compared (a changed patch as bad input, `sources-1.3-fault`), their synthesis to `build/r1.3/synth/trk_top.v`, and its proof against the 1.3 RTL |
+| `make model-test-1.3`, `make model-test-1.3-fault` | the model's self-test on the release-1.3 copy, and its bad input |
 | `make place` | floorplan, power grid, scan insertion and stitching, placement to `build/flow/3_place.{odb,def,v}` |
 | `make finish` | clock tree, routing, clock balance, ECO, final DEF, netlist and GDS in `build/flow/` |
 | `make handoff` | GDS, abstract LEF, netlists with and without supply pins, SPEF (slow, typical, fast), Liberty for ss aged and fresh, tt aged and ff fresh and aged, both SDC files with the grade step's files, read back into `build/handoff/listing.txt` |
@@ -112,7 +114,9 @@ The build needs the installed tools named in [tools/](tools/README.rst), the sky
 | `make equivalence EQUIV_NETLIST=build/flow/final.v` | proves the final netlist equal to the RTL (by default the placed one) |
 | `make count-ceiling` | the masked-hit count from presets at its carries and ceiling, with a wrapping count as bad input (`count-ceiling-fault`) |
 
-Release 1.2 is built by the full flow in `build/flow` (`FLOW_RELEASE=1.2`, the default) in the footprint of release 1.1: the core size of 1.1 and the pins of its rebuilt final DEF, which `release/1.1/pins.tcl` holds (floorplan, Pins). Its sign-off configuration is `signoff/trk_top.toml`, whose `[frozen]` table keeps the ports, pins, pin order and outline of `build/eco/final.def`.
+Release 1.2 is built by the full flow in `build/flow` (`FLOW_RELEASE=1.2`, the default) in the footprint of release 1.1: the core size of 1.1 and the pins of its rebuilt final DEF, which `release/1.1/pins.tcl` holds (floorplan, Pins). Its sign-off configuration is `signoff/trk_top_1_2.toml`, whose `[frozen]` table keeps the ports, pins, pin order and outline of `build/eco/final.def`.
+
+Release 1.3 changes the candidate quality to the peak count divided by 4, held at 7. The tree keeps the sources of release 1.2, and `make sources-1.3` writes the 1.3 sources to `build/r1.3/src` by applying `eco/sources.patch` to a copy, checked against `eco/sources.md5`. Its sign-off configuration is `signoff/trk_top.toml`, which takes the copy's design file, its synthesis in `build/r1.3/synth` and the layout in `build/r1.3/eco`, with a `[frozen]` table against the rebuilt release-1.2 final DEF.
 
 CI stops at placement to keep its run at about 18 minutes. These steps are left to `make signoff`:
 
@@ -134,7 +138,8 @@ CI stops at placement to keep its run at about 18 minutes. These steps are left 
 | `constraints/` | functional and scan-shift SDC |
 | `grade/` | grade step: derates, limits, trunk widths and placement padding generated from the kit |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, hand-off and check scripts, settings by stage |
-| `signoff/` | sign-off configurations of release 1.2 (`trk_top.toml`) and of the rebuilt releases 1.0 and 1.1, the locked limits and the open items |
+| `signoff/` | sign-off configurations of release 1.3 (`trk_top.toml`), release 1.2 (`trk_top_1_2.toml`) and the rebuilt releases 1.0 and 1.1, the locked limits and the open items |
+| `eco/` | the patch that turns the sources into those of release 1.3, their checksums, and the bench faults for the copy, with the script that writes them |
 | `release/1.0/` | the patch, checksums and bench fault that rebuild release 1.0 from the sources of release 1.1 |
 | `release/1.1/` | the checksum of the rebuilt release-1.1 final DEF, and its signal pins for the floorplan of release 1.2 |
 | `runs/` | table of runs, run records, sign-off excerpts and the layout pictures |
