@@ -380,9 +380,12 @@ exception-table: flow/exception_endpoints.tcl flow/exception_endpoints.py
 		EXCEPTION_OUT=$(EXCEPTION_BUILD)/1.0
 	$(MAKE) -s exception-endpoints EXCEPTION_LAYOUT=$(ECO_BUILD)/final.def EXCEPTION_CONFIG=signoff/trk_top_1_1.toml \
 		EXCEPTION_OUT=$(EXCEPTION_BUILD)/1.1
-	$(MAKE) -s exception-endpoints EXCEPTION_LAYOUT=$(FLOW_BUILD)/final.def EXCEPTION_CONFIG=signoff/trk_top.toml \
-		EXCEPTION_OUT=$(EXCEPTION_BUILD)/1.2 $(if $(EXCEPTION_TABLE_FIGURE),"EXCEPTION_FIGURE=$(EXCEPTION_TABLE_FIGURE)")
-	$(EXCEPTIONS) table $(EXCEPTION_TABLE) 1.0=$(EXCEPTION_BUILD)/1.0 1.1=$(EXCEPTION_BUILD)/1.1 1.2=$(EXCEPTION_BUILD)/1.2
+	$(MAKE) -s exception-endpoints EXCEPTION_LAYOUT=$(BUILD)/flow/final.def EXCEPTION_CONFIG=signoff/trk_top_1_2.toml \
+		EXCEPTION_OUT=$(EXCEPTION_BUILD)/1.2
+	$(MAKE) -s exception-endpoints EXCEPTION_LAYOUT=$(METAL_ECO_BUILD)/final.def EXCEPTION_CONFIG=signoff/trk_top.toml \
+		EXCEPTION_OUT=$(EXCEPTION_BUILD)/1.3 $(if $(EXCEPTION_TABLE_FIGURE),"EXCEPTION_FIGURE=$(EXCEPTION_TABLE_FIGURE)")
+	$(EXCEPTIONS) table $(EXCEPTION_TABLE) 1.0=$(EXCEPTION_BUILD)/1.0 1.1=$(EXCEPTION_BUILD)/1.1 1.2=$(EXCEPTION_BUILD)/1.2 \
+		1.3=$(EXCEPTION_BUILD)/1.3
 
 # clock figures of the metal-only ECO against those of its base, whose tree it keeps
 CLOCK_BASE_CHECKS ?= $(CHECKS_BUILD)/r1.2

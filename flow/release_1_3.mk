@@ -6,7 +6,8 @@ R13_SCOPE = design.json rtl tb model
 R13_PATCH = eco/sources.patch
 R13_SUMS = eco/sources.md5
 
-.PHONY: sources-1.3 sources-1.3-fault synth-1.3 model-test-1.3 model-test-1.3-fault equivalence-1.3
+.PHONY: sources-1.3 sources-1.3-fault synth-1.3 model-test-1.3 model-test-1.3-fault equivalence-1.3 \
+	equivalence-1.3-fault-free equivalence-1.3-fault
 
 sources-1.3: $(R13_SOURCES)/design.json
 
@@ -28,8 +29,19 @@ R13_RTL_FILES = $(shell python3 -c 'import json; print(*json.load(open("$(R13_SO
 synth-1.3: sources-1.3
 	$(MAKE) BUILD=$(R13_BUILD) RTL_FILES="$(R13_RTL_FILES)" synth
 
+# R13_EQUIV_NETLIST names another netlist, such as the final one of the metal-only ECO
+R13_EQUIV_NETLIST ?= $(R13_BUILD)/synth/trk_top.v
+R13_EQUIV = $(MAKE) BUILD=$(R13_BUILD) RTL_FILES="$(R13_RTL_FILES)"
+
 equivalence-1.3: synth-1.3
-	$(MAKE) BUILD=$(R13_BUILD) RTL_FILES="$(R13_RTL_FILES)" EQUIV_NETLIST=$(R13_BUILD)/synth/trk_top.v equivalence
+	$(R13_EQUIV) EQUIV_NETLIST=$(R13_EQUIV_NETLIST) equivalence
+
+# the planted difference in the given netlist, searched with free registers and by the paired job
+equivalence-1.3-fault-free: synth-1.3
+	$(R13_EQUIV) EQUIV_FAULT_FREE_NETLIST=$(R13_EQUIV_NETLIST) equivalence-fault-free
+
+equivalence-1.3-fault: synth-1.3
+	$(R13_EQUIV) EQUIV_FAULT_NETLIST=$(R13_EQUIV_NETLIST) equivalence-fault
 
 # model self-test of the copy, and its bad input: the model with loose ties must fail it
 R13_MODEL_TEST_FILES = $(R13_SOURCES)/model/trk_model_pkg.sv $(R13_SOURCES)/tb/trk_model_test.sv
