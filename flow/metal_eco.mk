@@ -9,13 +9,17 @@ export METAL_ECO_TOUCHED = $(METAL_ECO_BUILD)/touched_nets.txt
 export METAL_ECO_LAYERS = met1-met3
 METAL_ECO_COMMON = flow/load.tcl flow/settings.mk flow/backend_settings.mk $(ROUTER_HOOKS)
 
-.PHONY: base-1.2-check metal-eco metal-eco-views
+.PHONY: base-1.2-check signoff-1.2 metal-eco metal-eco-views
 
 # release 1.2 rebuilt, with its final DEF checked
 base-1.2-check:
 	$(MAKE) finish
 	cd $(BUILD)/flow && md5sum -c $(abspath $(RELEASE_1_2_SUM)) \
 		|| { echo "the rebuilt release-1.2 DEF differs from that of release 1.2"; exit 1; }
+
+signoff-1.2: base-1.2-check
+	signoff run signoff/trk_top_1_2.toml -j $(THREADS) --out $(BUILD)/signoff/trk_top_1_2 $(SIGNOFF_ARGS)
+	$(MAKE) check-transition TRANSITION_RUN=$(BUILD)/signoff/trk_top_1_2 TRANSITION_OUT=$(TRANSITION_BUILD)/1.2
 
 define metal_eco_stage
 	@mkdir -p $(METAL_ECO_LOGS) $(METAL_ECO_BUILD)/reports
