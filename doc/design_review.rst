@@ -508,6 +508,83 @@ open items, for what kept it from being declared.
        equivalence-fault-free`` on the final netlist, in run
        ``release_1_2``; tools reference, Equivalence.
 
+Release 1.3 plan review
+-----------------------
+
+Release 1.3 changes the candidate quality from the peak count divided by 16 to
+the count divided by 4, held at 7, as a metal-only ECO on spare cells of the
+release-1.2 layout, with the base layers and via3 to met5 held. The plan was
+reviewed once before design work, for the function, the metal-only change and
+the release lineage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - Made by editing the RTL, model and testbench in the tree, as release
+       1.1 was, the rebuild of release 1.2 would already hold the change and
+       nothing would catch it. The 1.1 and 1.2 configurations read the tree's
+       sources and would judge their netlists against the release-1.3 RTL
+       and testbench.
+     - The tree keeps the release-1.2 sources. The release-1.3 change is
+       ``eco/sources.patch`` on a copy in ``build/r1.3/src``, checked
+       against ``eco/sources.md5``, with its own synthesis and sign-off
+       configuration. ``release/1.2/final.def.md5`` is committed and
+       ``make base-1.2-check``, on which the ECO depends, compares it.
+     - Rebuilds of releases 1.0, 1.1 and 1.2 with their DEF checksums in
+       ``make signoff`` and their sign-off runs in ``make
+       signoff-lineage``, in run ``release_1_3``.
+   * - G2
+     - serious
+     - The router reroutes nets that it is not given. Routed so, the new
+       nets would move met4 wires of untouched nets, fail the held layers
+       and could move a clock leaf while the read margin is +0.010 ns.
+     - The touched nets are routed on met1 to met3 in a scratch session
+       where every other net is special wiring, and only their wiring is
+       spliced into the patched DEF. The wiring of every other net is then
+       compared with release 1.2, and the clock check is compared figure
+       by figure.
+     - Sign-off's ``[frozen]`` check with ``nets_rerouted``; ``make
+       check-wiring`` and its bad input; ``make check-clocks-compare`` and
+       its bad input, in run ``release_1_3``.
+   * - G3
+     - moderate
+     - The only count above 31 in the model test was 127, where the held
+       rule, a plain ``count[4:2]`` and a truncated shift all give 7. An RTL
+       and model that both leave out the hold pass every test.
+     - Model-test peaks at counts 3, 4, 27, 28, 32, 40 and 64 (quality 0,
+       1, 6, 7, 7, 7, 7) and a bench event whose peak holds exactly 40.
+       Sign-off's draw holds no mutant on the hold, so two faults stand for
+       it: the hold narrowed to bit 6 and the hold dropped.
+     - Model self-test of the copy; the bench on the release-1.3 RTL and
+       on the ECO's final netlist (gate simulation); sign-off's faults
+       ``quality_hold_bit_6`` and ``quality_hold_dropped``, in run
+       ``release_1_3``.
+   * - G4
+     - moderate
+     - The transition check held pins to 0.5 and 0.75 ns written in the
+       make file, while the constraints read the limits that the grade step
+       generates.
+     - The check reads both limits from the grade step's
+       ``limits.sdc``, the file that the constraints source, and refuses a
+       copy without the clock-path line or with the data limit in another
+       form.
+     - ``make check-transition`` and ``make check-transition-fault`` on
+       release 1.3 (``make signoff``) and release 1.2 (``make
+       signoff-lineage``), in run ``release_1_3``.
+
+Two smaller points were taken into the plan: the spare table lists a spare
+only while it is free, and the ECO has a build folder of its own, because
+``build/eco`` holds release 1.1, the start of release 1.2's ``[frozen]``
+check.
+
 Mutants left standing
 ---------------------
 
