@@ -10,11 +10,14 @@ eight scan chains. The ports and their protocols are given in the interface
 reference, and the rules behind them in the specification. These notes give
 what the parent level needs to place, clock, supply and time the block.
 
-The release delivered is release 1.2, a new layout of the release-1.1 RTL
-with the same footprint, ports and pins, and a rebuilt ``core_clk`` tree
-(clock tree reference, Release 1.2 tree). The generated tables below are
-written from the release-1.2 layout of run ``release_1_2``. The tables of
-release 1.1 are those of these notes at its release commit.
+The release delivered is release 1.3, a metal-only ECO of the release-1.2
+layout that changes the candidate quality (see Release 1.3 below). Its base
+layers, footprint, ports, pins, clock tree and via3 to met5 are those of
+release 1.2, whose layout is a new layout of the release-1.1 RTL with a
+rebuilt ``core_clk`` tree (clock tree reference, Release 1.2 tree). The
+generated tables below are written from the release-1.3 layout of run
+``release_1_3``. The tables of earlier releases are those of these notes at
+their release commits.
 
 Figures of the layout name the run that made them. Those that release 1.1
 changed are given in Release 1.1 below, for the run ``signoff_release_1_1``.
@@ -32,6 +35,24 @@ chains, clocks and shipped constraints are generated from the build by
 of clocks and shipped constraints come from the clock check and the hand-off
 read-back of the same layout, which must have run before, and are now those
 of the release-1.1 layout in ``build/eco``.
+
+Release 1.3
+-----------
+
+Release 1.3 gives the candidate's quality field (bits 2:0 of ``cand_data``)
+as the count of the peak cell divided by 4 and held at 7, in place of the
+count divided by 16. A word with ``found`` low keeps quality 0. The
+specification gives the rule, and the ports, protocols and register map are
+unchanged.
+
+The change is made in metal only (see the ECO reference, Metal-only ECO of
+release 1.3). Six spare cells of the bank56 cluster carry the new logic, and
+the spare table below leaves them out. No cell was added, removed, moved or
+resized, so the base-layer masks, the pins and the clock
+tree's cells and wiring are those of release 1.2. New wiring lies on met1 to
+met3 with mcon, via and via2; via3, met4, via4 and met5 are those of release
+1.2. The clock figures of the block moved by at most 0.001 ns (see Clocks),
+so the parent's balance for release 1.2 stands.
 
 Release 1.1
 -----------

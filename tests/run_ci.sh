@@ -55,25 +55,17 @@ step synthesis make synth
 step synthesis_1_3 make synth-1.3
 step equivalence_1_3 make equivalence-1.3
 
-# releases 1.0 and 1.1 rebuilt, with their final DEFs checked
-step base_layout make base-1.0-check
-step base_floorplan_targets make base-1.0-floorplan
-step eco make base-1.1-check
-step eco_bad_input make base-1.1-check-fault
-step spare_table_bad_input make spare-table-fault
-step spare_table_used_bad_input make spare-table-used-fault
-
 # release 1.2 through placement, in the footprint of release 1.1
+# The rebuilds of releases 1.0 and 1.1, and the checks that read them (the spare table's bad inputs,
+# the floorplan targets of release 1.0, the footprint and frozen checks of release 1.2), are left to
+# make signoff and make signoff-lineage, which keeps CI near 20 minutes with two function runs.
 step placement make place
 step early signoff run signoff/trk_top_1_2.toml --early build/flow/3_place.def --out build/signoff/ci-early
-step footprint make check-footprint
-step footprint_bad_input make check-footprint-fault
-step frozen signoff run signoff/trk_top_1_2.toml --only frozen -D stage=1_floorplan --out build/signoff/ci-frozen
 step floorplan_targets make check-floorplan check-floorplan-fault
 step equivalence make equivalence
 step equivalence_bad_input make equivalence-fault-free
-step exception_endpoints make exception-endpoints EXCEPTION_LAYOUT=build/flow/3_place.def
-step exception_endpoints_bad_input make exception-endpoints-fault EXCEPTION_LAYOUT=build/flow/3_place.def
+step exception_endpoints make exception-endpoints EXCEPTION_LAYOUT=build/flow/3_place.def EXCEPTION_CONFIG=signoff/trk_top_1_2.toml
+step exception_endpoints_bad_input make exception-endpoints-fault EXCEPTION_LAYOUT=build/flow/3_place.def EXCEPTION_CONFIG=signoff/trk_top_1_2.toml
 step scan_shift make scan-sim
 step scan_shift_bad_input make scan-sim-fault
 step four_state make sim-x

@@ -8,6 +8,7 @@ source tests/steps.sh
 
 # releases 1.0, 1.1 and 1.2 rebuilt, with their final DEFs checked
 step base_layout make base-1.0-check
+step base_floorplan_targets make base-1.0-floorplan
 step eco make base-1.1-check
 step eco_bad_input make base-1.1-check-fault
 step spare_table_bad_input make spare-table-fault
