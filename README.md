@@ -95,9 +95,13 @@ The build needs the installed tools named in [tools/](tools/README.rst), the sky
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, as CI runs it: the testbench, coverage and mutants on the RTL by sign-off, the same on the release-1.3 copy with its checksums' bad input, its model self-test and bad input, synthesis and equivalence, the reference model's self-test and its bad input, the table generator and its bad input, the mutant proof's bad input, the invariant assertions on the RTL with mutants 1, 6 and 105, mutant 100 of the release 1.1 draw and an early release as bad inputs, the masked-hit count from presets with a wrapping count as bad input, the grade step, synthesis, releases 1.0 and 1.1 rebuilt with their DEF checks and the floorplan targets on release 1.0, the spare table's bad inputs (a layout without spares, a spare taken into use), the release 1.2 flow through placement with sign-off's early run, the footprint check, sign-off's frozen check on its floorplan, the floorplan targets, equivalence and the scan shift on its placed netlist, the four-state simulation, each own check on its bad input |
-| `make signoff` | releases 1.0 and 1.1 rebuilt with their DEF checks, the release 1.2 flow to GDS with its footprint check, the hand-off views with their read-back and bad inputs, the whole sign-off run of release 1.2 with `[frozen]`, the transition check on it with its bad inputs, equivalence, the own checks on the final netlist and layout with their bad inputs, the exception endpoints, the committed tables against the layout, and the timing report by path group |
-| `make signoff-lineage` | the sign-off runs of releases 1.0 and 1.1 under their own configurations, each with the transition check, apart from `make signoff` |
+| `make ci` | the test command, as CI runs it: the testbench, coverage and mutants on the RTL by sign-off, the same on the release-1.3 copy with its checksums' bad input, its model self-test and bad input, synthesis and equivalence, the reference model's self-test and its bad input, the table generator and its bad input, the mutant proof's bad input, the invariant assertions on the RTL with mutants 1, 6 and 105, mutant 100 of the release 1.1 draw and an early release as bad inputs, the masked-hit count from presets with a wrapping count as bad input, the grade step, synthesis, the release 1.2 flow through placement with sign-off's early run, the floorplan targets, equivalence and the scan shift on its placed netlist, the four-state simulation, each own check on its bad input |
+| `make signoff` | releases 1.0, 1.1 and 1.2 rebuilt with their DEF checks, the floorplan targets of 1.0 and the footprint, floorplan and clock checks of 1.2, the metal-only ECO of release 1.3 with its wiring check, the hand-off views of 1.3 with their read-back and bad inputs, the whole sign-off run of release 1.3 with `[frozen]`, the transition check and the patched paths from it, equivalence of the ECO's final netlist with the 1.3 RTL, the own checks on the 1.3 netlist and layout with their bad inputs and the clock figures compared with 1.2, the exception endpoints, the committed tables against the 1.3 layout, and the timing report by path group |
+| `make signoff-lineage` | the sign-off runs of releases 1.0, 1.1 and 1.2 under their own configurations, each with the transition check, apart from `make signoff` |
+| `make base-1.2-check`, `make signoff-1.2` | release 1.2 rebuilt in `build/flow` with its final DEF compared with `release/1.2/final.def.md5`, and its sign-off under `signoff/trk_top_1_2.toml` |
+| `make metal-eco` | release 1.2 rebuilt and checked, the release-1.3 synthesis, and the metal-only ECO in `build/r1.3/eco`: patch, scratch route, splice, final views, GDS and pictures |
+| `make check-clocks-compare` | the clock check of the ECO layout against release 1.2's (`build/checks/r1.2`), every figure within 0.002 ns; `check-clocks-compare-fault` runs its bad input |
+| `make report-patched-paths` | the worst setup and hold path into each patched register input in the 12 sessions of a finished sign-off run (`PATCHED_RUN`) |
 | `make base-1.0-check`, `make signoff-1.0` | release 1.0 rebuilt in `build/r1.0` from `release/1.0` with its DEF checksum compared, and its sign-off under `signoff/trk_top_1_0.toml` |
 | `make base-1.1-check`, `make signoff-1.1` | release 1.0 rebuilt, the ECO of release 1.1 on it in `build/eco` with its DEF checksum compared with `release/1.1/final.def.md5`, and its sign-off under `signoff/trk_top_1_1.toml` |
 | `make eco` | the ECO of release 1.1 on `build/r1.0`, every view in `build/eco` under the full flow's names |
@@ -119,14 +123,16 @@ Release 1.2 is built by the full flow in `build/flow` (`FLOW_RELEASE=1.2`, the d
 
 Release 1.3 changes the candidate quality to the peak count divided by 4, held at 7. The tree keeps the sources of release 1.2, and `make sources-1.3` writes the 1.3 sources to `build/r1.3/src` by applying `eco/sources.patch` to a copy, checked against `eco/sources.md5`. Its sign-off configuration is `signoff/trk_top.toml`, which takes the copy's design file, its synthesis in `build/r1.3/synth` and the layout in `build/r1.3/eco`, with a `[frozen]` table against the rebuilt release-1.2 final DEF.
 
-CI stops at placement to keep its run at about 18 minutes. These steps are left to `make signoff`:
+CI runs the bench, coverage and mutants on the release-1.2 sources and on the release-1.3 copy, and stops the layout at placement, to keep its run near 20 minutes. These steps are left to `make signoff`:
 
-- the release 1.2 clock tree, routing, final views and GDS (`make finish`), and the footprint check on the final DEF
+- the rebuilds of releases 1.0 and 1.1 with their DEF checks, the floorplan targets of release 1.0 and the spare table's bad inputs
+- the release 1.2 clock tree, routing, final views and GDS (`make finish`) with its DEF check, and the footprint check on the final DEF
+- the metal-only ECO of release 1.3, its wiring check and clock comparison
 - the hand-off views with their read-back and bad inputs
-- the whole sign-off run of release 1.2, the transition check and the timing report by path group from it
-- equivalence of the final netlist with the RTL, and the scan shift, clock, trunk, layer and SRAM read checks on the routed layout with their bad inputs
-- the committed spare, pin and scan chain tables against the final layout
-- the sign-off runs of releases 1.0 and 1.1 are left to `make signoff-lineage`
+- the whole sign-off run of release 1.3, the transition check, the patched paths and the timing report by path group from it
+- equivalence of the ECO's final netlist with the 1.3 RTL, and the scan shift, clock, trunk, layer and SRAM read checks on the routed layout with their bad inputs
+- the committed spare, pin, scan chain, clock and constraint tables against the final layout
+- the sign-off runs of releases 1.0, 1.1 and 1.2, including release 1.2's frozen check against release 1.1, are left to `make signoff-lineage`
 
 ## Layout of the repository
 
