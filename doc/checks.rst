@@ -21,7 +21,8 @@ arguments for sign-off's surviving mutants rest, and the count of masked hits
 is taken to its ceiling from a preset.
 The endpoints under each timing exception are counted on the layout and
 matched with sign-off's recorded figure. The wiring of the metal-only ECO of
-release 1.3 is compared with that of the release-1.2 layout it starts from. Each check is a make target
+release 1.3 is compared with that of the release-1.2 layout it starts from, and
+so are its clock figures, because its clock tree is that of release 1.2. Each check is a make target
 that ends with a non-zero exit and a line starting with ``fail``, ``ERROR`` or
 ``Error`` when its bar is not met. A check that cannot run fails in the same
 way, whether a file is missing, a tool stops or a report line cannot be read.
@@ -40,18 +41,26 @@ Target                    Script                                  Reads
                                                                   (``WIRING_LAYOUT``) and
                                                                   ``build/r1.3/eco/touched_nets.txt``
                                                                   (``WIRING_TOUCHED``)
+``check-clocks-compare``  ``flow/compare_clocks.py``             the clock check's reports in ``build/checks``
+                                                                  and ``build/checks/r1.2``
+                                                                  (``CLOCK_BASE_CHECKS``)
 ``sram-read-sim``         ``tests/sram_read_model.v``             ``build/flow/final.v`` (``SRAM_READ_NETLIST``)
-                          and ``tb/trk_tb.sv``                    and ``build/flow/5_route.odb`` (``SDF_LAYOUT``)
+                          and ``tb/trk_tb.sv``                    and ``build/flow/5_route.odb`` (``SDF_LAYOUT``);
+                          (``SRAM_READ_BENCH``)                   the bench sources of ``SRAM_READ_BENCH``
 ``own-checks``                                                    the checks above and their bad inputs
 ``exception-endpoints``   ``flow/exception_endpoints.tcl``        ``build/flow/final.def`` (``EXCEPTION_LAYOUT``),
                           and ``flow/exception_endpoints.py``     the modes of ``signoff/trk_top.toml``
                                                                   (``EXCEPTION_CONFIG``) and ``runs/signoff.csv``
-``exception-table``       the same                                ``build/r1.0/flow/final.def`` and
-                                                                  ``build/eco/final.def``
+``exception-table``       the same                                ``build/r1.0/flow/final.def``,
+                                                                  ``build/eco/final.def``,
+                                                                  ``build/flow/final.def`` and
+                                                                  ``build/r1.3/eco/final.def``
 ``report-timing``         ``flow/report_timing_groups.tcl``       ``build/signoff/trk_top`` (``TIMING_RUN``)
                           and ``flow/timing_groups.py``
 ``check-transition``      ``flow/check_transition.tcl``           ``build/signoff/trk_top`` (``TRANSITION_RUN``)
                           and ``flow/transition_check.py``
+``report-patched-paths``  ``flow/patched_paths.tcl``             ``build/signoff/trk_top`` (``PATCHED_RUN``) and
+                                                                  ``build/r1.3/eco/patch.tcl``
 ``mutant-asserts``        ``tests/trk_invariants.sv``             the RTL of ``design.json`` and the bench runs
                           and ``tb/trk_tb.sv``                    that it lists
 ``count-ceiling``         ``tests/trk_count_preset.sv``           the RTL of ``design.json`` and bench test
@@ -272,6 +281,28 @@ With those three nets listed, the copy passed. It failed with ``fail
 held_layers _0001_`` when that net also gained an ``M3M4_PR`` via, and with
 ``fail wiring _0005_: not touched, but routing differs`` when a met2 wire of
 ``_0005_`` was moved by one track.
+
+Clocks and patched paths of the metal-only ECO
+----------------------------------------------
+
+The ECO of release 1.3 keeps the clock tree of release 1.2, so its clock
+figures may move only by what the new wires add to the extraction of nearby
+clock nets. ``make check-clocks-compare`` reads the clock check's reports of
+the ECO layout (``build/checks/clocks``) and of release 1.2
+(``build/checks/r1.2/clocks``, written by ``make check-clocks
+CHECKS_BUILD=build/checks/r1.2``) and holds every figure of the table by
+corner and aging, and the macro arrival, register arrival and margin of every
+SRAM read register, to within ``CLOCK_NOISE`` (0.002 ns, twice the 1 ps to
+which the reports round). Each read register must keep its common point. The
+check fails when both reports are of the same layout or when a row is missing
+or unread. On the release-1.3 layout no register figure moved, and the mean
+arrivals at ss and tt, aged, rose by 0.001 ns.
+
+``make report-patched-paths`` names the worst setup and hold path into each
+register input that the patch connects to a new net, in every session of a
+sign-off run, with the session's own parasitics. It is a report, since
+sign-off's slack check judges the same paths, and it fails only when a
+session or an input is missing or untimed.
 
 Register rules of the surviving mutants
 ---------------------------------------
@@ -565,6 +596,10 @@ Target                     Bad input                                   Change
                                                                        first signal net that is not touched moved
                                                                        by one met1 track (0.34 um) in a copy of the
                                                                        ECO's DEF
+``check-clocks-``          ``tests/cases/clocks_moved_margin.awk``     the register arrival of
+``compare-fault``                                                      ``u_lookup.u_table_low.read_data1[0]`` at ff
+                                                                       aged 10 ps later in a copy of the ECO's
+                                                                       clock report, which must be named
 ``sram-read-sim-fault``    ``tests/cases/late_read_register.sdf.sed``  the clock wire of
                                                                        ``gen_bank[6].u_bank.u_sram.read_data1[0]``
                                                                        set to 1.0 ns in a copy of the SDF at ss

@@ -38,3 +38,4 @@ signoff_release_1_2,6a40fbc,signoff,0.994,0.000,0.094,0,0,283327
 route_feed_segments,0324306,route,0.846,0.000,0.099,0,0,283877
 release_1_2_record,e3f86fd,signoff,1.073,0.000,0.095,0,0,283877
 release_1_2,d40dfde,signoff,1.073,0.000,0.095,0,0,283877
+metal_eco_1_3,84ba400,eco,0.846,0.000,0.099,0,0,283877
