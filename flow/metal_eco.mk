@@ -68,8 +68,12 @@ $(METAL_ECO_BUILD)/5_route.odb $(METAL_ECO_BUILD)/final.v &: $(METAL_ECO_BUILD)/
 $(METAL_ECO_BUILD)/scan_chains.txt: $(BUILD)/flow/scan_chains.txt
 	cp $< $@
 
+# the routed DEF under the full flow's name, which the trunk check's bad input copies
+$(METAL_ECO_BUILD)/5_route.def: $(METAL_ECO_BUILD)/final.def
+	cp $< $@
+
 metal-eco-views: $(METAL_ECO_BUILD)/final.def $(METAL_ECO_BUILD)/5_route.odb $(METAL_ECO_BUILD)/final.v \
-	$(METAL_ECO_BUILD)/scan_chains.txt
+	$(METAL_ECO_BUILD)/scan_chains.txt $(METAL_ECO_BUILD)/5_route.def
 	$(MAKE) FLOW_BUILD=$(METAL_ECO_BUILD) $(METAL_ECO_BUILD)/final.gds $(METAL_ECO_BUILD)/routed.png $(METAL_ECO_BUILD)/patched_nets.png
 
 # the ECO on the rebuilt release 1.2 and the fresh synthesis of release 1.3

@@ -4,29 +4,29 @@ Honeybee-TRK (`trk_top`) is the drift-chamber positron track trigger of a muon-d
 
 The block is one flat level on sky130 (`sky130_fd_sc_hd` and ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros) for 80 MHz at ss, 1.60 V, 100 C with a 6% end-of-life derate on top of 5% OCV. It takes one hit every four cycles, and the 512-cycle scan of one event overlaps the fill of the next.
 
-![Routed trk_top of release 1.2: eight bank SRAMs in two columns of four, the two table SRAMs at the west, the peak finder and fit in the central spine](runs/routed_release_1_2.png)
+![Routed trk_top of release 1.3: eight bank SRAMs in two columns of four, the two table SRAMs at the west, the peak finder and fit in the central spine](runs/routed_release_1_3.png)
 
-Routed layout of release 1.2, from run `release_1_2` (commit d40dfde). Its `core_clk` tree, by level, is in [runs/clock_tree_release_1_2.png](runs/clock_tree_release_1_2.png).
+Routed layout of release 1.3, from run `release_1_3` (the release commit). Its patched nets, beside the bank56 spare cluster, are in [runs/patched_nets_release_1_3.png](runs/patched_nets_release_1_3.png), and the `core_clk` tree of release 1.2, which it keeps, in [runs/clock_tree_release_1_2.png](runs/clock_tree_release_1_2.png).
 
 The specification, interface, integration notes, constraints, floorplan, clock tree, ECO, own checks and review table are in [doc/](doc/index.rst). The tools that run each step, their versions and their commands are in [tools/](tools/README.rst).
 
 ## Release
 
-**Release 1.2** (commit d40dfde, run record [release_1_2](runs/release_1_2.rst)) is the release of `trk_top` to chip integration. It is a new layout of the release-1.1 RTL in the footprint of release 1.1, with a rebuilt `core_clk` distribution that meets the insertion cap of 3.5 ns at ss, 1.60 V, 100 C, aged (2.699 to 3.211 ns, skew 0.512 ns), which releases 1.0 and 1.1 missed, and no clock pin over 0.5 ns of transition at any corner. From clean checkouts of d40dfde, `make signoff` and `signoff run signoff/trk_top.toml --release` give `SIGNOFF PASS`, and `make signoff-lineage` signs releases 1.0 (commit 8e0154d) and 1.1 (commit 8bcefd3) off under their own configurations, both rebuilt with their final DEFs identical.
+**Release 1.3** (run record [release_1_3](runs/release_1_3.rst)) is the release of `trk_top` to chip integration. It changes the candidate's quality field from the count of the peak cell divided by 16 to the count divided by 4, held at 7. With 16 trigger wires to a sector, a track's peak cell collects about one update per wire crossed, so almost every peak held fewer than 16 and left the block with quality 0, and the decision logic could not rank candidates. The change is a metal-only ECO on the routed database of release 1.2, whose base layers the parent has placed: six spare cells of the bank56 cluster carry the new logic, and no cell is added, removed, moved, resized or turned. From clean checkouts of the release commit, `make signoff` and `signoff run signoff/trk_top.toml --release` give `SIGNOFF PASS`, and `make signoff-lineage` signs releases 1.0 (commit 8e0154d), 1.1 (commit 8bcefd3) and 1.2 (commit d40dfde) off under their own configurations, each rebuilt with its final DEF identical.
 
-### Release 1.2 against release 1.1
+### Release 1.3 against release 1.2
 
-- **Clock tree.** Lines of `clkinv_16` on the double-width trunk run from the hub in the spine channel east, north, south and along the channels between the macro rows, and a west line leaves the feed at its turn. The feed crosses the die in two met5 segments of 895 um and ends at the line drivers. The feed and line segments are sized from sign-off's extraction for 0.45 ns at their far pins (0.40 pF of wire and inputs), and measure at most 0.401 ns. Every load joins its nearest line through one branch cell; gates are moved to their registers and cloned at 40, and each SRAM port's read registers and macro pin hang on one root. The balance works below a ceiling and starts again on the extracted wiring (clock tree reference, Release 1.2 tree; run records [cts_release_1_2](runs/cts_release_1_2.rst) and [route_feed_segments](runs/route_feed_segments.rst)).
-- **Layout.** A full layout from synthesis to GDS in the footprint of release 1.1: its core size, and its pins placed again from `release/1.1/pins.tcl`, which `flow/footprint.py` writes from the rebuilt release-1.1 DEF. Macro columns and orientations are unchanged. The seven `core_clk` scan chains hold 739 or 740 flops (796 in chain 0 of release 1.1). Eleven spare clusters of the release-1.1 mix are designed into the flow (ECO reference, Spares in the full flow).
-- **Checks.** `make check-transition` judges every pin of every session of a sign-off run, clock-network pins against 0.5 ns, which sign-off's electrical check does not apply to a propagated tree; the route stage measures clock transition the same way (`make route-transition`). `make check-clocks` takes the SRAM read margin with the macro pin early and the register late, with credit only for the shared clock path. The endpoints under each exception are counted by exception in each mode. Equivalence is proved register by register, with the gate clones taken as copies of their gates (tools).
-- **Hand-off.** The shipped SDC names a reference register for each corner and aging, and the read-back compares its budgets with the real constraints at every corner, aging and mode. The Liberty views' clock-tree arcs are compared with the block. The integration notes' tables are written from the release layout (integration notes).
-- **Lineage.** `FLOW_RELEASE=1.0` keeps the flow of releases 1.0 and 1.1, and every change for release 1.2 is made under `FLOW_RELEASE=1.2` or a setting that is empty for 1.0. The RTL and the testbench are those of release 1.1.
+- **Function.** `fitted_quality` in `trk_fit` takes 7 when bit 6 or 5 of the peak count is set, and bits 4 to 2 otherwise (specification, Candidate word). The tree keeps the sources of release 1.2; the RTL, model and testbench of release 1.3 are `eco/sources.patch`, applied to a copy in `build/r1.3/src` and checked against `eco/sources.md5`. The model self-test adds peaks of 3, 4, 27, 28, 32, 40 and 64, the bench an event whose peak holds exactly 40, and two sign-off faults narrow and drop the hold.
+- **Patch.** `flow/metal_eco_patch.py` finds the changed register inputs by simulating the release-1.2 and release-1.3 syntheses on the same random register values (the three `fitted_quality` data inputs), takes each one's truth table from its cone in the fresh synthesis, and maps it onto free spares of the nearest cluster with its tie cell for a constant (ECO reference, Metal-only ECO of release 1.3). Bank56 is nearest (152 um; fit 358 um) and takes all six cells: two `nor2_2`, two `nand2_2`, an `a21oi_2` and the `mux2_2` with one input on the tie cell's high output.
+- **Masks.** New wiring lies on met1 to met3 with mcon, via and via2: 15 nets, 1,613 um. The base layers and via3, met4, via4 and met5 are those of release 1.2, so the trunk, the power grid and every top-layer wire are unchanged. The 15 nets were routed in a session where every other net was held as special wiring, and only their wiring was spliced into the patched DEF. No antenna violation needed mending.
+- **Checks.** `make check-wiring` finds exactly the 15 touched nets changed and nothing on via3 to met5; sign-off's `[frozen]` check gives 0 cells added, removed, resized or moved and 15 nets rerouted. `make check-clocks-compare` finds no read-register figure moved and the mean arrivals at ss and tt, aged, 0.001 ns later. The transition check reads its limits from the grade step's files. The spare table leaves out the spares in use.
+- **Lineage.** `make base-1.2-check` rebuilds release 1.2 and compares its final DEF with `release/1.2/final.def.md5` (`638bfbe8…`) before the ECO, which runs in `build/r1.3/eco`. Release 1.2 is signed off under `signoff/trk_top_1_2.toml`.
 
-### Releases 1.0 and 1.1, rebuilt
+### Releases 1.0, 1.1 and 1.2, rebuilt
 
-`make base-1.0-check` patches a copy of the sources back to release 1.0 (`release/1.0/sources.patch`, checked against `release/1.0/sources.md5`), runs the full flow with `FLOW_RELEASE=1.0` in `build/r1.0` and compares the final DEF's MD5 with that of run `signoff_release` (`5942659c…`). `make base-1.1-check` then builds the ECO of release 1.1 on it in `build/eco` and compares its final DEF with `release/1.1/final.def.md5` (`b570a31b…`). `make signoff` runs both. `make signoff-lineage` signs releases 1.0 and 1.1 off under `signoff/trk_top_1_0.toml` and `signoff/trk_top_1_1.toml`, and runs the transition check on each.
+`make base-1.0-check` patches a copy of the sources back to release 1.0 (`release/1.0/sources.patch`, checked against `release/1.0/sources.md5`), runs the full flow with `FLOW_RELEASE=1.0` in `build/r1.0` and compares the final DEF's MD5 with that of run `signoff_release` (`5942659c…`). `make base-1.1-check` then builds the ECO of release 1.1 on it in `build/eco` and compares its final DEF with `release/1.1/final.def.md5` (`b570a31b…`). `make base-1.2-check` runs the full flow of release 1.2 on the tree's sources in `build/flow` and compares its final DEF with `release/1.2/final.def.md5` (`638bfbe8…`). `make signoff` runs all three. `make signoff-lineage` signs releases 1.0, 1.1 and 1.2 off under `signoff/trk_top_1_0.toml`, `signoff/trk_top_1_1.toml` and `signoff/trk_top_1_2.toml`, and runs the transition check on each.
 
-The `[frozen]` table of release 1.2 keeps the ports, pins, pin order and outline of the rebuilt release-1.1 final DEF.
+The `[frozen]` table of release 1.2 keeps the ports, pins, pin order and outline of the rebuilt release-1.1 final DEF, and that of release 1.3 the base layers, ports, pins, pin order, outline, clock tree and via3 to met5 of the rebuilt release-1.2 final DEF.
 
 ### Targets and results of release 1.2
 
