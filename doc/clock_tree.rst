@@ -286,6 +286,10 @@ Release 1.2 tree
 Release 1.2 is a new layout of the release-1.1 RTL whose ``core_clk``
 distribution is rebuilt for the insertion cap, by ``flow/cts_regions.tcl``
 under ``FLOW_RELEASE=1.2``. Releases 1.0 and 1.1 keep the tree above.
+Release 1.3, a metal-only ECO of release 1.2, keeps this tree cell for cell
+and wire for wire. Its new wires moved no read-register figure of the clock
+check, and the mean arrivals at ss and tt, aged, by 0.001 ns (``make
+check-clocks-compare``, run ``release_1_3``).
 
 Trunk segments
 ~~~~~~~~~~~~~~

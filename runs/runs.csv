@@ -39,3 +39,5 @@ route_feed_segments,0324306,route,0.846,0.000,0.099,0,0,283877
 release_1_2_record,e3f86fd,signoff,1.073,0.000,0.095,0,0,283877
 release_1_2,d40dfde,signoff,1.073,0.000,0.095,0,0,283877
 metal_eco_1_3,84ba400,eco,0.846,0.000,0.099,0,0,283877
+release_1_3_record,6edfd51,signoff,1.073,0.000,0.095,0,0,283877
+release_1_3,4bce5b7,signoff,1.073,0.000,0.095,0,0,283877

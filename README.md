@@ -6,13 +6,13 @@ The block is one flat level on sky130 (`sky130_fd_sc_hd` and ten `sky130_sram_2k
 
 ![Routed trk_top of release 1.3: eight bank SRAMs in two columns of four, the two table SRAMs at the west, the peak finder and fit in the central spine](runs/routed_release_1_3.png)
 
-Routed layout of release 1.3, from run `release_1_3` (the release commit). Its patched nets, beside the bank56 spare cluster, are in [runs/patched_nets_release_1_3.png](runs/patched_nets_release_1_3.png), and the `core_clk` tree of release 1.2, which it keeps, in [runs/clock_tree_release_1_2.png](runs/clock_tree_release_1_2.png).
+Routed layout of release 1.3, from run `release_1_3` (commit 4bce5b7). Its patched nets, beside the bank56 spare cluster, are in [runs/patched_nets_release_1_3.png](runs/patched_nets_release_1_3.png), and the `core_clk` tree of release 1.2, which it keeps, in [runs/clock_tree_release_1_2.png](runs/clock_tree_release_1_2.png).
 
 The specification, interface, integration notes, constraints, floorplan, clock tree, ECO, own checks and review table are in [doc/](doc/index.rst). The tools that run each step, their versions and their commands are in [tools/](tools/README.rst).
 
 ## Release
 
-**Release 1.3** (run record [release_1_3](runs/release_1_3.rst)) is the release of `trk_top` to chip integration. It changes the candidate's quality field from the count of the peak cell divided by 16 to the count divided by 4, held at 7. With 16 trigger wires to a sector, a track's peak cell collects about one update per wire crossed, so almost every peak held fewer than 16 and left the block with quality 0, and the decision logic could not rank candidates. The change is a metal-only ECO on the routed database of release 1.2, whose base layers the parent has placed: six spare cells of the bank56 cluster carry the new logic, and no cell is added, removed, moved, resized or turned. From clean checkouts of the release commit, `make signoff` and `signoff run signoff/trk_top.toml --release` give `SIGNOFF PASS`, and `make signoff-lineage` signs releases 1.0 (commit 8e0154d), 1.1 (commit 8bcefd3) and 1.2 (commit d40dfde) off under their own configurations, each rebuilt with its final DEF identical.
+**Release 1.3** (commit 4bce5b7, run record [release_1_3](runs/release_1_3.rst)) is the release of `trk_top` to chip integration. It changes the candidate's quality field from the count of the peak cell divided by 16 to the count divided by 4, held at 7. With 16 trigger wires to a sector, a track's peak cell collects about one update per wire crossed, so almost every peak held fewer than 16 and left the block with quality 0, and the decision logic could not rank candidates. The change is a metal-only ECO on the routed database of release 1.2, whose base layers the parent has placed: six spare cells of the bank56 cluster carry the new logic, and no cell is added, removed, moved, resized or turned. From clean checkouts of 4bce5b7, `make signoff` and `signoff run signoff/trk_top.toml --release` give `SIGNOFF PASS`, and `make signoff-lineage` signs releases 1.0 (commit 8e0154d), 1.1 (commit 8bcefd3) and 1.2 (commit d40dfde) off under their own configurations, each rebuilt with its final DEF identical.
 
 ### Release 1.3 against release 1.2
 
@@ -28,60 +28,65 @@ The specification, interface, integration notes, constraints, floorplan, clock t
 
 The `[frozen]` table of release 1.2 keeps the ports, pins, pin order and outline of the rebuilt release-1.1 final DEF, and that of release 1.3 the base layers, ports, pins, pin order, outline, clock tree and via3 to met5 of the rebuilt release-1.2 final DEF.
 
-### Targets and results of release 1.2
+### Targets and results of release 1.3
 
-All figures are of run `release_1_2` (`make signoff` from a clean checkout of d40dfde) unless the row names another. Those of release 1.1 are in its run record.
+All figures are of run `release_1_3` (`make signoff` from a clean checkout of 4bce5b7) unless the row names another. Those of releases 1.1 and 1.2 are in their run records.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Testbench on the RTL (12 runs) | all pass | 12 of 12 pass | `release_1_2`, d40dfde |
-| Testbench on the synthesized and final netlists | all pass from random starts | 24 of 24 pass | `release_1_2`, d40dfde |
-| Line and branch coverage | 90% | 99.7% of lines, 99.3% of branches | `release_1_2`, d40dfde |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20, one more proved equivalent); survivors caught by the invariant assertions and the count-ceiling runs but 109, argued | `release_1_2`, d40dfde |
-| Sustained rate | at most 4.0 cycles per hit | 4.0 | bench run `workload+mask_workload`, `release_1_2`, d40dfde |
-| Latency, last hit transferred to first candidate | at most 560 cycles | 543 | bench run `workload+mask_workload`, `release_1_2`, d40dfde |
-| Cells (synthesized) | locked `cells` = 68,000; the synthesized netlist at most 1.5 x 68,000 = 102,000 | 15,487 and 10 SRAMs, COLUMNS = 8 | `release_1_2`, d40dfde |
-| Final netlist equal to the RTL | proved | equivalent, register by register with the gate clones as copies (`make equivalence`); equiv and rtl pass | `release_1_2`, d40dfde |
-| Footprint of release 1.1 | die, core, ports, pins, pin order kept | kept (`make check-footprint`; sign-off's frozen check against the rebuilt release-1.1 DEF) | `release_1_2`, d40dfde |
-| Releases 1.0 and 1.1 rebuilt from this repository | final DEFs identical | identical MD5 for both | `release_1_2`, d40dfde |
-| Setup slack, every mode and corner, fresh and aged | not negative | +1.073 ns worst (func_aged at ss); by path group in [runs/timing_func_aged.rst](runs/timing_func_aged.rst) | `release_1_2`, d40dfde |
-| Hold slack, every mode and corner, fresh and aged | not negative | +0.095 ns worst | `release_1_2`, d40dfde |
-| Clock insertion at ss, aged | 3.5 ns | 2.699 to 3.211 ns over 5,198 clock pins | `make check-clocks`, `release_1_2`, d40dfde |
-| Clock skew at ss, aged | 0.6 ns (aim 0.55 ns) | 0.512 ns (0.482 ns fresh; at most 0.284 ns at tt and ff) | `make check-clocks`, `release_1_2`, d40dfde |
-| SRAM read registers | macro pin early against register late, with credit for the shared path, by the register's hold time and the hold uncertainty (aim +0.03 ns) | +0.010 ns least margin (ff, aged), positive at every corner and aging; the aim is missed | `make check-clocks`, `release_1_2`, d40dfde |
-| SRAM read registers on the routed netlist, read data unknown from the clock edge | bench passes at ss and ff | passes at both | `make sram-read-sim`, `release_1_2`, d40dfde |
-| Trunk: every `clk_trunk_*` wire on met4 or met5 at double width | every wire | 0 of 155 wires off | `make check-trunk`, `release_1_2`, d40dfde |
-| Trunk: no other net above met4 | none | 0 of 24,649 routed nets | `make check-layers`, `release_1_2`, d40dfde |
-| Transition, clock pins, every mode, fresh and aged | 0.5 ns | ss 0.419 ns, tt 0.281 ns, ff 0.205 ns, all at `clkbuf_1_0__f_ring_clk/A`; worst trunk pin 0.401 ns at ss (7,830 clock pins judged) | `make check-transition`, `release_1_2`, d40dfde |
-| Transition, other pins | 0.75 ns, or the pin's tighter Liberty limit | ss 0.626 ns, tt 0.372 ns, ff 0.268 ns; SRAM address pins 0.088 ns at ss against their 0.1 ns | `make check-transition`, `release_1_2`, d40dfde |
-| Transition of releases 1.0 and 1.1 | as above | pass: worst clock pin 0.450 ns at ss in both; other pins 0.626 ns (1.0) and 0.700 ns (1.1) | `make check-transition` in `make signoff-lineage`, `release_1_2`, d40dfde |
-| Clock-domain crossings | every one listed and of its scheme | 8 of 8 items pass | `release_1_2`, d40dfde |
-| Static IR drop per rail | 3% | 0.59% (10.7 mV at tt, 1.80 V), an estimate | `release_1_2`, d40dfde |
-| DRC, LVS, antennas | clean | DRC 0 markers, LVS clean, no antenna violation | `release_1_2`, d40dfde |
-| Scan shift through every chain | all 8 chains | passes on the final netlist; seven chains of 739 or 740 flops and one of 102 | `make scan-sim`, `release_1_2`, d40dfde |
-| Die area | at most 7,000,000 um2 | 6,967,084 um2 (3225.98 x 2159.68 um), the footprint of release 1.1 | `release_1_2`, d40dfde |
-| Hand-off views | every view built and read back, standing alone | 21 files, read back; shipped budgets equal to the real ones at every corner, aging and mode; timing views within their limits of the block | `make handoff`, `release_1_2`, d40dfde |
-| Exception endpoints | traced by exception, equal to sign-off's count | 1,544 (1,160 in release 1.0, 1,548 in 1.1), every line equal | `make exception-endpoints`, `release_1_2`, d40dfde |
-| CI | passes with an empty HOME | 37 of 37 steps in 15.6 minutes | `.ci/run`, e3f86fd |
+| Testbench on the RTL (12 runs) | all pass | 12 of 12 pass on the release-1.3 copy, and 12 of 12 on the release-1.2 sources (CI) | `release_1_3`, 4bce5b7 |
+| Testbench on the synthesized and final netlists | all pass from random starts | 24 of 24 pass | `release_1_3`, 4bce5b7 |
+| Line and branch coverage | 90% | 100% of lines, 99.6% of branches (release 1.2: 99.7% and 99.3%) | `release_1_3`, 4bce5b7 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30); 85% (17 of 20, one more proved equivalent). The control draw takes the `scan_start` mutant, which only the invariant assertions catch, in some runs and not in others, on the sources of both releases (17 or 18 of 20); no mutant of the hold is drawn, and the faults `quality_hold_bit_6` and `quality_hold_dropped` stand in for it | `release_1_3`, 4bce5b7 |
+| Quality rule, model self-test and bench | counts 3, 4, 27, 28, 32, 40, 64 and 127 give 0, 1, 6, 7, 7, 7, 7, 7; a peak of exactly 40 in the bench | pass; both hold faults caught in `many_peaks+mask_single` | `release_1_3`, 4bce5b7 |
+| Sustained rate | at most 4.0 cycles per hit | 4.0 | bench run `workload+mask_workload`, `release_1_3`, 4bce5b7 |
+| Latency, last hit transferred to first candidate | at most 560 cycles | 543 | bench run `workload+mask_workload`, `release_1_3`, 4bce5b7 |
+| Cells (synthesized) | locked `cells` = 68,000; the synthesized netlist at most 1.5 x 68,000 = 102,000 | 15,296 and 10 SRAMs in the release-1.3 synthesis, COLUMNS = 8; the layout keeps the 15,487 of release 1.2 | `release_1_3`, 4bce5b7 |
+| Final netlist equal to the RTL | proved | the ECO's final netlist proved equal to the release-1.3 RTL register by register (`make equivalence-1.3`); equiv against the fresh synthesis and rtl pass | `release_1_3`, 4bce5b7 |
+| Metal-only change | no cell added, removed, moved or resized; base layers, via3 to met5, ports, pins, outline and clock tree kept | `[frozen]`: cells added, removed, resized and moved 0, nets rerouted 15, equal to the 15 nets the patch touched; every kept item and layer 0 changes | `release_1_3`, 4bce5b7 |
+| Wiring of untouched nets | equal to release 1.2 | 24,962 nets compared, exactly the 15 touched ones changed, nothing on via3 to met5 (`make check-wiring`) | `release_1_3`, 4bce5b7 |
+| Releases 1.0, 1.1 and 1.2 rebuilt from this repository | final DEFs identical | identical MD5 for all three | `release_1_3`, 4bce5b7 |
+| Setup slack, every mode and corner, fresh and aged | not negative | +1.073 ns worst (func_aged at ss), as release 1.2; by path group in [runs/timing_func_aged.rst](runs/timing_func_aged.rst) | `release_1_3`, 4bce5b7 |
+| Hold slack, every mode and corner, fresh and aged | not negative | +0.095 ns worst | `release_1_3`, 4bce5b7 |
+| Patched paths | not negative | least setup slack +9.049 ns, least hold slack +0.398 ns over the three patched inputs in 4 modes at 3 corners (`make report-patched-paths`) | `release_1_3`, 4bce5b7 |
+| Clock insertion at ss, aged | 3.5 ns | 2.699 to 3.211 ns over 5,198 clock pins | `make check-clocks`, `release_1_3`, 4bce5b7 |
+| Clock skew at ss, aged | 0.6 ns (aim 0.55 ns) | 0.512 ns (0.482 ns fresh; at most 0.284 ns at tt and ff) | `make check-clocks`, `release_1_3`, 4bce5b7 |
+| Clock figures against release 1.2 | within 0.002 ns | no read-register figure moved; mean arrivals at ss and tt, aged, +0.001 ns (`make check-clocks-compare`) | `release_1_3`, 4bce5b7 |
+| SRAM read registers | macro pin early against register late, with credit for the shared path, by the register's hold time and the hold uncertainty (aim +0.03 ns) | +0.010 ns least margin (ff, aged), positive at every corner and aging; the aim is missed | `make check-clocks`, `release_1_3`, 4bce5b7 |
+| SRAM read registers on the routed netlist, read data unknown from the clock edge | bench passes at ss and ff | passes at both, with the release-1.3 bench | `make sram-read-sim`, `release_1_3`, 4bce5b7 |
+| Trunk: every `clk_trunk_*` wire on met4 or met5 at double width | every wire | 0 of 155 wires off | `make check-trunk`, `release_1_3`, 4bce5b7 |
+| Trunk: no other net above met4 | none | 0 of 24,656 routed nets | `make check-layers`, `release_1_3`, 4bce5b7 |
+| Transition, clock pins, every mode, fresh and aged | 0.5 ns, read from the grade step | ss 0.419 ns, tt 0.281 ns, ff 0.205 ns, all at `clkbuf_1_0__f_ring_clk/A` (7,830 clock pins judged) | `make check-transition`, `release_1_3`, 4bce5b7 |
+| Transition, other pins | 0.75 ns, read from the grade step, or the pin's tighter Liberty limit | ss 0.626 ns, tt 0.372 ns, ff 0.268 ns | `make check-transition`, `release_1_3`, 4bce5b7 |
+| Transition of releases 1.0, 1.1 and 1.2 | as above | pass: worst clock pin 0.450 ns at ss (1.0, 1.1) and 0.419 ns (1.2); other pins 0.626 ns (1.0), 0.700 ns (1.1) and 0.626 ns (1.2) | `make check-transition` in `make signoff-lineage`, `release_1_3`, 4bce5b7 |
+| Clock-domain crossings | every one listed and of its scheme | 8 of 8 items pass | `release_1_3`, 4bce5b7 |
+| Static IR drop per rail | 3% | 0.59% (10.7 mV at tt, 1.80 V), an estimate | `release_1_3`, 4bce5b7 |
+| DRC, LVS, antennas | clean | DRC 0 markers, LVS clean, no antenna violation | `release_1_3`, 4bce5b7 |
+| Scan shift through every chain | all 8 chains | passes on the final netlist; seven chains of 739 or 740 flops and one of 102 | `make scan-sim`, `release_1_3`, 4bce5b7 |
+| Die area | at most 7,000,000 um2 | 6,967,084 um2 (3225.98 x 2159.68 um), the footprint of release 1.1 | `release_1_3`, 4bce5b7 |
+| Hand-off views | every view built and read back, standing alone | 21 files, read back; shipped budgets equal to the real ones at every corner, aging and mode; timing views within their limits of the block | `make handoff`, `release_1_3`, 4bce5b7 |
+| Exception endpoints | traced by exception, equal to sign-off's count | 1,544 (1,160 in release 1.0, 1,548 in 1.1, 1,544 in 1.2), every line equal | `make exception-endpoints`, `release_1_3`, 4bce5b7 |
+| CI | passes with an empty HOME, aim 20 minutes | 35 of 35 steps in 19.6 minutes | `.ci/run`, c124480 |
 
 ## Status
 
-**Release 1.2 is declared at d40dfde.** From a clean checkout of it, `make signoff` gives `SIGNOFF PASS` with 31 checks, and its own steps pass but one, the listed miss below. `signoff run signoff/trk_top.toml --release` gives `SIGNOFF PASS` with the record compared, and `make signoff-lineage` gives `SIGNOFF PASS` for releases 1.0 and 1.1 with their transition checks passing. CI passed 37 of 37 steps on e3f86fd, which differs from d40dfde in the record and two documents.
+**Release 1.3 is declared at 4bce5b7.** From a clean checkout of it, `make signoff` gives `SIGNOFF PASS` with 31 checks and the record compared (the lock, which lies beside the working checkout, is compared there: `LOCK PASS`), and its own steps pass but one, the listed miss below (49 of 50). `signoff run signoff/trk_top.toml --release` gives `SIGNOFF PASS`, and `make signoff-lineage` gives `SIGNOFF PASS` for releases 1.0, 1.1 and 1.2 with their transition checks passing. CI passed 35 of 35 steps on c124480, which differs from 4bce5b7 in the record, the pending list, the README, the pictures and the ECO's copy of its routed DEF under the name that the trunk check's bad input reads.
 
 Open (listed in [signoff/pending](signoff/pending)):
 
-- **Clock transition in sign-off.** Sign-off's electrical check holds clock pins of a propagated tree to the 0.75 ns data limit and does not judge the SDC's 0.5 ns clock-path limit. `make check-transition` stands in, with 0.419 ns at ss as its worst clock pin.
-- **Equivalence bad input on the final netlist.** The paired job that proves the final netlist ends every difference planted in it without an answer, because it pairs registers only through a proof and the 183 gate clones have no partner. `make equivalence-fault` fails on it and stays in `make signoff` as a listed miss; the search with free registers (`make equivalence-fault-free`) finds the same difference in the final netlist (tools).
-- **Mutant 109** reloads the row tag on every row and changes no state in any run, because the tag it reloads is the one already held. An assertion of that premise (`row_tag_held`) holds on every row of the 12 bench runs and fails on a release moved four reads early, but its equivalence proof ended without an answer, so it is argued, not proved. Mutants 2, 6, 100 and 105 change no port and are caught by the invariant assertions (`make mutant-asserts`), and mutant 14 by the own runs from presets (`make count-ceiling`).
+- **Clock transition in sign-off.** Sign-off's electrical check holds clock pins of a propagated tree to the 0.75 ns data limit and does not judge the SDC's 0.5 ns clock-path limit; tried again on sign-off 1.6d with release 1.3, unchanged. `make check-transition` stands in, with 0.419 ns at ss as its worst clock pin.
+- **Equivalence bad input on the final netlist.** The paired job that proves the final netlist ends every difference planted in it without an answer, because it pairs registers only through a proof and the 183 gate clones have no partner; tried again on the release-1.3 final netlist, unchanged. `make equivalence-1.3-fault` fails on it and stays in `make signoff` as a listed miss; the search with free registers (`make equivalence-1.3-fault-free`) finds the same difference in the final netlist (tools).
+- **Mutant 109** (110 in the current draw) reloads the row tag on every row and changes no state in any run, because the tag it reloads is the one already held. An assertion of that premise (`row_tag_held`) holds on every row of the 12 bench runs and fails on a release moved four reads early, but its equivalence proof ended without an answer, so it is argued, not proved. Mutants 2, 6, 100 and 105 (106 in the current draw) change no port and are caught by the invariant assertions (`make mutant-asserts`), and mutant 14 by the own runs from presets (`make count-ceiling`).
 
-Weaknesses of release 1.2:
+Weaknesses of release 1.3:
 
-- The least SRAM read margin is +0.010 ns at ff, aged, against an aim of +0.03 ns. Each unit's macro pin trails its read registers about 3.7 times as far at ss as at ff, and the pin aim that reached the margin took the skew to 0.632 ns (run record [route_feed_segments](runs/route_feed_segments.rst)).
-- The feed's second segment drives the three line drivers directly, at 0.401 ns at ss, which leaves 0.1 ns of the clock limit; the SRAM address pins are 12 ps under their 0.1 ns view limit at ss.
-- The trunk route on a routed layout stops after its first pass and leaves the rest to the full route. That cured two runs that ran away around the hub, and was seen on those two only.
-- The clock tree stage ended at 3.28 ns before balance, over the 3.1 ns aimed at; the routed figure came out lower.
-- The balance pads with delay cells that scale from ss to ff unlike the tree, so the shipped SDC needs a reference register for each corner and aging, and the parent must set `PROCESS` at tt and ff.
-- The transition check's limits are constants of the make file, not read from the grade step, and its count of clock pins only catches a gross loss of the clock network.
+- Sign-off's control draw of mutants takes the `scan_start` mutant in some runs and not in others, on the release-1.2 sources as on the release-1.3 copy, so its figure is 17 or 18 of 20 (18 in run `release_1_2`, 17 in run `release_1_3`). No mutant of the new hold is drawn; two sign-off faults stand in for one.
+- The patch derivation handles cones of at most three leaves and trees of at most four spare cells, and maps each changed input apart, sharing only equal inner functions. It was run on this one change only.
+- Bank56 was taken as the nearest cluster by its distance from the changed registers and their sources (152 um), not the fit cluster that the plan named (358 um).
+- The metal-only checks compare wiring as the DEF writes it. A change that the writer would express the same way, such as a rewritten via definition, is caught only by the comparison of the `VIAS` section.
+- The least SRAM read margin is +0.010 ns at ff, aged, against an aim of +0.03 ns, as in release 1.2 (run record [route_feed_segments](runs/route_feed_segments.rst)).
+- The feed's second segment reaches 0.401 ns at ss, and the SRAM address pins are 12 ps under their 0.1 ns view limit at ss, as in release 1.2.
+- The count-ceiling runs and the invariant assertions run on the release-1.2 sources, whose counters and control logic release 1.3 does not change.
 
 Latency is counted from the transfer of the last hit, as design review finding R4 settles: events shorter than 129 hits cannot have both one hit every four cycles and 560 cycles from the first offer of their last hit, so the block paces them to one `last` every 516 cycles and holds the stream with `hit_ready`, and the receiver absorbs the back-pressure (integration notes, Limits of the block). Masked hits count for this pacing like any other.
 
