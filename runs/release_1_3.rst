@@ -66,7 +66,7 @@ compare (the lock's folder lies beside the working checkout); in the working
 build ``signoff lock`` gives ``LOCK PASS``, and a whole run there of the same
 layout (commit ``84ba400``) passed ``lock`` with 2 of 2 items::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock beside the clone, so nothing was compared)
    PASS  size         2 of 2 items passed
    PASS  design       14 of 14 items passed
    PASS  structure    6 of 6 items passed
