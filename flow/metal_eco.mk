@@ -9,7 +9,7 @@ export METAL_ECO_TOUCHED = $(METAL_ECO_BUILD)/touched_nets.txt
 export METAL_ECO_LAYERS = met1-met3
 METAL_ECO_COMMON = flow/load.tcl flow/settings.mk flow/backend_settings.mk $(ROUTER_HOOKS)
 
-.PHONY: base-1.2-check signoff-1.2 metal-eco metal-eco-views
+.PHONY: base-1.2-check base-1.3-check signoff-1.2 metal-eco metal-eco-views
 
 # release 1.2 rebuilt, with its final DEF checked
 base-1.2-check:
@@ -80,6 +80,13 @@ metal-eco-views: $(METAL_ECO_BUILD)/final.def $(METAL_ECO_BUILD)/5_route.odb $(M
 metal-eco: base-1.2-check synth-1.3
 	$(MAKE) metal-eco-views
 
+# release 1.3 rebuilt, with its final DEF checked
+RELEASE_1_3_SUM = release/1.3/final.def.md5
+
+base-1.3-check: metal-eco
+	cd $(METAL_ECO_BUILD) && md5sum -c $(abspath $(RELEASE_1_3_SUM)) \
+		|| { echo "the rebuilt release-1.3 DEF differs from that of release 1.3"; exit 1; }
+
 # routed picture, and a close-up of the patched nets
 $(METAL_ECO_BUILD)/routed.png: $(METAL_ECO_BUILD)/final.def flow/routed_picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/routed_picture.tcl > $(METAL_ECO_LOGS)/routed_picture.log 2>&1 \
@@ -114,3 +121,15 @@ report-patched-paths: $(METAL_ECO_BUILD)/patched_pins.txt flow/patched_paths.tcl
 	@awk -F '\t' '{ n[$$4]++; if (!($$4 in worst) || $$5 < worst[$$4]) { worst[$$4] = $$5; at[$$4] = $$1 " " $$2 " " $$3 } } \
 		END { for (kind in worst) printf "patched inputs: worst %s slack %+.3f ns of %d paths (%s)\n", kind, worst[kind], n[kind], at[kind] }' \
 		$(PATCHED_OUT)/patched_paths.tsv
+
+# the checksum must refuse the ECO's DEF with a pin moved
+R13_FAULT_DEF = $(METAL_ECO_BUILD)/fault/pin_moved/final.def
+PIN_MOVED = tests/cases/def_pin_moved.sed
+.PHONY: base-1.3-check-fault
+base-1.3-check-fault: $(METAL_ECO_BUILD)/final.def $(PIN_MOVED)
+	@mkdir -p $(dir $(R13_FAULT_DEF))
+	sed -f $(PIN_MOVED) $< > $(R13_FAULT_DEF)
+	@cmp -s $< $(R13_FAULT_DEF) && { echo "$(PIN_MOVED) changed nothing"; exit 1; } || true
+	@cd $(dir $(R13_FAULT_DEF)) && if md5sum -c $(abspath $(RELEASE_1_3_SUM)) > check.log 2>&1; then \
+		echo "the release-1.3 checksum passed a DEF with a pin moved"; exit 1; fi; \
+		grep -x 'final.def: FAILED' check.log
