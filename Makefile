@@ -8,12 +8,14 @@ ECO_BUILD = $(BUILD)/eco
 R13_BUILD ?= $(BUILD)/r1.3
 METAL_ECO_BUILD = $(R13_BUILD)/eco
 
+include flow/speed_grade.mk
 include tools/tools.mk
 include grade/grade.mk
 include flow/stages.mk
 include flow/backend.mk
+include flow/grade_settings.mk
 include flow/base.mk
-include flow/release_1_3.mk
+include flow/releases.mk
 include flow/eco.mk
 include flow/metal_eco.mk
 include flow/checks.mk

@@ -10,7 +10,9 @@ if {[info exists ::AGING]} { set aging $::AGING }
 if {$aging ni {aged fresh}} { error "AGING is '$aging', not aged or fresh" }
 
 # clocks
-create_clock -name core_clk -period 12.5 [get_ports core_clk]
+# core_period is set once here; a build of another speed grade writes a copy with its own value.
+set core_period 12.5
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.375 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -61,7 +63,7 @@ set_output_delay {*}$ring_edge -min 0.0 [get_ports ring_out]
 # The bound is one period of that clock to the synchronizer flops, with no removal or hold check.
 set_input_delay {*}$core_edge 0.0 [get_ports core_rst_n]
 set_input_delay {*}$ring_edge 0.0 [get_ports ring_rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 12.5
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 50.0
 set_false_path -hold -from [get_ports ring_rst_n]
@@ -71,8 +73,8 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # synchronizers, and the command and read-data registers, which hold still while the handshake that
 # qualifies them passes. One core_clk period bounds every path each way, well inside the two cycles
 # that a synchronizer takes, and no hold is checked between the clocks.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 12.5
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 12.5
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] $core_period
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 

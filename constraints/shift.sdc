@@ -10,7 +10,9 @@ if {[info exists ::AGING]} { set aging $::AGING }
 if {$aging ni {aged fresh}} { error "AGING is '$aging', not aged or fresh" }
 
 # clocks
-# The tester shifts every chain at 20 MHz.
+# The tester shifts every chain at 20 MHz. core_period is the functional period, which bounds the
+# crossings, set once here as in the functional constraints.
+set core_period 12.5
 create_clock -name core_clk -period 50.0 [get_ports core_clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.375 [all_clocks]
@@ -62,7 +64,7 @@ set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[7] ring_out}]
 # crossings between core_clk and ring_clk
 # No chain mixes the clocks, so only the functional handshake crosses, and it keeps the bound of
 # functional mode: one core_clk period each way and no hold check between the asynchronous clocks.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 12.5
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 12.5
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] $core_period
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -1,6 +1,6 @@
 include flow/backend_settings.mk
 
-BACKEND_COMMON = flow/load.tcl flow/stage_common.tcl flow/clock_balance.tcl flow/settings.mk flow/backend_settings.mk $(NPC_PADDING) \
+BACKEND_COMMON = flow/load.tcl flow/stage_common.tcl flow/clock_balance.tcl flow/settings.mk flow/backend_settings.mk $(NPC_PADDING) $(GRADE_SETTINGS) \
 	$(ROUTER_HOOKS)
 STREAM = $(or $(PYTHON_EXE),python3) flow/stream.py
 
@@ -107,7 +107,7 @@ HANDOFF_FILES = trk_top.gds trk_top.lef trk_top.v trk_top_pg.v \
 	$(foreach mode,$(HANDOFF_MODES),trk_top_$(mode).sdc) \
 	$(foreach view,$(HANDOFF_VIEWS),trk_top_$(view).lib) \
 	$(foreach rc,$(HANDOFF_RC),trk_top_$(rc).spef) \
-	$(addprefix grade/,$(HANDOFF_GRADE) $(HANDOFF_GRADE_SCRIPTS) signoff/trk_top.limits.toml kit.md5)
+	$(addprefix grade/,$(HANDOFF_GRADE) $(HANDOFF_GRADE_SCRIPTS) $(LIMITS_FILE) kit.md5)
 HANDOFF_FAULT = tests/cases/handoff_renamed_pin.sed
 HANDOFF_GDS = $(or $(PYTHON_EXE),python3) flow/handoff_gds.py
 
@@ -135,7 +135,7 @@ $(HANDOFF)/trk_top.lef $(HANDOFF)/trk_top_pg.v $(HANDOFF)/trk_top_typical.spef &
 # The copies of the constraints read grade/ beside themselves, and their port
 # budgets name the register that sign-off's at_mean_arrival picks on the
 # routed block, so that they need neither the build folder nor sign-off.
-$(HANDOFF)/trk_top_%.sdc: constraints/%.sdc flow/handoff_sdc.tcl $(FLOW_BUILD)/5_route.odb \
+$(HANDOFF)/trk_top_%.sdc: $(SDC_DIR)/%.sdc flow/handoff_sdc.tcl $(FLOW_BUILD)/5_route.odb \
 		$(addprefix $(HANDOFF)/trk_top_,$(addsuffix .spef,$(HANDOFF_RC))) $(addprefix $(GRADE_DIR)/,$(HANDOFF_GRADE))
 	@mkdir -p $(@D) $(FLOW_LOGS)
 	HANDOFF_MODE=$* HANDOFF_SDC_SOURCE=$< HANDOFF_SDC_TARGET=$@ HANDOFF_DIR=$(HANDOFF) $(PNR) flow/handoff_sdc.tcl \
@@ -147,7 +147,7 @@ $(addprefix $(HANDOFF)/grade/,$(HANDOFF_GRADE)): $(HANDOFF)/grade/%: $(GRADE_DIR
 $(addprefix $(HANDOFF)/grade/,$(HANDOFF_GRADE_SCRIPTS)): $(HANDOFF)/grade/%: grade/%
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF)/grade/signoff/trk_top.limits.toml: signoff/trk_top.limits.toml
+$(HANDOFF)/grade/$(LIMITS_FILE): $(LIMITS_FILE)
 	@mkdir -p $(@D)
 	cp $< $@
 # No file of the kit is copied. The grade step's inputs from it are listed by
@@ -185,7 +185,7 @@ HANDOFF_CHECKS = netlist supply_netlist placement $(addprefix timing_,$(HANDOFF_
 HANDOFF_ALONE_SRAM_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM_CELL)_TT_1p8V_25C.lib
 HANDOFF_CHECK_ENV = HANDOFF_DIR=$(HANDOFF) HANDOFF_DEF=$(FLOW_BUILD)/final.def \
 	HANDOFF_VIEWS='$(HANDOFF_VIEWS)' HANDOFF_FILES='$(HANDOFF_FILES)' HANDOFF_ALONE_SRAM_LIB=$(HANDOFF_ALONE_SRAM_LIB) \
-	HANDOFF_REAL_SDC_DIR=constraints HANDOFF_LAYOUT=$(FLOW_BUILD)/5_route.odb HANDOFF_MODEL_SDC=$(HANDOFF_MODEL_SDC)
+	HANDOFF_REAL_SDC_DIR=$(SDC_DIR) HANDOFF_LAYOUT=$(FLOW_BUILD)/5_route.odb HANDOFF_MODEL_SDC=$(HANDOFF_MODEL_SDC)
 
 handoff-check: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(FLOW_BUILD)/final.def $(HANDOFF_MODEL_SDC) flow/handoff_check.tcl \
 		flow/handoff_gds.py
@@ -340,3 +340,13 @@ handoff-tree-fault: $(HANDOFF)/trk_top_ss_aged.lib $(HANDOFF)/trk_top_slow.spef 
 	@grep -E '^fail' $(HANDOFF_FAULT_DIR)/tree/check.log
 	@grep -q '^fail trk_top_ss_aged.lib: core_clk clock tree (rise, max) is -[0-9.]* ps off the block' $(HANDOFF_FAULT_DIR)/tree/check.log
 	@! grep -q '^fail trk_top_ss_aged.lib: core_clk to ' $(HANDOFF_FAULT_DIR)/tree/check.log
+
+# worst setup path of each group at ss, aged, on a stage's database
+GROUPS_STAGE ?= 3_place
+GROUPS_PROPAGATED ?= 0
+.PHONY: report-path-groups
+report-path-groups: $(FLOW_BUILD)/$(GROUPS_STAGE).odb flow/report_path_groups.tcl
+	GROUPS_STAGE=$(GROUPS_STAGE) GROUPS_PROPAGATED=$(GROUPS_PROPAGATED) GROUPS_OUT=$(FLOW_BUILD)/reports/$(GROUPS_STAGE)_groups.txt \
+		$(PNR) flow/report_path_groups.tcl > $(FLOW_LOGS)/$(GROUPS_STAGE)_groups.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/$(GROUPS_STAGE)_groups.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/$(GROUPS_STAGE)_groups.txt

@@ -46,8 +46,7 @@ signoff-1.0: base-1.0-check
 	signoff run signoff/trk_top_1_0.toml -j $(THREADS) --out $(BUILD)/signoff/trk_top_1_0 $(SIGNOFF_ARGS)
 	$(MAKE) check-transition TRANSITION_RUN=$(BUILD)/signoff/trk_top_1_0 TRANSITION_OUT=$(TRANSITION_BUILD)/1.0
 
-# releases 1.0, 1.1 and 1.2 signed off under their own configurations, apart from make signoff, whose
-# run of release 1.3 they would otherwise follow for well over an hour, each with the transition check
-# on its own run
+# releases 1.0 to 1.3 rebuilt and signed off under their own configurations, apart from make signoff,
+# each with the transition check on its own run
 .PHONY: signoff-lineage
-signoff-lineage: signoff-1.0 signoff-1.1 signoff-1.2
+signoff-lineage: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3

@@ -335,7 +335,7 @@ sdf: $(SDF_BUILD)/trk_top_slow.sdf $(SDF_BUILD)/trk_top_fast.sdf
 # EXCEPTION_CONFIG gives the modes and the name of the recorded figure; EXCEPTION_FIGURE may
 # name a sign-off report instead (--signoff build/signoff/NAME/report.json).
 EXCEPTION_LAYOUT ?= $(FLOW_BUILD)/final.def
-EXCEPTION_CONFIG ?= signoff/trk_top.toml
+EXCEPTION_CONFIG ?= signoff/trk_top_90mhz.toml
 EXCEPTION_FIGURE ?= --record runs/signoff.csv
 EXCEPTION_BUILD = $(CHECKS_BUILD)/exceptions
 EXCEPTION_OUT ?= $(EXCEPTION_BUILD)/layout
@@ -382,7 +382,7 @@ exception-table: flow/exception_endpoints.tcl flow/exception_endpoints.py
 		EXCEPTION_OUT=$(EXCEPTION_BUILD)/1.1
 	$(MAKE) -s exception-endpoints EXCEPTION_LAYOUT=$(BUILD)/flow/final.def EXCEPTION_CONFIG=signoff/trk_top_1_2.toml \
 		EXCEPTION_OUT=$(EXCEPTION_BUILD)/1.2
-	$(MAKE) -s exception-endpoints EXCEPTION_LAYOUT=$(METAL_ECO_BUILD)/final.def EXCEPTION_CONFIG=signoff/trk_top.toml \
+	$(MAKE) -s exception-endpoints EXCEPTION_LAYOUT=$(METAL_ECO_BUILD)/final.def EXCEPTION_CONFIG=signoff/trk_top_1_3.toml \
 		EXCEPTION_OUT=$(EXCEPTION_BUILD)/1.3 $(if $(EXCEPTION_TABLE_FIGURE),"EXCEPTION_FIGURE=$(EXCEPTION_TABLE_FIGURE)")
 	$(EXCEPTIONS) table $(EXCEPTION_TABLE) 1.0=$(EXCEPTION_BUILD)/1.0 1.1=$(EXCEPTION_BUILD)/1.1 1.2=$(EXCEPTION_BUILD)/1.2 \
 		1.3=$(EXCEPTION_BUILD)/1.3

@@ -9,7 +9,7 @@ export BASE_BUILD
 
 define eco_stage
 	@mkdir -p $(ECO_LOGS) $(ECO_BUILD)/reports
-	FLOW_RELEASE=1.0 FLOW_BUILD=$(ECO_BUILD) $(PNR) $(1) > $(ECO_LOGS)/$(2).log 2>&1 || { tail -20 $(ECO_LOGS)/$(2).log; exit 1; }
+	$(RELEASE_80_ENV) FLOW_RELEASE=1.0 FLOW_BUILD=$(ECO_BUILD) $(PNR) $(1) > $(ECO_LOGS)/$(2).log 2>&1 || { tail -20 $(ECO_LOGS)/$(2).log; exit 1; }
 	@grep '^figure' $(ECO_LOGS)/$(2).log || true
 endef
 
@@ -23,8 +23,8 @@ eco-unfill: $(ECO_BUILD)/2_unfill.odb
 # cones of the changed registers
 ECO_LEFS = $(SC_LEF) $(SRAM_LEF)
 export ECO_PATCH = $(ECO_BUILD)/3_cones_patch.tcl
-$(ECO_PATCH) $(ECO_BUILD)/added_registers.txt $(ECO_BUILD)/register_clocks.txt &: $(BASE_BUILD)/synth/trk_top.v $(NETLIST) $(ECO_BUILD)/2_unfill.odb flow/eco_patch.py
-	python3 flow/eco_patch.py $(BASE_BUILD)/synth/trk_top.v $(NETLIST) $(ECO_BUILD)/2_unfill.v $(ECO_BUILD)/2_unfill.def \
+$(ECO_PATCH) $(ECO_BUILD)/added_registers.txt $(ECO_BUILD)/register_clocks.txt &: $(BASE_BUILD)/synth/trk_top.v $(R12_NETLIST) $(ECO_BUILD)/2_unfill.odb flow/eco_patch.py
+	python3 flow/eco_patch.py $(BASE_BUILD)/synth/trk_top.v $(R12_NETLIST) $(ECO_BUILD)/2_unfill.v $(ECO_BUILD)/2_unfill.def \
 		$(ECO_PATCH).new $(ECO_LEFS) --added $(ECO_BUILD)/added_registers.txt \
 		--clocks $(ECO_BUILD)/register_clocks.txt > $(ECO_LOGS)/3_cones_patch.log \
 		|| { tail -5 $(ECO_LOGS)/3_cones_patch.log; exit 1; }
@@ -59,7 +59,7 @@ eco-clock: $(ECO_BUILD)/6_clock.odb
 
 # repair of the new logic at both corners and in both modes
 $(ECO_BUILD)/eco_repair.md5: FORCE
-	$(call checksums,flow/eco_repair.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(SDC_INCLUDES) $(ECO_COMMON))
+	$(call checksums,flow/eco_repair.tcl constraints/func.sdc constraints/shift.sdc $(SDC_INCLUDES) $(ECO_COMMON))
 $(ECO_BUILD)/7_repair.odb: $(ECO_BUILD)/6_clock.odb $(ECO_BUILD)/eco_repair.md5
 	$(call eco_stage,flow/eco_repair.tcl,7_repair)
 eco-repair: $(ECO_BUILD)/7_repair.odb
@@ -80,14 +80,14 @@ $(ECO_BUILD)/1_floorplan.def: $(BASE_BUILD)/flow/1_floorplan.def
 # incremental global route and detailed route of the touched nets
 export ECO_ROUTE_FROM = 8_spares
 $(ECO_BUILD)/eco_route.md5: FORCE
-	$(call checksums,flow/eco_route.tcl $(SDC_FILE) $(SDC_INCLUDES) $(ECO_COMMON))
+	$(call checksums,flow/eco_route.tcl constraints/func.sdc $(SDC_INCLUDES) $(ECO_COMMON))
 $(ECO_BUILD)/9_route.odb: $(ECO_BUILD)/$(ECO_ROUTE_FROM).odb $(ECO_BUILD)/eco_route.md5
 	$(call eco_stage,flow/eco_route.tcl,9_route)
 eco-route: $(ECO_BUILD)/9_route.odb
 
 # fill, final database and parasitics
 $(ECO_BUILD)/eco_finish.md5: FORCE
-	$(call checksums,flow/eco_finish.tcl $(SDC_FILE) $(SDC_INCLUDES) $(ECO_COMMON))
+	$(call checksums,flow/eco_finish.tcl constraints/func.sdc $(SDC_INCLUDES) $(ECO_COMMON))
 $(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/9_route.odb $(ECO_BUILD)/eco_finish.md5
 	$(call eco_stage,flow/eco_finish.tcl,10_finish)
 
@@ -140,8 +140,8 @@ ECO_FAULT_DEF = $(ECO_BUILD)/fault/swapped_pins/final.def
 SWAPPED_PINS = tests/cases/footprint_swapped_pins.sed
 .PHONY: base-1.1-check base-1.1-check-fault signoff-1.1
 
-base-1.1-check: base-1.0-check
-	$(MAKE) eco
+base-1.1-check: base-1.0-check synth-1.2
+	$(MAKE) FLOW_RELEASE=1.2 NETLIST=$(R12_NETLIST) eco
 	cd $(ECO_BUILD) && md5sum -c $(abspath $(RELEASE_1_1_SUM)) \
 		|| { echo "the rebuilt release-1.1 DEF differs from that of release 1.1"; exit 1; }
 

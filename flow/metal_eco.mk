@@ -9,11 +9,11 @@ export METAL_ECO_TOUCHED = $(METAL_ECO_BUILD)/touched_nets.txt
 export METAL_ECO_LAYERS = met1-met3
 METAL_ECO_COMMON = flow/load.tcl flow/settings.mk flow/backend_settings.mk $(ROUTER_HOOKS)
 
-.PHONY: base-1.2-check base-1.3-check signoff-1.2 metal-eco metal-eco-views
+.PHONY: base-1.2-check base-1.3-check signoff-1.2 signoff-1.3 metal-eco metal-eco-views
 
 # release 1.2 rebuilt, with its final DEF checked
-base-1.2-check:
-	$(MAKE) finish
+base-1.2-check: synth-1.2
+	$(MAKE) FLOW_RELEASE=1.2 NETLIST=$(R12_NETLIST) finish
 	cd $(BUILD)/flow && md5sum -c $(abspath $(RELEASE_1_2_SUM)) \
 		|| { echo "the rebuilt release-1.2 DEF differs from that of release 1.2"; exit 1; }
 
@@ -23,16 +23,16 @@ signoff-1.2: base-1.2-check
 
 define metal_eco_stage
 	@mkdir -p $(METAL_ECO_LOGS) $(METAL_ECO_BUILD)/reports
-	$(PNR) $(1) > $(METAL_ECO_LOGS)/$(2).log 2>&1 || { tail -20 $(METAL_ECO_LOGS)/$(2).log; exit 1; }
+	$(RELEASE_80_ENV) $(PNR) $(1) > $(METAL_ECO_LOGS)/$(2).log 2>&1 || { tail -20 $(METAL_ECO_LOGS)/$(2).log; exit 1; }
 	@grep '^figure' $(METAL_ECO_LOGS)/$(2).log || true
 endef
 
 # patch from the changed registers' cones of the new netlist
 $(METAL_ECO_BUILD)/patch.md5: FORCE
-	$(call checksums,$(NETLIST) $(R13_NETLIST) $(METAL_ECO_BASE) flow/metal_eco_patch.py)
+	$(call checksums,$(R12_NETLIST) $(R13_NETLIST) $(METAL_ECO_BASE) flow/metal_eco_patch.py)
 $(METAL_ECO_PATCH) $(METAL_ECO_TOUCHED) &: $(METAL_ECO_BUILD)/patch.md5
 	@mkdir -p $(METAL_ECO_LOGS)
-	python3 flow/metal_eco_patch.py $(NETLIST) $(R13_NETLIST) $(METAL_ECO_BASE) $(METAL_ECO_PATCH).new \
+	python3 flow/metal_eco_patch.py $(R12_NETLIST) $(R13_NETLIST) $(METAL_ECO_BASE) $(METAL_ECO_PATCH).new \
 		--liberty $(LIB_SLOW) --liberty $(SRAM_LIB) --report $(METAL_ECO_BUILD)/patch.rpt \
 		--touched $(METAL_ECO_TOUCHED).new > $(METAL_ECO_LOGS)/0_patch.log 2>&1 \
 		|| { tail -5 $(METAL_ECO_LOGS)/0_patch.log; exit 1; }
@@ -62,7 +62,7 @@ $(METAL_ECO_BUILD)/final.def: $(METAL_ECO_BUILD)/1_patched.def $(METAL_ECO_BUILD
 
 # database, netlist, parasitics and timing of the final layout
 $(METAL_ECO_BUILD)/5_route.odb $(METAL_ECO_BUILD)/final.v &: $(METAL_ECO_BUILD)/final.def flow/metal_eco_finish.tcl \
-		flow/stage_common.tcl $(SDC_FILE) $(SDC_INCLUDES)
+		flow/stage_common.tcl constraints/func.sdc $(SDC_INCLUDES)
 	$(call metal_eco_stage,flow/metal_eco_finish.tcl,4_finish)
 
 $(METAL_ECO_BUILD)/scan_chains.txt: $(BUILD)/flow/scan_chains.txt
@@ -78,7 +78,7 @@ metal-eco-views: $(METAL_ECO_BUILD)/final.def $(METAL_ECO_BUILD)/5_route.odb $(M
 
 # the ECO on the rebuilt release 1.2 and the fresh synthesis of release 1.3
 metal-eco: base-1.2-check synth-1.3
-	$(MAKE) metal-eco-views
+	$(MAKE) FLOW_RELEASE=1.2 NETLIST=$(R12_NETLIST) metal-eco-views
 
 # release 1.3 rebuilt, with its final DEF checked
 RELEASE_1_3_SUM = release/1.3/final.def.md5
@@ -86,6 +86,10 @@ RELEASE_1_3_SUM = release/1.3/final.def.md5
 base-1.3-check: metal-eco
 	cd $(METAL_ECO_BUILD) && md5sum -c $(abspath $(RELEASE_1_3_SUM)) \
 		|| { echo "the rebuilt release-1.3 DEF differs from that of release 1.3"; exit 1; }
+
+signoff-1.3: base-1.3-check
+	signoff run signoff/trk_top_1_3.toml -j $(THREADS) --out $(BUILD)/signoff/trk_top_1_3 $(SIGNOFF_ARGS)
+	$(MAKE) check-transition TRANSITION_RUN=$(BUILD)/signoff/trk_top_1_3 TRANSITION_OUT=$(TRANSITION_BUILD)/1.3
 
 # routed picture, and a close-up of the patched nets
 $(METAL_ECO_BUILD)/routed.png: $(METAL_ECO_BUILD)/final.def flow/routed_picture.tcl

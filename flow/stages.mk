@@ -2,7 +2,7 @@ include flow/settings.mk
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
 FLOW_LOGS = $(FLOW_BUILD)/logs
-FLOW_COMMON = flow/load.tcl flow/settings.mk $(NPC_PADDING)
+FLOW_COMMON = flow/load.tcl flow/settings.mk $(NPC_PADDING) $(GRADE_SETTINGS)
 FLOOR_INPUTS = $(NETLIST) $(SDC_FILE) $(SDC_INCLUDES) $(SRAM_LEF) $(SRAM_LIB) \
 	$(TECH_LEF) $(SC_LEF) flow/floorplan.tcl $(PIN_PLACEMENT) $(FLOW_COMMON)
 FAULT_SCRIPT = tests/cases/floorplan_turned_bank.sed

@@ -1,19 +1,19 @@
 name,figure,value
-trk_top,bench_cycles_per_hit,4
-trk_top,bench_latency_cycles,543
-trk_top,cell_area_um2,283877
-trk_top,core_area_um2,6.85362e+06
-trk_top,die_area_um2,6.96708e+06
-trk_top,excepted_endpoints,1544
-trk_top,exceptions,18
-trk_top,hold_slack_ns,0.09499
-trk_top,max_delays_ns,62.5
-trk_top,period_ns,12.5
-trk_top,power_mw,96.0393
-trk_top,setup_slack_ns,1.07305
-trk_top,synth_cells,15296
-trk_top,timed_endpoints,46544
-trk_top,wire_length_um,1.65912e+06
+trk_top_1_3,bench_cycles_per_hit,4
+trk_top_1_3,bench_latency_cycles,543
+trk_top_1_3,cell_area_um2,283877
+trk_top_1_3,core_area_um2,6.85362e+06
+trk_top_1_3,die_area_um2,6.96708e+06
+trk_top_1_3,excepted_endpoints,1544
+trk_top_1_3,exceptions,18
+trk_top_1_3,hold_slack_ns,0.09499
+trk_top_1_3,max_delays_ns,62.5
+trk_top_1_3,period_ns,12.5
+trk_top_1_3,power_mw,96.0393
+trk_top_1_3,setup_slack_ns,1.07305
+trk_top_1_3,synth_cells,15296
+trk_top_1_3,timed_endpoints,46544
+trk_top_1_3,wire_length_um,1.65912e+06
 trk_top_1_0,bench_cycles_per_hit,4
 trk_top_1_0,bench_latency_cycles,543
 trk_top_1_0,cell_area_um2,275841

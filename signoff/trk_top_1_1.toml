@@ -1,13 +1,13 @@
-# release 1.1, the ECO rebuilt by make base-1.1-check on the rebuilt release 1.0, in build/eco
+# release 1.1, the ECO rebuilt by make base-1.1-check on the rebuilt release 1.0, in build/eco, with the RTL of the release-1.2 copy (the RTL of 1.1)
 include = "signoff/trk_top.limits.toml"
-design = "design.json"
+design = "build/r1.2/src/design.json"
 patience = 3
 
 [vars]
 layout = "build/eco"
 
 [files]
-synth = "build/synth/trk_top.v"
+synth = "build/r1.2/synth/trk_top.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
@@ -83,23 +83,23 @@ says = "is looser than the kit's"
 # table pins under a core reset
 [[fault]]
 name = "table_phase_async_reset"
-patch = "tests/faults/table_phase_async_reset.patch"
+patch = "release/1.2/faults/table_phase_async_reset.patch"
 fails = "bench"
 
 # sector mask
 [[fault]]
 name = "sector_mask_ignored"
-patch = "tests/faults/sector_mask_ignored.patch"
+patch = "release/1.2/faults/sector_mask_ignored.patch"
 fails = "bench"
 
 [[fault]]
 name = "sector_mask_not_latched"
-patch = "tests/faults/sector_mask_not_latched.patch"
+patch = "release/1.2/faults/sector_mask_not_latched.patch"
 fails = "bench"
 
 [[fault]]
 name = "count_clear_drops_hit"
-patch = "tests/faults/count_clear_drops_hit.patch"
+patch = "release/1.2/faults/count_clear_drops_hit.patch"
 fails = "bench"
 
 # release 1.1 as a functional ECO on the routed layout of release 1.0

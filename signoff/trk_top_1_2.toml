@@ -1,6 +1,6 @@
-# release 1.2, the full flow on the RTL of release 1.1 in build/flow
+# release 1.2, the full flow on the RTL of release 1.1 (the copy that make sources-1.2 writes) in build/flow
 include = "signoff/trk_top.limits.toml"
-design = "design.json"
+design = "build/r1.2/src/design.json"
 patience = 3
 
 # stage names an earlier DEF of the flow for the frozen check, such as -D stage=1_floorplan
@@ -9,7 +9,7 @@ layout = "build/flow"
 stage = "final"
 
 [files]
-synth = "build/synth/trk_top.v"
+synth = "build/r1.2/synth/trk_top.v"
 def = "$layout/$stage.def"
 gds = "$layout/final.gds"
 
@@ -85,23 +85,23 @@ says = "is looser than the kit's"
 # table pins under a core reset
 [[fault]]
 name = "table_phase_async_reset"
-patch = "tests/faults/table_phase_async_reset.patch"
+patch = "release/1.2/faults/table_phase_async_reset.patch"
 fails = "bench"
 
 # sector mask
 [[fault]]
 name = "sector_mask_ignored"
-patch = "tests/faults/sector_mask_ignored.patch"
+patch = "release/1.2/faults/sector_mask_ignored.patch"
 fails = "bench"
 
 [[fault]]
 name = "sector_mask_not_latched"
-patch = "tests/faults/sector_mask_not_latched.patch"
+patch = "release/1.2/faults/sector_mask_not_latched.patch"
 fails = "bench"
 
 [[fault]]
 name = "count_clear_drops_hit"
-patch = "tests/faults/count_clear_drops_hit.patch"
+patch = "release/1.2/faults/count_clear_drops_hit.patch"
 fails = "bench"
 
 # the footprint of release 1.1: outline, ports and pins of its rebuilt final DEF
