@@ -62,7 +62,7 @@ model-test-fault: model/trk_model_pkg.sv tb/trk_model_test.sv $(MODEL_TEST_FAULT
 # IOPATH lines so that the bench model's own read timing stands, and keep their wires and checks.
 SRAM_READ_NETLIST ?= $(FLOW_BUILD)/final.v
 SRAM_READ_BUILD = $(BUILD)/checks/sram_read
-SRAM_READ_TEST = +test=readback +period_ns=12.5
+SRAM_READ_TEST = +test=readback +period_ns=$(CORE_PERIOD)
 SRAM_READ_FAULT = tests/cases/late_read_register.sdf.sed
 SRAM_READ_BENCH ?= model/trk_model_pkg.sv tb/trk_tb.sv
 
@@ -219,7 +219,7 @@ mutant-asserts-unevaluated: $(RTL_FILES) $(INVARIANT_CHECKER) model/trk_model_pk
 # alone, turns the clears of bench test mask_count into a preset, and its 8,200 masked hits then
 # take the count to its ceiling (fffffff0) or across bit 24 (00fffff0) or bit 16 (0000fff0)
 COUNT_CEILING_BUILD = $(BUILD)/checks/count_ceiling
-COUNT_CEILING_ARGS = +test=mask_count +ring_phase_ns=27.5 +period_ns=12.5
+COUNT_CEILING_ARGS = +test=mask_count +ring_phase_ns=27.5 +period_ns=$(CORE_PERIOD)
 COUNT_CEILING_FAULT = tests/faults/masked_hits_wraps.patch
 
 define count_ceiling_sim

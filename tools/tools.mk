@@ -12,7 +12,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json
 # The constraints and the SRAM view come from the grade step, which writes build/grade whatever BUILD is.
 GRADE_SRAM_LIB = build/grade/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 GRADE_SDC = build/grade/derate_aged.sdc build/grade/derate_fresh.sdc build/grade/limits.sdc
-SYNTH_SDC ?= constraints/func.sdc
+SYNTH_SDC ?= $(SDC_FILE)
 
 # synthesis
 # settings.txt changes only with the settings, so that a new COLUMNS rebuilds the netlist
