@@ -144,7 +144,7 @@ check-wiring-fault: flow/compare_wiring.py $(WIRING_FAULT)
 
 # worst path of each group in func_aged at ss, and the same paths fresh
 # TIMING_RUN names the folder of a sign-off run and RUN_NAME the run in the report.
-TIMING_RUN ?= $(BUILD)/signoff/trk_top
+TIMING_RUN ?= $(BUILD)/signoff/trk_top_90mhz
 TIMING_CORNER = ss_100C_1v60
 RUN_NAME ?= $(TIMING_RUN)
 TIMING_BUILD = $(BUILD)/timing
@@ -200,7 +200,7 @@ report-timing-fault: flow/timing_groups.py
 # keep their names. Two sessions run at once with two threads each.
 # The limits are read from the grade step's file that the constraints source, as it stands. It is no
 # prerequisite, so that the check judges against the limits that the sessions were timed with.
-TRANSITION_RUN ?= $(BUILD)/signoff/trk_top
+TRANSITION_RUN ?= $(BUILD)/signoff/trk_top_90mhz
 TRANSITION_LIMITS ?= $(GRADE_DIR)/limits.sdc
 TRANSITION_LAYOUT ?=
 TRANSITION_BUILD = $(CHECKS_BUILD)/transition

@@ -88,6 +88,7 @@ base-1.3-check: metal-eco
 		|| { echo "the rebuilt release-1.3 DEF differs from that of release 1.3"; exit 1; }
 
 signoff-1.3: base-1.3-check
+	$(MAKE) check-wiring check-wiring-fault
 	signoff run signoff/trk_top_1_3.toml -j $(THREADS) --out $(BUILD)/signoff/trk_top_1_3 $(SIGNOFF_ARGS)
 	$(MAKE) check-transition TRANSITION_RUN=$(BUILD)/signoff/trk_top_1_3 TRANSITION_OUT=$(TRANSITION_BUILD)/1.3
 
@@ -108,7 +109,7 @@ $(METAL_ECO_BUILD)/patched_pins.txt: $(METAL_ECO_PATCH)
 	@test -s $@ || { echo "the patch connects no register input"; exit 1; }
 
 # worst setup and hold path into each patched input in every session of a sign-off run
-PATCHED_RUN ?= $(BUILD)/signoff/trk_top
+PATCHED_RUN ?= $(BUILD)/signoff/trk_top_1_3
 PATCHED_OUT = $(CHECKS_BUILD)/patched
 .PHONY: report-patched-paths
 report-patched-paths: $(METAL_ECO_BUILD)/patched_pins.txt flow/patched_paths.tcl flow/signoff_session.tcl

@@ -11,6 +11,7 @@ FLOW_BUILD ?= $(GRADE_BUILD)
 SDC_DIR = $(GRADE_BUILD)/constraints
 LIMITS_FILE = signoff/trk_top_90mhz.limits.toml
 GRADE_SETTINGS = flow/speed_grade.mk flow/grade_settings.mk
+FOOTPRINT_REFERENCE = $(METAL_ECO_BUILD)/final.def
 else
 export CORE_PERIOD = 12.5
 FLOW_BUILD = $(BUILD)/flow

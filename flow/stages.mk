@@ -82,8 +82,9 @@ check-floorplan-fault: $(FLOW_BUILD)/3_place.odb flow/check_floorplan.tcl $(FAUL
 # footprint of release 1.1
 # The pins of its final DEF are written once to release/1.1/pins.tcl, which the
 # floorplan of release 1.2 sources. FOOTPRINT_LAYOUT names another DEF of the
-# flow to compare with that DEF, such as the final one.
-FOOTPRINT_REFERENCE = $(ECO_BUILD)/final.def
+# flow to compare with that DEF, such as the final one. The 90 MHz grade compares
+# with the final DEF of release 1.3, which keeps the same pins.
+FOOTPRINT_REFERENCE ?= $(ECO_BUILD)/final.def
 FOOTPRINT_LAYOUT ?= $(FLOW_BUILD)/1_floorplan.def
 FOOTPRINT_FAULT = tests/cases/footprint_swapped_pins.sed
 FOOTPRINT = python3 flow/footprint.py

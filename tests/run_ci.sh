@@ -6,18 +6,16 @@ LOGS=build/ci
 mkdir -p "$LOGS"
 source tests/steps.sh
 
-step function signoff run signoff/trk_top_1_2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-
-# release 1.3 on its patched copy of the sources in build/r1.3
-function_1_3() {
-    make sources-1.3 &&
-        signoff run signoff/trk_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-1.3
+# the 90 MHz grade of release 1.4 only
+# The benches and rebuilds of releases 1.0 to 1.3 are left to make signoff-lineage, and the grade's
+# routing to make signoff, which keeps CI near 20 minutes.
+function() {
+    make grade-files &&
+        signoff run signoff/trk_top_90mhz.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 }
 
-step function_1_3 function_1_3
-step sources_1_3_bad_input make sources-1.3-fault
-step model_test_1_3 make model-test-1.3
-step model_test_1_3_bad_input make model-test-1.3-fault
+step function function
+step sources_bad_input make sources-1.2-fault
 
 tables_match() {
     mkdir -p build/ci/tables &&
@@ -52,20 +50,16 @@ step mutant_100_asserted make mutant-asserts-fault MUTANT=mutant_100_dropped_no_
 step count_ceiling make count-ceiling
 step count_ceiling_bad_input make count-ceiling-fault
 step synthesis make synth
-step synthesis_1_3 make synth-1.3
-step equivalence_1_3 make equivalence-1.3
 
-# release 1.2 through placement, in the footprint of release 1.1
-# The rebuilds of releases 1.0 and 1.1, and the checks that read them (the spare table's bad inputs,
-# the floorplan targets of release 1.0, the footprint and frozen checks of release 1.2), are left to
-# make signoff and make signoff-lineage, which keeps CI near 20 minutes with two function runs.
+# the grade through placement, in the footprint of release 1.3
 step placement make place
-step early signoff run signoff/trk_top_1_2.toml --early build/flow/3_place.def --out build/signoff/ci-early
+step path_groups make report-path-groups
+step early signoff run signoff/trk_top_90mhz.toml --early build/g90/3_place.def --out build/signoff/ci-early
 step floorplan_targets make check-floorplan check-floorplan-fault
 step equivalence make equivalence
 step equivalence_bad_input make equivalence-fault-free
-step exception_endpoints make exception-endpoints EXCEPTION_LAYOUT=build/flow/3_place.def EXCEPTION_CONFIG=signoff/trk_top_1_2.toml
-step exception_endpoints_bad_input make exception-endpoints-fault EXCEPTION_LAYOUT=build/flow/3_place.def EXCEPTION_CONFIG=signoff/trk_top_1_2.toml
+step exception_endpoints make exception-endpoints EXCEPTION_LAYOUT=build/g90/3_place.def
+step exception_endpoints_bad_input make exception-endpoints-fault EXCEPTION_LAYOUT=build/g90/3_place.def
 step scan_shift make scan-sim
 step scan_shift_bad_input make scan-sim-fault
 step four_state make sim-x
