@@ -1,7 +1,7 @@
 # scan shift simulation through every chain
 # SCAN_NETLIST names another netlist, such as build/flow/final.v once it is routed.
-SCAN_NETLIST ?= $(BUILD)/flow/3_place.v
-SCAN_CHAINS ?= $(BUILD)/flow/scan_chains.txt
+SCAN_NETLIST ?= $(FLOW_BUILD)/3_place.v
+SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
 SCAN_BUILD = $(BUILD)/checks/scan
 SCAN_FAULT = tests/cases/scan_cut_link.sed
 

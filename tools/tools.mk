@@ -33,9 +33,9 @@ synth: $(BUILD)/synth/trk_top.v
 
 # equivalence
 # The default netlist is the last one of the flow that CI runs. EQUIV_NETLIST names another.
-EQUIV_NETLIST ?= $(BUILD)/flow/3_place.v
+EQUIV_NETLIST ?= $(FLOW_BUILD)/3_place.v
 
-$(BUILD)/flow/3_place.v: $(BUILD)/flow/3_place.odb
+$(FLOW_BUILD)/3_place.v: $(FLOW_BUILD)/3_place.odb
 
 equivalence: $(EQUIV_NETLIST) $(BUILD)/synth/trk_top.v
 	THREADS=$(THREADS) COLUMNS=$(COLUMNS) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(GRADE_SRAM_LIB) \
@@ -51,8 +51,8 @@ equivalence: $(EQUIV_NETLIST) $(BUILD)/synth/trk_top.v
 # pair the registers only for a proof, and without them neither the reference's numbered registers
 # nor the cloned clock gates find a partner. equivalence-fault-free searches with free registers,
 # which find the difference in the placed and in the final netlist but cannot prove the final one.
-EQUIV_FAULT_NETLIST ?= $(BUILD)/flow/final.v
-EQUIV_FAULT_FREE_NETLIST ?= $(BUILD)/flow/3_place.v
+EQUIV_FAULT_NETLIST ?= $(FLOW_BUILD)/final.v
+EQUIV_FAULT_FREE_NETLIST ?= $(FLOW_BUILD)/3_place.v
 EQUIV_FAULT ?= tests/cases/equivalence_inverted_register.sed
 EQUIV_FAULT_POINT ?= hit_ready
 EQUIV_FAULT_BUDGET ?= 600
