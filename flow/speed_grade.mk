@@ -10,7 +10,7 @@ GRADE_BUILD = $(BUILD)/g90
 FLOW_BUILD ?= $(GRADE_BUILD)
 SDC_DIR = $(GRADE_BUILD)/constraints
 LIMITS_FILE = signoff/trk_top_90mhz.limits.toml
-GRADE_SETTINGS = flow/speed_grade.mk flow/grade_settings.mk
+GRADE_SETTINGS = flow/grade_settings.mk
 FOOTPRINT_REFERENCE = $(METAL_ECO_BUILD)/final.def
 else
 export CORE_PERIOD = 12.5
@@ -37,3 +37,11 @@ $(GRADE_BUILD)/design.json: design.json flow/base_design.py
 	@mkdir -p $(@D)
 	python3 flow/base_design.py $< . --period $(CORE_PERIOD) > $@.new
 	@mv $@.new $@
+
+# stages that read the shift constraints, and the files that sign-off reads
+ifeq ($(FLOW_RELEASE),1.4)
+$(FLOW_BUILD)/cts.md5 $(FLOW_BUILD)/spares.md5 $(FLOW_BUILD)/route.md5: $(SDC_DIR)/shift.sdc
+
+.PHONY: grade-files
+grade-files: $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc $(GRADE_BUILD)/design.json
+endif
