@@ -270,7 +270,8 @@ package trk_model_pkg;
       phi_ref = (a >>> 5) & 1023;
       phi_tc = (phi_ref + ((projection_slope * (curvature - 32)) >>> 3)) & 1023;
       azimuth = (phi_tc + 512) & 1023;
-      quality = n0 >> 4;
+      quality = n0 >> 2;
+      if (quality > 7) quality = 7;
       return {10'(azimuth), 6'(curvature), 3'(quality)};
     endfunction
 

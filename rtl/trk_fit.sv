@@ -366,7 +366,7 @@ module trk_fit #(
     fitted_tag <= divide_tag[STEPS];
     fitted_base <= divide_base[STEPS];
     fitted_curvature <= divide_curvature[STEPS];
-    fitted_quality <= divide_count[STEPS][6:4];
+    fitted_quality <= (|divide_count[STEPS][6:5]) ? 3'd7 : divide_count[STEPS][4:2];
     if (!divide_negative[STEPS]) begin
       fitted_offset <= limit ? 5'b01111 : quotient[9:5];
     end else if (limit) begin

@@ -2662,6 +2662,14 @@ module trk_tb;
     repeat (6) hits.push_back(planner.hit(14, pair));
     close_tie(hits, 2, "V", 1'b1);
 
+    // one cell of exactly 40 in column 2, where the quality holds at 7 and count[4:2] alone gives 2
+    pair = planner.free_pair();
+    planner.set_entry(pair, 1'b0, 2, 3, 1);
+    repeat (40) hits.push_back(planner.hit(6, pair));
+    close_tie(hits, 1, "count of 40", 1'b0);
+    if (geometry_model.count[2][16 * 6 + 8 + 3] != 40)
+      fail($sformatf("bench error: the cell meant for 40 holds %0d", geometry_model.count[2][16 * 6 + 8 + 3]));
+
     // across the wrap: cells 255 and 0 of column 4, then diagonal, anti-diagonal and 2x2 across it
     pair = planner.free_pair();
     planner.set_entry(pair, 1'b0, 4, 7, 2);
