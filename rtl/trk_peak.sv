@@ -336,15 +336,21 @@ module trk_peak #(
   assign peak_next_marker = peak_next_valid & ~next_found;
 
   // room for a whole event, counting the entries that open events may still write
-  logic       event_open;
-  logic [5:0] reserve;
-  logic [5:0] reserve_next;
-  logic [5:0] fill_next;
-  logic [1:0] writes;
+  logic            event_open;
+  logic [5:0]      reserve;
+  logic [5:0]      reserve_next;
+  logic [5:0]      fill_reserve;
+  logic [5:0]      kept_partial;
+  logic [5:0]      kept_majority;
+  logic [5:0]      fill_kept;
+  logic [1:0][3:0] open_room;
+  logic [1:0][3:0] close_room;
+  logic [1:0][3:0] close_room_second;
+  logic [3:0]      room_by_pop;
+  logic [1:0]      writes;
 
   assign event_open = new_valid & (new_cell == 8'd0);
   assign writes = {1'b0, write_first | write_marker} + {1'b0, write_second};
-  assign fill_next = {1'b0, fill} + {4'b0, writes} - {4'b0, peak_pop};
 
   always_comb begin
     reserve_next = reserve;
@@ -358,13 +364,52 @@ module trk_peak #(
     end
   end
 
+  // next fill plus reservation, from registers alone
+  // The writes of a cycle cancel against the reservation unless the event closes, and a closing
+  // cycle always writes its first entry. Only event_open, closing, write_second and the pop are
+  // then left to select among compares made ahead.
+  trk_prefix_adder #(.WIDTH(6)) u_fill_reserve_add (
+    .a   ({1'b0, fill}),
+    .b   (reserve),
+    .sum (fill_reserve)
+  );
+
+  assign kept_partial = {1'b0, fill} ^ reserve ^ {2'b0, kept};
+  assign kept_majority = ({1'b0, fill} & reserve) | ({1'b0, fill} & {2'b0, kept}) | (reserve & {2'b0, kept});
+
+  trk_prefix_adder #(.WIDTH(6)) u_fill_kept_add (
+    .a   (kept_partial),
+    .b   ({kept_majority[4:0], 1'b0}),
+    .sum (fill_kept)
+  );
+
+  // The pop comes late from the fit through the queue head, so it selects last.
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      for (int p = 0; p < 4; p++) begin
+        open_room[e][p] = (fill_reserve + 6'(EVENT_ENTRIES * e - p) <= 6'(DEPTH - EVENT_ENTRIES));
+        close_room[e][p] = (fill_kept + 6'(EVENT_ENTRIES * e + 1 - EVENT_ENTRIES - p) <= 6'(DEPTH - EVENT_ENTRIES));
+        close_room_second[e][p] = (fill_kept + 6'(EVENT_ENTRIES * e + 2 - EVENT_ENTRIES - p) <= 6'(DEPTH - EVENT_ENTRIES));
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (!closing) begin
+        room_by_pop[p] = open_room[event_open][p];
+      end else if (write_second) begin
+        room_by_pop[p] = close_room_second[event_open][p];
+      end else begin
+        room_by_pop[p] = close_room[event_open][p];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserve <= '0;
       peak_room <= 1'b0;
     end else begin
       reserve <= reserve_next;
-      peak_room <= (fill_next + reserve_next <= 6'(DEPTH - EVENT_ENTRIES));
+      peak_room <= room_by_pop[peak_pop];
     end
   end
 

@@ -20,7 +20,6 @@ module trk_peak_queue #(
   logic [4:0]       write_index;
   logic [4:0]       second_index;
   logic [4:0]       read_index;
-  logic [4:0]       next_index;
   logic [WIDTH-1:0] stored [DEPTH];
 
   function automatic logic [4:0] advance(input logic [4:0] index, input logic [1:0] amount);
@@ -33,7 +32,6 @@ module trk_peak_queue #(
   endfunction
 
   assign second_index = advance(write_index, 2'd1);
-  assign next_index = advance(read_index, 2'd1);
 
   // entries
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
@@ -59,6 +57,8 @@ module trk_peak_queue #(
     assign stored[e] = word;
   end
 
+  // next_found decodes read_index itself, with the entry after each index fixed, to keep the
+  // increment out of the fit's pop
   always_comb begin
     head_data = '0;
     next_found = 1'b0;
@@ -66,8 +66,10 @@ module trk_peak_queue #(
       if (read_index == 5'(e)) begin
         head_data = stored[e];
       end
-      if (next_index == 5'(e)) begin
-        next_found = stored[e][WIDTH-1];
+    end
+    for (int r = 0; r < 32; r++) begin
+      if (read_index == 5'(r)) begin
+        next_found = stored[advance(5'(r), 2'd1)][WIDTH-1];
       end
     end
   end
