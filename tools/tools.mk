@@ -86,6 +86,58 @@ equivalence-fault: $(EQUIV_FAULT_NETLIST) $(EQUIV_FAULT) $(BUILD)/synth/trk_top.
 equivalence-fault-free: $(EQUIV_FAULT_FREE_NETLIST) $(EQUIV_FAULT) $(BUILD)/synth/trk_top.v tools/eqcheck.sh
 	$(call equivalence_fault,$(EQUIV_FAULT_FREE_NETLIST),$(BUILD)/equiv_fault_free,free)
 
+# equivalence of the tree's RTL with the release-1.3 RTL
+# The release-1.3 RTL in $(R13_BUILD)/src stands as its synthesized netlist with the stages, which
+# pair its registers with those of the tree's RTL, so the job of make equivalence compares the two
+# register by register. Only exit 0 passes.
+RTL13_EQUIV_BUILD = $(BUILD)/equiv_rtl_1_3
+
+equivalence-rtl-1.3: synth-1.3 $(RTL_FILES) tools/eqcheck.sh
+	THREADS=$(THREADS) COLUMNS=$(COLUMNS) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(GRADE_SRAM_LIB) \
+		tools/eqcheck.sh $(R13_BUILD)/synth/trk_top.v $(R13_BUILD)/synth/stages $(RTL13_EQUIV_BUILD) $(RTL_FILES)
+	@grep -qF 'Verdict: EQUIVALENT (exit 0)' $(RTL13_EQUIV_BUILD)/run.log \
+		|| { echo "fail $@: exit 0 without eqcheck's verdict in $(RTL13_EQUIV_BUILD)/run.log"; exit 1; }
+	@echo "pass $@: eqcheck proved the RTL equal to the release-1.3 RTL, register by register (exit 0)"
+
+# the same against a copy of the tree's RTL with one planted difference
+# The paired job must not prove the copy, and ends such a difference with exit 2 (unmatched-registers),
+# so the target passes only when the search with free registers then finds it at a port with exit 1.
+RTL13_EQUIV_FAULT ?= tests/cases/equivalence_rtl_room_inverted.sed
+RTL13_EQUIV_FAULT_BUDGET ?= 1200
+RTL13_EQUIV_FAULT_TIMEOUT ?= 1500
+RTL13_FAULT_BUILD = $(BUILD)/equiv_rtl_1_3_fault
+RTL13_FAULT_FILES = $(patsubst rtl/%,$(RTL13_FAULT_BUILD)/rtl/%,$(RTL_FILES))
+RTL13_EQUIV_ENV = THREADS=$(THREADS) COLUMNS=$(COLUMNS) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(GRADE_SRAM_LIB)
+
+equivalence-rtl-1.3-fault: synth-1.3 $(RTL_FILES) $(RTL13_EQUIV_FAULT) tools/eqcheck.sh
+	@rm -rf $(RTL13_FAULT_BUILD)
+	@mkdir -p $(RTL13_FAULT_BUILD)/rtl
+	for file in $(RTL_FILES); do sed -f $(RTL13_EQUIV_FAULT) $$file > $(RTL13_FAULT_BUILD)/$$file; done
+	@changed=0; for file in $(RTL_FILES); do cmp -s $$file $(RTL13_FAULT_BUILD)/$$file || changed=$$((changed + 1)); done; \
+		test $$changed -eq 1 || { echo "fail $@: $(RTL13_EQUIV_FAULT) changed $$changed files, not one"; exit 1; }
+	@status=0; $(RTL13_EQUIV_ENV) tools/eqcheck.sh $(R13_BUILD)/synth/trk_top.v $(R13_BUILD)/synth/stages \
+		$(RTL13_FAULT_BUILD)/paired $(RTL13_FAULT_FILES) || status=$$?; \
+	case $$status in \
+		0) echo "fail $@: the paired job proved the faulty RTL equal to the release-1.3 RTL"; exit 1;; \
+		1|2) echo "the paired job did not prove the faulty RTL (exit $$status)";; \
+		*) echo "fail $@: eqcheck or its set-up failed in the paired job (exit $$status)"; exit 1;; \
+	esac
+	@status=0; $(RTL13_EQUIV_ENV) REGISTERS=free BUDGET=$(RTL13_EQUIV_FAULT_BUDGET) \
+		timeout --kill-after=30 $(RTL13_EQUIV_FAULT_TIMEOUT) tools/eqcheck.sh $(R13_BUILD)/synth/trk_top.v \
+		$(R13_BUILD)/synth/stages $(RTL13_FAULT_BUILD)/free $(RTL13_FAULT_FILES) || status=$$?; \
+	case $$status in \
+		0) echo "fail $@: eqcheck proved the faulty RTL equal to the release-1.3 RTL"; exit 1;; \
+		1) ;; \
+		2) echo "fail $@: eqcheck ended without an answer (exit 2), which shows no difference"; exit 1;; \
+		124|137) echo "fail $@: stopped after $(RTL13_EQUIV_FAULT_TIMEOUT) s"; exit 1;; \
+		*) echo "fail $@: eqcheck or its set-up failed (exit $$status)"; exit 1;; \
+	esac; \
+	grep -qF 'Verdict: NOT-EQUIVALENT (exit 1)' $(RTL13_FAULT_BUILD)/free/run.log \
+		|| { echo "fail $@: exit 1 without eqcheck's verdict in $(RTL13_FAULT_BUILD)/free/run.log"; exit 1; }; \
+	point=$$(grep -m 1 -oE 'Found difference for PO: [^ ]+' $(RTL13_FAULT_BUILD)/free/run.log) \
+		|| { echo "fail $@: no difference at a port in $(RTL13_FAULT_BUILD)/free/run.log"; exit 1; }; \
+	echo "pass $@: eqcheck found the planted difference (exit 1, $${point#Found difference for PO: })"
+
 # four-state check of the control outputs after reset
 # XCHECK_ARGS passes plusargs, such as +skip_ring_reset, which must make the check fail.
 SRAM_MODEL = $(KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
@@ -111,5 +163,6 @@ tools-check:
 		echo "$$tool $$version"; \
 	done
 
-.PHONY: synth equivalence equivalence-fault equivalence-fault-free sim-x tools-check FORCE
+.PHONY: synth equivalence equivalence-fault equivalence-fault-free equivalence-rtl-1.3 equivalence-rtl-1.3-fault \
+	sim-x tools-check FORCE
 FORCE:
