@@ -336,18 +336,17 @@ module trk_peak #(
   assign peak_next_marker = peak_next_valid & ~next_found;
 
   // room for a whole event, counting the entries that open events may still write
-  logic            event_open;
-  logic [5:0]      reserve;
-  logic [5:0]      reserve_next;
-  logic [5:0]      fill_reserve;
-  logic [5:0]      kept_partial;
-  logic [5:0]      kept_majority;
-  logic [5:0]      fill_kept;
-  logic [1:0][3:0] open_room;
-  logic [1:0][3:0] close_room;
-  logic [1:0][3:0] close_room_second;
-  logic [3:0]      room_by_pop;
-  logic [1:0]      writes;
+  logic                 event_open;
+  logic [5:0]           reserve;
+  logic [5:0]           reserve_next;
+  logic [5:0]           fill_reserve;
+  logic [5:0]           kept_partial;
+  logic [5:0]           kept_majority;
+  logic [5:0]           fill_kept;
+  logic [1:0][3:0]      open_room;
+  logic [1:0][1:0][3:0] close_room;
+  logic [3:0]           room_by_pop;
+  logic [1:0]           writes;
 
   assign event_open = new_valid & (new_cell == 8'd0);
   assign writes = {1'b0, write_first | write_marker} + {1'b0, write_second};
@@ -388,20 +387,14 @@ module trk_peak #(
     for (int e = 0; e < 2; e++) begin
       for (int p = 0; p < 4; p++) begin
         open_room[e][p] = (fill_reserve + 6'(EVENT_ENTRIES * e - p) <= 6'(DEPTH - EVENT_ENTRIES));
-        close_room[e][p] = (fill_kept + 6'(EVENT_ENTRIES * e + 1 - EVENT_ENTRIES - p) <= 6'(DEPTH - EVENT_ENTRIES));
-        close_room_second[e][p] = (fill_kept + 6'(EVENT_ENTRIES * e + 2 - EVENT_ENTRIES - p) <= 6'(DEPTH - EVENT_ENTRIES));
-      end
-    end
-    for (int p = 0; p < 4; p++) begin
-      if (!closing) begin
-        room_by_pop[p] = open_room[event_open][p];
-      end else if (write_second) begin
-        room_by_pop[p] = close_room_second[event_open][p];
-      end else begin
-        room_by_pop[p] = close_room[event_open][p];
+        for (int w = 0; w < 2; w++) begin
+          close_room[e][w][p] = (fill_kept + 6'(EVENT_ENTRIES * e + 1 + w - EVENT_ENTRIES - p) <= 6'(DEPTH - EVENT_ENTRIES));
+        end
       end
     end
   end
+
+  assign room_by_pop = closing ? close_room[event_open][write_second] : open_room[event_open];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
