@@ -218,6 +218,18 @@ leaves the folder, on an object query that matches nothing, on a gap that
 must see it fail on a copy that sources sign-off's ``sdc.tcl`` again and on a
 copy that takes the grade folder from the build tree.
 
+The same sessions compare the period with the shipped limits. The functional
+period of ``core_clk`` is taken from the one ``*.limits.toml`` file in
+``grade/signoff``, from its ``[[timing.clock]]`` entry named ``core_clk`` with
+modes ``func_*``, and a line of that file that cannot be read fails the check.
+In ``trk_top_func.sdc`` the clock's period as the timer holds it, the bound
+from ``core_rst_n`` and both crossing bounds must equal it within 0.5 ps, and
+in ``trk_top_shift.sdc`` both crossing bounds. The bounds are read back from
+the timer with ``write_sdc``. ``make handoff-period-fault`` must see the check
+fail on copies of both files with ``core_period`` at 12.5 ns, and on shipped
+limits whose ``core_clk`` period carries a unit. The parent of each timing
+view also takes its clock periods from the shipped limits.
+
 The spare flops are the only registers that may stay unclocked. A flop counts
 as an unused spare when it is named ``spare_*``, each of its inputs is driven
 by a tie cell and none of its outputs has a load. The outputs are looked at

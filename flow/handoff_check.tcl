@@ -267,6 +267,118 @@ proc worst_slacks {} {
   return $found
 }
 
+# A value of a clock entry in the limits file: a number, a string, or a list
+# of numbers or strings on one line. Anything else is refused.
+proc limits_value {text} {
+  set number {^-?[0-9]+(\.[0-9]+)?$}
+  set string {^"([^"\\]*)"$}
+  set text [string trim $text]
+  if {[regexp {^\[(.*)\]$} $text -> inner]} {
+    set items {}
+    if {[string trim $inner] ne ""} {
+      foreach item [split $inner ,] {
+        set item [string trim $item]
+        if {[regexp $string $item -> word]} {
+          lappend items $word
+        } elseif {[regexp $number $item]} {
+          lappend items $item
+        } else {
+          error "'$item' is no number or string"
+        }
+      }
+    }
+    return [list list $items]
+  }
+  if {[regexp $string $text -> word]} {
+    return [list scalar $word]
+  }
+  if {[regexp $number $text]} {
+    return [list scalar $text]
+  }
+  error "'$text' is no number, string or list"
+}
+
+# Functional period of a clock from the one limits file in grade/signoff,
+# taken from its [[timing.clock]] entry with that name and modes "func_*".
+proc shipped_period {clock} {
+  set paths [glob -nocomplain -directory $::views/grade/signoff *.limits.toml]
+  if {[llength $paths] != 1} {
+    error "grade/signoff holds [llength $paths] limits files, not one"
+  }
+  set path [lindex $paths 0]
+  set name [file tail $path]
+  set entries {}
+  set entry {}
+  set inside 0
+  set number 0
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  foreach line $lines {
+    incr number
+    if {[regexp {^\s*(#.*)?$} $line]} continue
+    if {[regexp {^\s*\[} $line]} {
+      if {![regexp {^\s*(\[\[?)\s*([A-Za-z0-9_.-]+)\s*(\]\]?)\s*(#.*)?$} $line -> open table close]
+          || [string length $open] != [string length $close]} {
+        error "$name: line $number is no table header: $line"
+      }
+      if {$inside} { lappend entries $entry }
+      set inside [expr {$open eq "\[\[" && $table eq "timing.clock"}]
+      set entry {}
+      continue
+    }
+    if {![regexp {^\s*([A-Za-z0-9_-]+)\s*=\s*([^#]*?)\s*(#.*)?$} $line -> key value] || $value eq ""} {
+      error "$name: line $number is no key and value: $line"
+    }
+    if {!$inside} continue
+    if {[dict exists $entry $key]} {
+      error "$name: line $number sets $key of a clock entry twice"
+    }
+    if {[catch {limits_value $value} parsed]} {
+      error "$name: line $number, $key: $parsed"
+    }
+    dict set entry $key $parsed
+  }
+  if {$inside} { lappend entries $entry }
+
+  set found {}
+  foreach entry $entries {
+    foreach key {name modes period_ns} {
+      if {![dict exists $entry $key]} {
+        error "$name: a clock entry has no $key"
+      }
+    }
+    if {$clock in [lindex [dict get $entry name] 1] && "func_*" in [lindex [dict get $entry modes] 1]} {
+      lappend found $entry
+    }
+  }
+  if {[llength $found] != 1} {
+    error "$name: [llength $found] clock entries for $clock with modes func_*, not one"
+  }
+  lassign [dict get [lindex $found 0] period_ns] kind period
+  if {$kind ne "scalar" || ![string is double -strict $period] || $period <= 0} {
+    error "$name: period_ns of $clock is no positive number"
+  }
+  return [list $name $period]
+}
+
+# Max delay bounds of the constraints as the timer holds them, keyed by the
+# -from and -to objects ("ring_clk core_clk", "core_rst_n" for a port).
+proc max_delay_bounds {written} {
+  set channel [open $written]
+  set text [string map [list "\\\n" " "] [read $channel]]
+  close $channel
+  set bounds {}
+  foreach line [split $text \n] {
+    set line [regsub -all {\s+} [string trim $line] " "]
+    if {[regexp {^set_max_delay -ignore_clock_latency -from \[get_(?:clocks|ports) \{([^\}]+)\}\](?: -to \[get_clocks \{([^\}]+)\}\])? ([-0-9.]+)$} \
+        $line -> from to bound]} {
+      dict lappend bounds [string trim "$from $to"] $bound
+    }
+  }
+  return $bounds
+}
+
 switch -glob $check {
   netlist -
   supply_netlist {
@@ -404,6 +516,39 @@ switch -glob $check {
       if {$gaps ne ""} {
         fail "[file tail $sdc]: check_setup finds gaps: $gaps"
       }
+      # period and bounds against the shipped limits
+      if {[catch {shipped_period core_clk} limits]} {
+        fail "$check: $limits"
+      } else {
+        lassign $limits limits_name period
+        if {$mode eq "func"} {
+          set clock_period [get_property [get_clocks core_clk] period]
+          puts [format "check %s: core_clk period %.4f ns, %.4f ns in %s" [file tail $sdc] $clock_period $period $limits_name]
+          if {abs($clock_period - $period) > 0.0005} {
+            fail [format "%s: core_clk period is %.4f ns, %s gives %.4f ns" [file tail $sdc] $clock_period $limits_name $period]
+          }
+        }
+        set written $results/[file rootname [file tail $sdc]]_written.sdc
+        write_sdc $written
+        set bounds [max_delay_bounds $written]
+        set expected [list "ring_clk core_clk" "core_clk ring_clk"]
+        if {$mode eq "func"} {
+          lappend expected core_rst_n
+        }
+        foreach key $expected {
+          set found [expr {[dict exists $bounds $key] ? [dict get $bounds $key] : {}}]
+          if {[llength $found] != 1} {
+            fail "[file tail $sdc]: [llength $found] max delay bounds from [join $key { to }], not one"
+            continue
+          }
+          puts [format "check %s: max delay from %s %.4f ns, %.4f ns in %s" [file tail $sdc] [join $key { to }] $found $period $limits_name]
+          if {abs($found - $period) > 0.0005} {
+            fail [format "%s: max delay from %s is %.4f ns, %s gives a core_clk period of %.4f ns" \
+              [file tail $sdc] [join $key { to }] $found $limits_name $period]
+          }
+        }
+      }
+
       set slacks [worst_slacks]
       foreach clock {core_clk ring_clk} {
         foreach side {setup hold} {
@@ -512,8 +657,15 @@ switch -glob $check {
 
     read_verilog $parent
     link_design trk_parent
-    create_clock -name core_clk -period 12.5 [get_ports core_clk]
-    create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
+    foreach clock {core_clk ring_clk} {
+      if {[catch {shipped_period $clock} limits]} {
+        fail "$check: $limits"
+        puts "fail $check: $failures failures"
+        exit 1
+      }
+      create_clock -name $clock -period [lindex $limits 1] [get_ports $clock]
+      puts "check trk_top_$view.lib: $clock at [lindex $limits 1] ns from [lindex $limits 0]"
+    }
     set_propagated_clock [all_clocks]
     # The view carries the mode's derates in every arc, so the parent sets
     # none on the block. The loads are those of the functional constraints.
