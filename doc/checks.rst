@@ -689,6 +689,9 @@ Target                     Bad input                                           M
                                                                                the GDS
 ``handoff-sdc-fault``      ``tests/cases/handoff_sdc_signoff.sed``,            the line that leaves the hand-off folder
                            ``tests/cases/handoff_sdc_parent.sed``
+``handoff-period-fault``   ``tests/cases/handoff_sdc_period_80mhz.sed``,       ``core_period`` at 12.5 ns against the shipped
+                           ``tests/cases/handoff_limits_period_unit.sed``      limits in both files, and a ``core_clk``
+                                                                               period of the limits that cannot be read
 ``handoff-spare-fault``    ``tests/cases/handoff_spare_in_use.awk``,           ``spare_fault_12`` named as a spare, with its
                            ``tests/cases/handoff_spare_open_clock.awk``        ``Q`` loaded or its ``CLK`` off the tie cell
 ``handoff-budget-fault``   ``tests/cases/handoff_budget_early_register.sed``   the budget from ``hit_data`` more than 10 ps

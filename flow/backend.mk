@@ -5,7 +5,7 @@ BACKEND_COMMON = flow/load.tcl flow/stage_common.tcl flow/clock_balance.tcl flow
 STREAM = $(or $(PYTHON_EXE),python3) flow/stream.py
 
 .PHONY: cts spares route finish handoff handoff-check handoff-check-fault handoff-sdc-fault handoff-spare-fault handoff-budget-fault \
-	handoff-arc-fault handoff-tree-fault integration-tables
+	handoff-arc-fault handoff-tree-fault handoff-period-fault integration-tables
 
 cts: $(FLOW_BUILD)/4_cts.odb
 spares: $(FLOW_BUILD)/4_spares.odb
@@ -247,6 +247,45 @@ handoff-sdc-fault: $(addprefix $(HANDOFF)/,trk_top.v trk_top_slow.spef trk_top_f
 		$(HANDOFF_FAULT_DIR)/sdc/handoff_sdc_signoff/check.log
 	@grep -q '^fail trk_top_func.sdc: line [0-9]* names \.\., outside the hand-off folder' \
 		$(HANDOFF_FAULT_DIR)/sdc/handoff_sdc_parent/check.log
+
+# The read-back of the shipped SDC must fail on copies whose core_period is
+# that of the 80 MHz releases, in both modes, and on shipped limits whose
+# core_clk period carries a unit. Each copy keeps grade/ beside it, and no
+# other failure may appear, so that only the period can fail it.
+HANDOFF_PERIOD_FAULT = tests/cases/handoff_sdc_period_80mhz.sed
+HANDOFF_LIMITS_FAULT = tests/cases/handoff_limits_period_unit.sed
+HANDOFF_PERIOD_VIEWS = trk_top.v trk_top_slow.spef $(addprefix grade/,$(HANDOFF_GRADE))
+
+handoff-period-fault: $(addprefix $(HANDOFF)/,$(HANDOFF_PERIOD_VIEWS) trk_top_func.sdc trk_top_shift.sdc grade/$(LIMITS_FILE)) \
+		flow/handoff_check.tcl $(HANDOFF_PERIOD_FAULT) $(HANDOFF_LIMITS_FAULT)
+	@rm -rf $(HANDOFF_FAULT_DIR)/period
+	@for mode in $(HANDOFF_MODES); do \
+		case=$(HANDOFF_FAULT_DIR)/period/$$mode; \
+		mkdir -p $$case/grade; \
+		cp $(addprefix $(HANDOFF)/grade/,$(HANDOFF_GRADE)) $$case/grade/; \
+		sed -f $(HANDOFF_PERIOD_FAULT) $(HANDOFF)/trk_top_$$mode.sdc > $$case/trk_top_$$mode.sdc; \
+		cmp -s $(HANDOFF)/trk_top_$$mode.sdc $$case/trk_top_$$mode.sdc && { echo "$(HANDOFF_PERIOD_FAULT) changed nothing in trk_top_$$mode.sdc"; exit 1; }; \
+		if HANDOFF_CHECK=constraints_$$mode HANDOFF_CHECK_DIR=$$case HANDOFF_CHECK_SDC=$$case/trk_top_$$mode.sdc \
+			$(HANDOFF_CHECK_ENV) $(PNR) flow/handoff_check.tcl > $$case/check.log 2>&1; then \
+			echo "the read-back passed trk_top_$$mode.sdc with the 80 MHz period"; exit 1; fi; \
+		grep -E '^(check .*(period|max delay)|fail)' $$case/check.log; \
+		! grep '^fail' $$case/check.log | grep -Ev '(core_clk period is|max delay from .* is) [0-9.]* ns|^fail constraints_' || exit 1; \
+	done
+	@grep -q '^fail trk_top_func.sdc: core_clk period is 12.5000 ns, [a-z0-9_]*\.limits\.toml gives [0-9.]* ns$$' \
+		$(HANDOFF_FAULT_DIR)/period/func/check.log
+	@grep -q '^fail trk_top_func.sdc: max delay from ring_clk to core_clk is 12.5000 ns' $(HANDOFF_FAULT_DIR)/period/func/check.log
+	@grep -q '^fail trk_top_shift.sdc: max delay from ring_clk to core_clk is 12.5000 ns' $(HANDOFF_FAULT_DIR)/period/shift/check.log
+	@mkdir -p $(HANDOFF_FAULT_DIR)/period/limits/grade/$(dir $(LIMITS_FILE))
+	@for file in $(HANDOFF_PERIOD_VIEWS) trk_top_func.sdc; do ln -sfn $(abspath $(HANDOFF))/$$file $(HANDOFF_FAULT_DIR)/period/limits/$$file; done
+	sed -f $(HANDOFF_LIMITS_FAULT) $(HANDOFF)/grade/$(LIMITS_FILE) > $(HANDOFF_FAULT_DIR)/period/limits/grade/$(LIMITS_FILE)
+	@cmp -s $(HANDOFF)/grade/$(LIMITS_FILE) $(HANDOFF_FAULT_DIR)/period/limits/grade/$(LIMITS_FILE) \
+		&& { echo "$(HANDOFF_LIMITS_FAULT) changed nothing"; exit 1; } || true
+	@if HANDOFF_CHECK=constraints_func HANDOFF_CHECK_DIR=$(HANDOFF_FAULT_DIR)/period/limits $(HANDOFF_CHECK_ENV) \
+		HANDOFF_DIR=$(HANDOFF_FAULT_DIR)/period/limits $(PNR) flow/handoff_check.tcl > $(HANDOFF_FAULT_DIR)/period/limits/check.log 2>&1; then \
+		echo "the read-back passed limits whose core_clk period it cannot read"; exit 1; fi
+	@grep -E '^fail' $(HANDOFF_FAULT_DIR)/period/limits/check.log
+	@grep -q "^fail constraints_func: [a-z0-9_]*\.limits\.toml: line [0-9]*, period_ns: '[0-9.]* ns' is no number, string or list$$" \
+		$(HANDOFF_FAULT_DIR)/period/limits/check.log
 
 # The read-back of the shipped SDC must not take a spare flop in use, or one
 # whose clock pin is off the tie cell, for an unused spare. Each bad input adds

@@ -26,6 +26,7 @@ step floorplan_bad_input make check-floorplan-fault
 step handoff make handoff
 step handoff_bad_input make handoff-check-fault
 step handoff_sdc_bad_input make handoff-sdc-fault
+step handoff_period_bad_input make handoff-period-fault
 step handoff_spare_bad_input make handoff-spare-fault
 step handoff_budget_bad_input make handoff-budget-fault
 step handoff_arc_bad_input make handoff-arc-fault
