@@ -25,13 +25,13 @@ Modes
      - ``AGING``
    * - ``func_aged``
      - ``constraints/func.sdc``
-     - 12.5 ns
+     - 12.5 ns, 11.11 ns in the 90 MHz grade
      - 50 ns
      - 0, 0
      - ``aged``
    * - ``func_fresh``
      - ``constraints/func.sdc``
-     - 12.5 ns
+     - 12.5 ns, 11.11 ns in the 90 MHz grade
      - 50 ns
      - 0, 0
      - ``fresh``
@@ -59,6 +59,21 @@ Clocks
 Both clocks are created on their ports and are asynchronous to each other.
 Setup uncertainty is 0.375 ns and hold uncertainty 0.05 ns on both, in every
 mode. The clocks are propagated once ``::clock_tree_built`` is set.
+
+The functional period of ``core_clk`` (``core_period``) is 12.5 ns (80 MHz)
+in releases 1.0 to 1.3 and 11.11 ns (90 MHz) in the 90 MHz grade, release
+1.4. It is set once, as make's ``CORE_PERIOD``, which the release selects
+(``FLOW_RELEASE`` in ``flow/speed_grade.mk``). Each SDC file sets
+``core_period`` in one line, at 12.5 ns, and the crossing and reset bounds
+use it. For the grade, ``flow/resolve_period.py`` writes copies of
+both files with that line resolved to ``build/g90/constraints``, which the
+flow, synthesis and sign-off read. The same ``CORE_PERIOD`` reaches the
+grade's design file that sign-off's bench reads, the SRAM read simulation and
+the count-ceiling run. The shipped constraints are written from the resolved
+copies, and the hand-off check compares their period and bounds with the
+period of the shipped limits. The grade runs at 11.11 ns rather than
+11.111 ns because the testbench keeps time in picoseconds and builds the
+clock from half the period, which must be a whole number of picoseconds.
 
 Port budgets count from the mean clock arrival at the registers, through
 sign-off's helper (``at_mean_arrival``). Before the clock tree the helper
@@ -105,7 +120,7 @@ candidate outputs with 0.020 pF. Every minimum delay is 0.
      - 20 ns
    * - ``core_rst_n``
      - ``core_clk``
-     - asynchronous, 12.5 ns bound
+     - asynchronous, bound of 12.5 ns (11.11 ns in the grade)
      - 20 ns
    * - ``ring_rst_n``
      - ``ring_clk``
@@ -157,7 +172,8 @@ path is used, and no false path lies inside one clock.
      - shift
      - Every chain shifts and every clock gate is open. The resets reach the
        flops directly, and every SRAM chip select is held off.
-   * - maximum delay from ``core_rst_n`` (12.5 ns), no hold
+   * - maximum delay from ``core_rst_n`` (12.5 ns, or 11.11 ns in the
+       90 MHz grade), no hold
      - functional
      - Asserted asynchronously and released through the core reset
        synchronizer.
@@ -165,8 +181,9 @@ path is used, and no false path lies inside one clock.
      - functional
      - Asserted asynchronously and released through the ring reset
        synchronizer.
-   * - maximum delay of 12.5 ns each way between ``core_clk`` and
-       ``ring_clk``, no hold
+   * - maximum delay of one ``core_clk`` period each way between
+       ``core_clk`` and ``ring_clk`` (12.5 ns, or 11.11 ns in the 90 MHz
+       grade), no hold
      - all
      - The clocks are asynchronous, and only the handshake crosses between
        them.
@@ -267,6 +284,31 @@ derate is set with ``set_timing_derate -cell_delay`` on its library cell,
 which takes precedence over the derate of the whole design. Figures on SRAM
 paths are estimates at the slow and fast corners.
 
+Budget at 11.11 ns
+------------------
+
+The bank loop sets the clock in the grade as in the earlier releases. Its
+budget at ss, aged, is derived as in the specification (section Timing
+budget), with the same uncertainty, skew limit, derates and SRAM setup:
+
+==========================================  ==========  ==========
+Item                                        12.5 ns     11.11 ns
+==========================================  ==========  ==========
+period                                      12.50       11.11
+setup uncertainty                           -0.375      -0.375
+clock skew (limit)                          -0.60       -0.60
+clock OCV, 5% on the uncommon path (about)  -0.30       -0.30
+SRAM ``din0`` setup (0.103 x 1.166)         -0.12       -0.12
+left for cells and wires                    11.1        9.7
+the same before the 1.113 derate            10.0        8.7
+==========================================  ==========  ==========
+
+The late derate of 1.113 is the 5% OCV times the 6% end-of-life derate. At
+the skew aim of 0.55 ns the grade leaves 9.77 ns, or 8.77 ns nominal. The
+bank loop, planned at about 6 ns nominal, keeps about 2.7 ns. Every
+full-cycle path loses 1.39 ns against release 1.3, and a path out of the
+SRAMs, which has half a period, loses 0.695 ns.
+
 Limits and SRAM views
 ---------------------
 
@@ -330,7 +372,8 @@ Tools
 
 Sign-off reads each SDC from the project's root in one session for each mode
 and corner. Synthesis must be allowed to read ``/opt/signoff`` (the helper)
-and ``build/grade``. The router reads ``constraints/func.sdc`` before the clock
+and ``build/grade``. The router reads the build's ``func.sdc``
+(``constraints/func.sdc``, or the grade's resolved copy) before the clock
 tree and again after it, as described under Clocks.
 
 Status
