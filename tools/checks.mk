@@ -73,18 +73,22 @@ define sram_read_sim
 	$(SIM) sim --threads $(THREADS) --build-threads $(THREADS) --cache $(SRAM_READ_BUILD)/cache --timescale 1ns/1ps \
 		--top trk_tb -v tests/sram_read_model.v $(addprefix -v ,$(CELL_MODELS)) $(SRAM_READ_NETLIST) \
 		$(SRAM_READ_BENCH) -sdf max:trk_tb.dut=$(1) +neg_tchk -tchk_report $(2).tchk \
-		$(SRAM_READ_TEST) > $(2).log 2>&1
+		$(or $(3),$(SRAM_READ_TEST)) > $(2).log 2>&1
 endef
 
-# A run passes on BENCH PASS with every SDF row applied and no timing check missed at a read register.
+# A run passes on the bench's core_clk at CORE_PERIOD and BENCH PASS, with every SDF row applied and
+# no timing check missed at a read register.
 define sram_read_judge
+	{ simulated=$$(sed -n 's/^bench [a-z_]*: seed [0-9]*, core \([0-9.]*\) ns,.*/\1/p' $(1).log | head -1); \
+		awk -v simulated="$$simulated" -v period=$(CORE_PERIOD) 'BEGIN { exit !(simulated != "" && simulated + 0 == period + 0) }' \
+		|| { echo "fail sram_read $(1): the bench clock is not core_clk at $(CORE_PERIOD) ns ($${simulated:-none} ns in the log)"; false; }; } && \
 	{ grep -qE '^\[sdf\] .* cells ([0-9]+)/\1 matched .* INTERCONNECT/PORT [0-9]+ \([0-9]+ applied, 0 unresolved\).* parse errors 0' $(1).log \
 		|| { echo "fail sram_read $(1): SDF not fully applied"; false; }; } && \
 	{ grep -qx 'BENCH PASS' $(1).log && ! grep -q 'BENCH FAIL' $(1).log \
 		|| { echo "fail sram_read $(1): bench failed"; grep -m 5 'BENCH FAIL' $(1).log; false; }; } && \
 	{ test -f $(1).tchk || { echo "fail sram_read $(1): no timing check report"; false; }; } && \
 	{ ! grep -P '^\d+\t\S*read_data' $(1).tchk || { echo "fail sram_read $(1): timing check missed at a read register"; false; }; } && \
-	echo "pass sram_read $(1): bench passed, $$(($$(wc -l < $(1).tchk) - 1)) timing check rows, none at a read register"
+	echo "pass sram_read $(1): bench passed with core_clk at $$simulated ns, $$(($$(wc -l < $(1).tchk) - 1)) timing check rows, none at a read register"
 endef
 
 sram-read-sim: $(SRAM_READ_BUILD)/read_slow.sdf $(SRAM_READ_BUILD)/read_fast.sdf $(SRAM_READ_NETLIST) tests/sram_read_model.v $(SRAM_READ_BENCH)
@@ -105,7 +109,19 @@ sram-read-sim-fault: $(SRAM_READ_BUILD)/read_slow.sdf $(SRAM_READ_NETLIST) tests
 		echo "the simulation passed a read register clocked late"; exit 1; fi
 	@grep -m 3 'BENCH FAIL' $(SRAM_READ_BUILD)/fault/sim.log
 
-.PHONY: sram-read-sim sram-read-sim-fault
+# the run must fail at ss with the bench clocked at another period than CORE_PERIOD
+SRAM_READ_FAULT_PERIOD = $(if $(filter 12.5,$(CORE_PERIOD)),11.11,12.5)
+
+sram-read-sim-period-fault: $(SRAM_READ_BUILD)/read_slow.sdf $(SRAM_READ_NETLIST) tests/sram_read_model.v $(SRAM_READ_BENCH)
+	@mkdir -p $(SRAM_READ_BUILD)/period
+	-$(call sram_read_sim,$(SRAM_READ_BUILD)/read_slow.sdf,$(SRAM_READ_BUILD)/period/sim,+test=readback +period_ns=$(SRAM_READ_FAULT_PERIOD))
+	@if ($(call sram_read_judge,$(SRAM_READ_BUILD)/period/sim)) > $(SRAM_READ_BUILD)/period/judge.log 2>&1; then \
+		echo "the judge passed a bench clocked at $(SRAM_READ_FAULT_PERIOD) ns for core_clk at $(CORE_PERIOD) ns"; exit 1; fi
+	@cat $(SRAM_READ_BUILD)/period/judge.log
+	@grep -q '^fail sram_read .*: the bench clock is not core_clk at $(CORE_PERIOD) ns ([0-9.]* ns in the log)$$' \
+		$(SRAM_READ_BUILD)/period/judge.log
+
+.PHONY: sram-read-sim sram-read-sim-fault sram-read-sim-period-fault
 
 # sequential equivalence of a mutated RTL with the RTL, for a surviving mutant of sign-off
 # MUTANT names its patch in tests/mutants; BUDGET bounds the search in seconds.
