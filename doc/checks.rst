@@ -188,6 +188,9 @@ The cells run with the PDK's timing models and the SDF timing checks, which
 are reported and do not change a value. A run passes when the bench ends with
 ``BENCH PASS``, every cell of the SDF was matched with no wire left
 unresolved, and no timing check failed at a read register. Both corners must pass.
+The bench and the SRAM model are clocked at ``CORE_PERIOD`` (11.11 ns in the
+90 MHz grade), so the read registers have the grade's half period, and a run
+whose log shows the bench at another period fails.
 
 Clock trunk
 -----------
@@ -603,6 +606,8 @@ Target                     Bad input                                   Change
 ``sram-read-sim-fault``    ``tests/cases/late_read_register.sdf.sed``  the clock wire of
                                                                        ``gen_bank[6].u_bank.u_sram.read_data1[0]``
                                                                        set to 1.0 ns in a copy of the SDF at ss
+``sram-read-sim-period-``  the bench run at 12.5 ns                    the bench's period, not ``CORE_PERIOD``
+``fault``                                                              (11.11 ns), although the bench passes
 ``report-timing-fault``    the reports of ``report-timing``            the ring's setup report emptied, and the cell
                                                                        cut off the first ``Q`` pin of the register
                                                                        to register report

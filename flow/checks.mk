@@ -14,7 +14,7 @@ PLACED_DEF ?= $(FLOW_BUILD)/3_place.def
 .PHONY: own-checks check-clocks check-clocks-fault check-clocks-branch-fault check-trunk check-trunk-fault check-layers check-layers-fault
 
 own-checks: scan-sim scan-sim-fault check-clocks check-clocks-fault check-clocks-branch-fault check-trunk check-trunk-fault check-layers check-layers-fault \
-	sram-read-sim sram-read-sim-fault
+	sram-read-sim sram-read-sim-fault sram-read-sim-period-fault
 
 # insertion, skew and SRAM read registers at every corner, fresh and aged
 check-clocks: $(CLOCK_LAYOUT) flow/check_clocks.tcl flow/clock_paths.tcl

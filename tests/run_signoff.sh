@@ -54,6 +54,7 @@ step exception_endpoints make exception-endpoints EXCEPTION_LAYOUT=$FLOW/final.d
 step exception_endpoints_bad_input make exception-endpoints-fault EXCEPTION_LAYOUT=$FLOW/final.def
 step sram_read make sram-read-sim SRAM_READ_NETLIST=$FLOW/final.v SDF_LAYOUT=$FLOW/5_route.odb
 step sram_read_bad_input make sram-read-sim-fault SRAM_READ_NETLIST=$FLOW/final.v SDF_LAYOUT=$FLOW/5_route.odb
+step sram_read_period_bad_input make sram-read-sim-period-fault SRAM_READ_NETLIST=$FLOW/final.v SDF_LAYOUT=$FLOW/5_route.odb
 # the committed tables of spares, pins, chains, exceptions, clocks and shipped constraints are those of the final layout
 tables_current() {
     make spare-table SPARE_DEF=$FLOW/final.def &&
