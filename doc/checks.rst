@@ -386,8 +386,9 @@ register to output     ``core_clk`` register clock pins to output ports
 into the SRAMs         any start to an input pin of an SRAM
 out of the SRAMs       from the clock pins ``clk0`` and ``clk1`` of the SRAMs
 ring                   ``ring_clk`` to ``ring_clk``, ring ports included
-ring_clk to core_clk   the crossing, bounded by ``set_max_delay`` of 12.5 ns
-core_clk to ring_clk   the crossing, bounded by ``set_max_delay`` of 12.5 ns
+ring_clk to core_clk   the crossing, bounded by ``set_max_delay`` of one ``core_clk``
+                       period (12.5 ns, 11.11 ns in the 90 MHz grade)
+core_clk to ring_clk   the crossing, bounded in the same way
 =====================  ===========================================================
 
 The fresh session times each aged worst path again, from its start pin
