@@ -188,6 +188,9 @@ The cells run with the PDK's timing models and the SDF timing checks, which
 are reported and do not change a value. A run passes when the bench ends with
 ``BENCH PASS``, every cell of the SDF was matched with no wire left
 unresolved, and no timing check failed at a read register. Both corners must pass.
+The bench and the SRAM model are clocked at ``CORE_PERIOD`` (11.11 ns in the
+90 MHz grade), so the read registers have the grade's half period, and a run
+whose log shows the bench at another period fails.
 
 Clock trunk
 -----------
@@ -383,8 +386,9 @@ register to output     ``core_clk`` register clock pins to output ports
 into the SRAMs         any start to an input pin of an SRAM
 out of the SRAMs       from the clock pins ``clk0`` and ``clk1`` of the SRAMs
 ring                   ``ring_clk`` to ``ring_clk``, ring ports included
-ring_clk to core_clk   the crossing, bounded by ``set_max_delay`` of 12.5 ns
-core_clk to ring_clk   the crossing, bounded by ``set_max_delay`` of 12.5 ns
+ring_clk to core_clk   the crossing, bounded by ``set_max_delay`` of one ``core_clk``
+                       period (12.5 ns, 11.11 ns in the 90 MHz grade)
+core_clk to ring_clk   the crossing, bounded in the same way
 =====================  ===========================================================
 
 The fresh session times each aged worst path again, from its start pin
@@ -603,6 +607,8 @@ Target                     Bad input                                   Change
 ``sram-read-sim-fault``    ``tests/cases/late_read_register.sdf.sed``  the clock wire of
                                                                        ``gen_bank[6].u_bank.u_sram.read_data1[0]``
                                                                        set to 1.0 ns in a copy of the SDF at ss
+``sram-read-sim-period-``  the bench run at 12.5 ns                    the bench's period, not ``CORE_PERIOD``
+``fault``                                                              (11.11 ns), although the bench passes
 ``report-timing-fault``    the reports of ``report-timing``            the ring's setup report emptied, and the cell
                                                                        cut off the first ``Q`` pin of the register
                                                                        to register report
@@ -689,6 +695,9 @@ Target                     Bad input                                           M
                                                                                the GDS
 ``handoff-sdc-fault``      ``tests/cases/handoff_sdc_signoff.sed``,            the line that leaves the hand-off folder
                            ``tests/cases/handoff_sdc_parent.sed``
+``handoff-period-fault``   ``tests/cases/handoff_sdc_period_80mhz.sed``,       ``core_period`` at 12.5 ns against the shipped
+                           ``tests/cases/handoff_limits_period_unit.sed``      limits in both files, and a ``core_clk``
+                                                                               period of the limits that cannot be read
 ``handoff-spare-fault``    ``tests/cases/handoff_spare_in_use.awk``,           ``spare_fault_12`` named as a spare, with its
                            ``tests/cases/handoff_spare_open_clock.awk``        ``Q`` loaded or its ``CLK`` off the tie cell
 ``handoff-budget-fault``   ``tests/cases/handoff_budget_early_register.sed``   the budget from ``hit_data`` more than 10 ps
