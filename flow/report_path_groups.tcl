@@ -1,8 +1,10 @@
 source [file join [file dirname [info script]] load.tcl]
-load_checkpoint $::env(GROUPS_STAGE)
-if {[info exists ::env(GROUPS_PROPAGATED)] && $::env(GROUPS_PROPAGATED)} {
-  set_propagated_clock [all_clocks]
+# With the tree built, the constraints propagate the clocks and count the port budgets from the
+# mean clock arrival, as sign-off does.
+if {$::env(GROUPS_PROPAGATED)} {
+  set ::clock_tree_built 1
 }
+load_checkpoint $::env(GROUPS_STAGE)
 estimate_parasitics -placement
 
 # worst setup path of each group at ss, aged
