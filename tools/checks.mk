@@ -154,7 +154,7 @@ BENCH_RUNS = python3 -c 'import json; print(*json.load(open("design.json"))["ben
 define invariant_sim
 	$(SIM) sim --threads 1 --build-threads 1 --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= $(INVARIANT_SIM_ARGS) \
 		--top trk_tb -v $(SRAM_MODEL) $(addprefix -v ,$(CELL_MODELS)) $(patsubst rtl/%,$(1)/%,$(RTL_FILES)) \
-		model/trk_model_pkg.sv tb/trk_tb.sv $(INVARIANT_CHECKER) $(2) 2>&1 \
+		model/trk_model_pkg.sv tb/trk_tb.sv $(INVARIANT_CHECKER) $(2) +period_ns=$(CORE_PERIOD) 2>&1 \
 		| grep -vE '^ +[0-9]+ (Reading|Writing) ' > $(3)
 endef
 
