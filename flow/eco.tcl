@@ -160,6 +160,32 @@ report_figure eco_repaired_cells [llength $moving]
 add_nets $moving
 legalize_and_route repair
 
+# third round: clock groups that the balance left early
+# The balance times its cells without wire, and the trunk nets that gained
+# cells are routed again after it, so a group can end up to 0.2 ns earlier
+# than the balance saw. Where ECO_SKEW_WINDOW is set, a group that ends more
+# than that window before the latest pin gets one more cell on the extracted
+# wiring, and only its nets are routed again.
+if {[info exists ::env(ECO_SKEW_WINDOW)] && $::env(ECO_SKEW_WINDOW) ne ""} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  proc refresh_clock_timing {} {}
+  extract_both_corners
+  report_clock_figures 5_3_eco_untrimmed
+  remove_fillers
+  global_route -start_incremental
+  set touched {}
+  set inserted 0
+  set before [masters]
+  balance_clock core_clk 1 $::env(ECO_SKEW_WINDOW) $::env(ECO_BALANCE_CEILING)
+  set moving [changed_cells $before]
+  report_figure eco_skew_cells [llength $moving]
+  set_dont_touch [get_cells clk_balance*]
+  set_dont_touch [get_nets clk_balance*]
+  keep_nets_on_layers [get_nets clk_balance*] $::env(SIGNAL_LAYERS)
+  add_nets $moving
+  legalize_and_route skew
+}
+
 # connectivity
 set faults [count_wiring_faults]
 report_figure wiring_faults $faults
