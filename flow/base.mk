@@ -30,7 +30,7 @@ BASE_RTL_FILES = $(shell python3 -c 'import json; print(*json.load(open("$(BASE_
 BASE_MAKE = $(MAKE) FLOW_RELEASE=1.0 BUILD=$(BASE_BUILD) FLOW_BUILD=$(BASE_BUILD)/flow NETLIST=$(BASE_BUILD)/synth/trk_top.v \
 	RTL_FILES="$(BASE_RTL_FILES)"
 
-base-1.0: base-sources
+base-1.0: base-sources grade
 	$(BASE_MAKE) synth finish
 
 # The floorplan targets must see the release-1.0 netlist, or they would
@@ -47,6 +47,7 @@ signoff-1.0: base-1.0-check
 	$(MAKE) check-transition TRANSITION_RUN=$(BUILD)/signoff/trk_top_1_0 TRANSITION_OUT=$(TRANSITION_BUILD)/1.0
 
 # releases 1.0 to 1.3 rebuilt and signed off under their own configurations, apart from make signoff,
-# each with the transition check on its own run
+# each with the transition check on its own run; the rebuilds take the grade step first, so that
+# make -j2 runs the two chains side by side
 .PHONY: signoff-lineage
 signoff-lineage: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3

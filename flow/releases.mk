@@ -36,7 +36,7 @@ sources-1.2: $(R12_SOURCES)/design.json
 $(R12_SOURCES)/design.json: $(R12_PATCH) $(R12_SUMS) $(RELEASE_SOURCES)
 	$(call release_copy,$(R12_SOURCES),$(R12_PATCH),$(R12_SUMS),1.2)
 
-synth-1.2: sources-1.2
+synth-1.2: sources-1.2 grade
 	$(MAKE) FLOW_RELEASE=1.2 BUILD=$(R12_BUILD) RTL_FILES="$(R12_RTL_FILES)" synth
 
 sources-1.3: $(R13_SOURCES)/design.json
@@ -47,7 +47,7 @@ $(R13_SOURCES)/design.json: $(R13_PATCH) $(R13_SUMS) $(RELEASE_SOURCES)
 # synthesis of the copy in its own build folder
 R13_RTL_FILES = $(shell python3 -c 'import json; print(*json.load(open("$(R13_SOURCES)/design.json"))["files"])')
 
-synth-1.3: sources-1.3
+synth-1.3: sources-1.3 grade
 	$(MAKE) FLOW_RELEASE=1.3 BUILD=$(R13_BUILD) RTL_FILES="$(R13_RTL_FILES)" synth
 
 # R13_EQUIV_NETLIST names another netlist, such as the final one of the metal-only ECO
