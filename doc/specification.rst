@@ -18,9 +18,11 @@ by the sector number, and a cell is kept as a maximum only against its whole
 
 The block is one flat hardened level on sky130 (``sky130_fd_sc_hd``) with
 2 + COLUMNS SRAM macros of 512x32 bits (``sky130_sram_2kbyte_1rw1r_32x512_8``).
-It was planned at about 34,000 cells and is smaller (see Size). It runs at 80 MHz at ss, 1.60 V, 100 C with an
-end-of-life derate. It accepts one hit every four cycles, and the 512-cycle
-scan of one event overlaps the fill of the next.
+It was planned at about 34,000 cells and is smaller (see Size). It runs at
+80 MHz in releases 1.0 to 1.3 and at 90 MHz in release 1.4, the block's
+90 MHz grade, at ss, 1.60 V, 100 C with an end-of-life derate. It accepts one
+hit every four cycles, and the 512-cycle scan of one event overlaps the fill
+of the next.
 
 The ports, the register ring and the outcome of every request that meets
 another are given in the interface reference.
@@ -325,6 +327,13 @@ edge. A scan is never stopped once it has started, because ``peak_room``
 already counts a whole event (8 peaks and the end marker) besides all that is
 in flight.
 
+``peak_room`` is a register. The queue's fill in the next cycle, together
+with the entries that open events may still write, is formed from registers
+alone for every number of entries that the fit may pop (0 to 3), with and
+without an event opening and a second write, and compared with the limit in
+advance. The closing of an event, the second write and last the fit's pop,
+which arrives late, then only select among the results.
+
 After a core reset every bank writes 0 to all 512 addresses, one per cycle on
 port 0, before any hit is accepted.
 
@@ -505,13 +514,18 @@ after ``scan_mode`` has fallen.
 Clocks and modes
 ----------------
 
-==============  ==================  =========================================
-Clock           Period              Use
-==============  ==================  =========================================
-``core_clk``    12.5 ns (80 MHz)    everything but the ring node,
-                                    50 ns in scan shift
-``ring_clk``    50 ns (20 MHz)      ring node, asynchronous to ``core_clk``
-==============  ==================  =========================================
+==============  ==========================  =========================================
+Clock           Period                      Use
+==============  ==========================  =========================================
+``core_clk``    12.5 ns (80 MHz),           everything but the ring node,
+                11.11 ns (90 MHz) in the    50 ns in scan shift
+                90 MHz grade
+``ring_clk``    50 ns (20 MHz)              ring node, asynchronous to ``core_clk``
+==============  ==========================  =========================================
+
+Release 1.4 is the 90 MHz grade of release 1.3. It has the function, ports
+and footprint of release 1.3, and only the functional period of ``core_clk``
+differs. Rates and latencies are counted in cycles and do not change.
 
 The two domains meet only at the handshake, through two-flop synchronizers in
 each direction.
@@ -531,13 +545,13 @@ aged. Setup uncertainty is 0.375 ns and hold uncertainty 0.05 ns.
      - SRAM early / late
    * - ``func_aged``
      - ``constraints/func.sdc``
-     - 12.5, 50 ns
+     - 12.5 or 11.11, 50 ns
      - 0.95 / 1.113
      - 0.95 / 1.05
      - 0.90 / 1.166
    * - ``func_fresh``
      - ``constraints/func.sdc``
-     - 12.5, 50 ns
+     - 12.5 or 11.11, 50 ns
      - 0.95 / 1.05
      - 0.95 / 1.05
      - 0.90 / 1.10
@@ -718,7 +732,7 @@ every SRAM chip select inactive. The RTL declares the scan ports and ties
 Timing budget
 -------------
 
-The bank loop sets the clock. Its budget at ss, aged:
+The bank loop sets the clock. Its budget at ss, aged, at 80 MHz:
 
 ==========================================  ==========
 Item                                        ns
@@ -731,6 +745,9 @@ SRAM ``din0`` setup (0.103 x 1.166)         -0.12
 left for cells and wires                    11.1
 the same before the 1.113 derate            10.0
 ==========================================  ==========
+
+The budget of the 90 MHz grade is derived in the same way in the constraints
+reference (Budget at 11.11 ns).
 
 A scan flop costs about 0.18 ns a path. The loop (read register or forwarding
 register, field adds with a prefix adder, hold at count 127 and about 1 mm of
