@@ -27,7 +27,8 @@ The only parameter is COLUMNS (6 to 8, default 8).
      - 1
      -
      -
-     - core clock, 80 MHz (20 MHz in scan shift), southwest corner
+     - core clock, 90 MHz in release 1.4 and 80 MHz in releases 1.0 to 1.3
+       (20 MHz in scan shift), southwest corner
    * - ``core_rst_n``
      - in
      - 1
