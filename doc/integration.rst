@@ -2,39 +2,68 @@ Honeybee-TRK integration
 ========================
 
 ``trk_top`` is delivered to chip integration as a hard block. It is one flat
-level of ``sky130_fd_sc_hd`` cells with ten ``sky130_sram_2kbyte_1rw1r_32x512_8``
-macros inside, with signal pins on all four edges and supply pins at the ends
-of its met5 straps on the west and east edges. It has two asynchronous clocks
-(``core_clk`` at 80 MHz and ``ring_clk`` at 20 MHz), a reset for each, and
-eight scan chains. The ports and their protocols are given in the interface
-reference, and the rules behind them in the specification. These notes give
-what the parent level needs to place, clock, supply and time the block.
+level of ``sky130_fd_sc_hd`` cells with ten
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside, with signal pins on all
+four edges and supply pins at the ends of its met5 straps on the west and east
+edges. It has two asynchronous clocks (``core_clk`` at 90 MHz in release 1.4
+and at 80 MHz in releases 1.0 to 1.3, ``ring_clk`` at 20 MHz), a reset for
+each, and eight scan chains. The ports and their protocols are given in the
+interface reference, and the rules behind them in the specification. These
+notes give what the parent level needs to place, clock, supply and time the
+block.
 
-The release delivered is release 1.3, a metal-only ECO of the release-1.2
-layout that changes the candidate quality (see Release 1.3 below). Its base
-layers, footprint, ports, pins, clock tree and via3 to met5 are those of
-release 1.2, whose layout is a new layout of the release-1.1 RTL with a
+The release delivered is release 1.4, the 90 MHz grade of the block. It is a
+drop-in part for release 1.3, with the footprint, ports, pins and function of
+release 1.3 (see Release 1.4 below). Release 1.3 is a metal-only ECO of the
+release-1.2 layout that changes the candidate quality (see Release 1.3 below).
+Its base layers, footprint, ports, pins, clock tree and via3 to met5 are those
+of release 1.2, whose layout is a new layout of the release-1.1 RTL with a
 rebuilt ``core_clk`` tree (clock tree reference, Release 1.2 tree). The
-generated tables below are written from the release-1.3 layout of run
-``release_1_3``. The tables of earlier releases are those of these notes at
-their release commits.
+generated tables below are those of the release-1.3 layout of run
+``release_1_3``, and ``make integration-tables`` writes them again from the
+layout of the build, by default that of the grade in ``build/g90``. The tables
+of earlier releases are those of these notes at their release commits.
 
 Figures of the layout name the run that made them. Those that release 1.1
 changed are given in Release 1.1 below, for the run ``signoff_release_1_1``.
-The others are of release 1.0, whose layout the ECO of release 1.1 keeps
-apart from the changes listed there. Most come from the run
-``signoff_closing`` (``make signoff`` from a clean checkout of ``e996989``),
-whose verdict is ``SIGNOFF PASS``. Its routed and final DEFs are
-byte-identical to those of the run ``signoff_fresh_balance`` (``8358efa``)
-and of the layout rebuilt on ``28b4822``, so the few figures that only those
-recorded still hold and keep their run's name. The ``core_clk`` insertion
-misses the project's own 3.5 ns target at ss, and the parent must balance to
-the larger figure given in Clocks (see Status). The tables of pins, scan
-chains, clocks and shipped constraints are generated from the build by
-``make integration-tables`` and name their source in their first line. Those
-of clocks and shipped constraints come from the clock check and the hand-off
-read-back of the same layout, which must have run before, and are now those
-of the release-1.1 layout in ``build/eco``.
+The others are of release 1.0, whose layout the ECO of release 1.1 keeps apart
+from the changes listed there. Most come from the run ``signoff_closing``
+(``make signoff`` from a clean checkout of ``e996989``), whose verdict is
+``SIGNOFF PASS``. Its routed and final DEFs are byte-identical to those of the
+run ``signoff_fresh_balance`` (``8358efa``) and of the layout rebuilt on
+``28b4822``, so the few figures that only those recorded still hold and keep
+their run's name. The ``core_clk`` insertion misses the project's own 3.5 ns
+target at ss, and the parent must balance to the larger figure given in Clocks
+(see Status). The tables of pins, scan chains, clocks and shipped constraints
+are generated from the build by ``make integration-tables`` and name their
+source in their first line. Those of clocks and shipped constraints come from
+the clock check and the hand-off read-back of the same layout, which must have
+run before.
+
+Release 1.4
+-----------
+
+Release 1.4 runs ``core_clk`` at 11.11 ns (90 MHz) in place of 12.5 ns. The
+corner, derates, uncertainties, port budgets in nanoseconds and the 20 MHz of
+the ring and of scan shift are those of release 1.3. The bound on
+``core_rst_n`` and on the clock crossings is one ``core_clk`` period, and so
+becomes 11.11 ns. The rate (one hit in four cycles) and the latency (at most
+560 cycles) are counted in cycles and do not change. The constraints reference
+(Budget at 11.11 ns) derives the grade's budget.
+
+Nothing changes at the pins. The outline, ports, pins and pin order are those
+of release 1.3, held against its rebuilt final DEF at sign-off, and the
+function at the ports is that of release 1.3 cycle for cycle, so the
+release-1.3 testbench passes unchanged. The block is a new full layout with
+the release-1.3 floorplan, the structure of the release-1.2 clock tree, the
+same spare clusters and the same eight scan chains. Its netlist differs,
+because the peak finder forms ``peak_room`` in another way (specification,
+Scan and clear), so a parent that holds release 1.3 takes the new views as a
+whole. The parent times the block at the grade's period with the grade's
+limits, ``signoff/trk_top_90mhz.limits.toml``, which the views carry in place
+of ``signoff/trk_top.limits.toml``, and balances to the clock insertion of the
+grade's layout, not to that of release 1.3. Figures of the grade's layout are
+given in the README's targets table.
 
 Release 1.3
 -----------
@@ -124,6 +153,16 @@ layout, reads each set back in a session of its own and writes
 ``listing.txt`` only once every set has passed. The timing views are of the
 functional mode.
 
+The views are those of the layout that they are built from. ``FLOW_RELEASE``
+selects the constraints and the limits file, and ``FLOW_BUILD`` the layout.
+By default ``make handoff`` builds the views of the 90 MHz grade from
+``build/g90``, with the constraints of ``build/g90/constraints``, whose
+period is resolved to 11.11 ns, and the grade's limits. The views of release
+1.3 are built with ``FLOW_RELEASE=1.2 FLOW_BUILD=build/r1.3/eco``, which take
+the constraints of ``constraints/`` at 12.5 ns and
+``signoff/trk_top.limits.toml``. Both are written to ``build/handoff``, which
+holds one set at a time.
+
 ======================  ======================================  =======================================
 View                    File                                    Contents
 ======================  ======================================  =======================================
@@ -147,8 +186,8 @@ derates and limits      ``grade/derate_aged.sdc``,              the grade step's
                         ``grade/derate_fresh.sdc``,             read by both SDC files
                         ``grade/limits.sdc``
 grade step              ``grade/grade.tcl``,                    the grade step's scripts and the
-                        ``grade/npc_padding.py``,               locked limits that it reads
-                        ``grade/signoff/trk_top.limits.toml``
+                        ``grade/npc_padding.py``,               locked limits of the views' release
+                        ``grade/signoff/*.limits.toml``
 PDK checksums           ``grade/kit.md5``                       checksums of the PDK files that the
                                                                 grade step reads, for ``md5sum -c``
                                                                 under ``PDK_ROOT``
@@ -172,10 +211,10 @@ The read-back passed, and ``listing.txt`` lists 21 files, 214 MB in all.
    grade step              0.3 to 12.3 kB each
    ======================  ========================================
 
-Each Liberty view is written with its corner alone, from the routed layout
-with the clock tree propagated, so its arcs are referred to the clock pins
-and hold the block's insertion delay. Paths through the SRAMs rest on the
-SRAM's typical view (see SRAM timing).
+Each Liberty view is written in a session of its own with its corner alone,
+from the routed layout with the clock tree propagated, so its arcs are
+referred to the clock pins and hold the block's insertion delay. Paths through
+the SRAMs rest on the SRAM's typical view (see SRAM timing).
 
 Shipped constraints
 ~~~~~~~~~~~~~~~~~~~
@@ -394,29 +433,30 @@ clocks in every mode.
 
 .. table:: Budgets by mode, from the functional and scan-shift constraints
 
-   =============================  ===  ============  ===========================  ============  ==============
-   Ports                          Dir  Clock         Functional                   Shift         Driver or load
-   =============================  ===  ============  ===========================  ============  ==============
-   ``core_clk``                   in                 12.5 ns period               50 ns period  ``clkbuf_8``
-   ``ring_clk``                   in                 50 ns period                 50 ns period  ``clkbuf_8``
-   ``hit_valid``, ``hit_data``    in   ``core_clk``  4.5 ns                       20 ns         ``buf_4``
-   ``hit_ready``                  out  ``core_clk``  4.5 ns                       20 ns         10 fF
-   ``cand_ready``                 in   ``core_clk``  6.5 ns                       20 ns         ``buf_4``
-   ``cand_valid``, ``cand_data``  out  ``core_clk``  6.5 ns                       20 ns         20 fF
-   ``ring_in``, ``ring_update``   in   ``ring_clk``  20 ns                        20 ns         ``buf_4``
-   ``ring_out``                   out  ``ring_clk``  20 ns                        20 ns         10 fF
-   ``core_rst_n``                 in   ``core_clk``  asynchronous, 12.5 ns bound  20 ns         ``buf_4``
-   ``ring_rst_n``                 in   ``ring_clk``  asynchronous, 50 ns bound    20 ns         ``buf_4``
-   ``scan_in[6:0]``               in   ``core_clk``  held at 0                    20 ns         ``buf_4``
-   ``scan_in[7]``                 in   ``ring_clk``  held at 0                    20 ns         ``buf_4``
-   ``scan_out[6:0]``              out  ``core_clk``  false path                   20 ns         10 fF
-   ``scan_out[7]``                out  ``ring_clk``  false path                   20 ns         10 fF
-   ``scan_en``, ``scan_mode``     in                 held at 0                    held at 1     ``buf_4``
-   =============================  ===  ============  ===========================  ============  ==============
+   =============================  ===  ============  =====================================  ============  ==============
+   Ports                          Dir  Clock         Functional                             Shift         Driver or load
+   =============================  ===  ============  =====================================  ============  ==============
+   ``core_clk``                   in                 11.11 or 12.5 ns period                50 ns period  ``clkbuf_8``
+   ``ring_clk``                   in                 50 ns period                           50 ns period  ``clkbuf_8``
+   ``hit_valid``, ``hit_data``    in   ``core_clk``  4.5 ns                                 20 ns         ``buf_4``
+   ``hit_ready``                  out  ``core_clk``  4.5 ns                                 20 ns         10 fF
+   ``cand_ready``                 in   ``core_clk``  6.5 ns                                 20 ns         ``buf_4``
+   ``cand_valid``, ``cand_data``  out  ``core_clk``  6.5 ns                                 20 ns         20 fF
+   ``ring_in``, ``ring_update``   in   ``ring_clk``  20 ns                                  20 ns         ``buf_4``
+   ``ring_out``                   out  ``ring_clk``  20 ns                                  20 ns         10 fF
+   ``core_rst_n``                 in   ``core_clk``  asynchronous, 11.11 or 12.5 ns bound   20 ns         ``buf_4``
+   ``ring_rst_n``                 in   ``ring_clk``  asynchronous, 50 ns bound              20 ns         ``buf_4``
+   ``scan_in[6:0]``               in   ``core_clk``  held at 0                              20 ns         ``buf_4``
+   ``scan_in[7]``                 in   ``ring_clk``  held at 0                              20 ns         ``buf_4``
+   ``scan_out[6:0]``              out  ``core_clk``  false path                             20 ns         10 fF
+   ``scan_out[7]``                out  ``ring_clk``  false path                             20 ns         10 fF
+   ``scan_en``, ``scan_mode``     in                 held at 0                              held at 1     ``buf_4``
+   =============================  ===  ============  =====================================  ============  ==============
 
-The reset bound is a maximum delay from the pin to the reset synchronizer
-with no hold check, because the reset is released through the synchronizer.
-In shift the resets bypass their synchronizers and are timed inputs with
+Where the functional figure is given twice, the first is that of the 90 MHz
+grade and the second that of releases 1.0 to 1.3. The reset bound is a
+maximum delay from the pin to the reset synchronizer with no hold check,
+because the reset is released through the synchronizer. In shift the resets bypass their synchronizers and are timed inputs with
 recovery and removal checks. ``scan_en`` and ``scan_mode`` are constant in
 both modes, so no mode times a change of either (see Scan).
 
