@@ -473,20 +473,20 @@ gate with up to 8 leaves                       ``sdlclkp_4``    0.50
 leaf with up to 20 registers                   ``clkbuf_16``    0.45
 =============================================  ===============  ============
 
-==========================  =================  ==============================
-Far load                    Budget (ns)        Lever
-==========================  =================  ==============================
-SRAM pin, east column       1.95 + 0.90, 2.85  root at its read registers on
-                                               the trunk, registers on the
-                                               root without a tree level
-gated leaves                1.95 + 0.95, 2.90  gate moved to its registers,
-                                               leaves on the gate
-register leaves, north-east 1.95 + 0.45, 2.40  leaf buffer on the trunk,
-and south-east                                 no tap or tree level
-loads off the trunk lines   as above           the trunk reaches every load,
-(west loads, taps)                             no single-width wire beyond a
-                                               leaf
-==========================  =================  ==============================
+============================  =================  ==============================
+Far load                      Budget (ns)        Lever
+============================  =================  ==============================
+SRAM pin, east column         1.95 + 0.90, 2.85  root at its read registers on
+                                                 the trunk, registers on the
+                                                 root without a tree level
+gated leaves                  1.95 + 0.95, 2.90  gate moved to its registers,
+                                                 leaves on the gate
+register leaves, north-east   1.95 + 0.45, 2.40  leaf buffer on the trunk,
+and south-east                                   no tap or tree level
+loads off the trunk lines     as above           the trunk reaches every load,
+(west loads, taps)                               no single-width wire beyond a
+                                                 leaf
+============================  =================  ==============================
 
 The latest pin is aimed at 3.1 ns on the global route, 0.4 ns under the cap,
 because routing and extraction added up to 0.3 ns to the release-1.1 tree and
