@@ -557,3 +557,35 @@ buffer, and the worst trunk pin is the end of the feed's second segment
 1,790 um, which the flow's own extraction put at 0.476 ns. The route stage
 now measures clock transition on an extraction made as sign-off's
 (``make route-transition``).
+
+Release 1.4 tree
+----------------
+
+Release 1.4, the 90 MHz grade, is a new layout, and its ``core_clk`` tree is
+built again by ``flow/cts_regions.tcl`` with the structure of release 1.2:
+the trunk on met4 and met5 at double width, the feed in segments, the lines
+from the hub, and the read registers of each SRAM unit under the common root
+of their macro pin. The targets are unchanged.
+
+The grade adds a third round to the route stage's last step (``flow/eco.tcl``,
+``5_3_eco``). The balance times its cells without wire, and the trunk nets
+that gained cells are routed again after it, so a group can end earlier than
+the balance saw. On the extracted wiring, a clock group that ends more than
+``ECO_SKEW_WINDOW`` before the latest pin gets one more delay cell ahead of
+it, and only its nets are routed again. The window is 0.5 ns, set in
+``flow/grade_settings.mk`` for the grade only, and releases 1.0 to 1.3 leave
+it unset.
+
+On the grade's first routed layout with the new ``peak_room`` logic, the
+balance had left the port-1 read registers of ``table_high`` 0.3 ns early.
+The round added one ``clkbuf_1``:
+
+=====================================  ==========  ==========  ==========
+``core_clk`` at ss, aged               Limit       Before      After
+=====================================  ==========  ==========  ==========
+skew                                   0.6 ns      0.717 ns    0.557 ns
+                                       (aim 0.55)
+cells added by the round                                       1
+=====================================  ==========  ==========  ==========
+
+The figures of the grade's tree are given in the README's targets table.
