@@ -357,6 +357,11 @@ DEF and on the placed DEF, and fails if any of these does not hold:
 (``tests/cases/floorplan_turned_bank.sed``) and passes only if the check fails
 on its orientation.
 
+The 90 MHz grade of release 1.4 keeps the floorplan of release 1.3, with the
+macro columns and orientations given above, and ``make check-floorplan`` runs
+on its placed layout in ``build/g90``. Its footprint is compared with the
+final DEF of release 1.3 in ``build/r1.3/eco`` (``FOOTPRINT_REFERENCE``).
+
 ``make check-footprint`` compares the floorplan's DEF (``FOOTPRINT_LAYOUT``,
 for example ``build/flow/final.def``) with the final DEF of release 1.1 in
 ``build/eco``, and fails unless the die, the core (the box of the rows), the
