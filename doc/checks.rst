@@ -41,7 +41,7 @@ Target                    Script                                  Reads
                                                                   (``WIRING_LAYOUT``) and
                                                                   ``build/r1.3/eco/touched_nets.txt``
                                                                   (``WIRING_TOUCHED``)
-``check-clocks-compare``  ``flow/compare_clocks.py``             the clock check's reports in ``build/checks``
+``check-clocks-compare``  ``flow/compare_clocks.py``              the clock check's reports in ``build/checks``
                                                                   and ``build/checks/r1.2``
                                                                   (``CLOCK_BASE_CHECKS``)
 ``sram-read-sim``         ``tests/sram_read_model.v``             ``build/flow/final.v`` (``SRAM_READ_NETLIST``)
@@ -59,7 +59,7 @@ Target                    Script                                  Reads
                           and ``flow/timing_groups.py``
 ``check-transition``      ``flow/check_transition.tcl``           ``build/signoff/trk_top`` (``TRANSITION_RUN``)
                           and ``flow/transition_check.py``
-``report-patched-paths``  ``flow/patched_paths.tcl``             ``build/signoff/trk_top`` (``PATCHED_RUN``) and
+``report-patched-paths``  ``flow/patched_paths.tcl``              ``build/signoff/trk_top`` (``PATCHED_RUN``) and
                                                                   ``build/r1.3/eco/patch.tcl``
 ``mutant-asserts``        ``tests/trk_invariants.sv``             the RTL of ``design.json`` and the bench runs
                           and ``tb/trk_tb.sv``                    that it lists
