@@ -49,18 +49,22 @@ Target                    Script                                  Reads
                           (``SRAM_READ_BENCH``)                   the bench sources of ``SRAM_READ_BENCH``
 ``own-checks``                                                    the checks above and their bad inputs
 ``exception-endpoints``   ``flow/exception_endpoints.tcl``        ``build/flow/final.def`` (``EXCEPTION_LAYOUT``),
-                          and ``flow/exception_endpoints.py``     the modes of ``signoff/trk_top.toml``
+                          and ``flow/exception_endpoints.py``     the modes of ``signoff/trk_top_90mhz.toml``
                                                                   (``EXCEPTION_CONFIG``) and ``runs/signoff.csv``
 ``exception-table``       the same                                ``build/r1.0/flow/final.def``,
                                                                   ``build/eco/final.def``,
                                                                   ``build/flow/final.def`` and
                                                                   ``build/r1.3/eco/final.def``
-``report-timing``         ``flow/report_timing_groups.tcl``       ``build/signoff/trk_top`` (``TIMING_RUN``)
-                          and ``flow/timing_groups.py``
-``check-transition``      ``flow/check_transition.tcl``           ``build/signoff/trk_top`` (``TRANSITION_RUN``)
-                          and ``flow/transition_check.py``
-``report-patched-paths``  ``flow/patched_paths.tcl``              ``build/signoff/trk_top`` (``PATCHED_RUN``) and
-                                                                  ``build/r1.3/eco/patch.tcl``
+``report-timing``         ``flow/report_timing_groups.tcl``       ``build/signoff/trk_top_90mhz``
+                          and ``flow/timing_groups.py``           (``TIMING_RUN``)
+``check-transition``      ``flow/check_transition.tcl``           ``build/signoff/trk_top_90mhz``
+                          and ``flow/transition_check.py``        (``TRANSITION_RUN``)
+``report-path-groups``    ``flow/report_path_groups.tcl``         ``build/flow/3_place.odb`` (``GROUPS_STAGE``)
+``equivalence-rtl-1.3``   the equivalence target of ``tools/``    the RTL of ``design.json``, and the RTL of
+                                                                  ``build/r1.3/src`` with its synthesis in
+                                                                  ``build/r1.3/synth``
+``report-patched-paths``  ``flow/patched_paths.tcl``              ``build/signoff/trk_top_1_3`` (``PATCHED_RUN``)
+                                                                  and ``build/r1.3/eco/patch.tcl``
 ``mutant-asserts``        ``tests/trk_invariants.sv``             the RTL of ``design.json`` and the bench runs
                           and ``tb/trk_tb.sv``                    that it lists
 ``count-ceiling``         ``tests/trk_count_preset.sv``           the RTL of ``design.json`` and bench test
@@ -69,7 +73,9 @@ Target                    Script                                  Reads
 
 The make variables in parentheses name another netlist or layout, such as
 ``build/flow/final.v`` or ``build/flow/final.def``. A layout may be an
-``.odb`` or a ``.def``. The simulator's target is in ``tools/checks.mk`` and
+``.odb`` or a ``.def``. The layout folder ``build/flow`` is that of a
+release-1.2 build, and the default build, the 90 MHz grade, lays out in
+``build/g90`` instead. The simulator's target is in ``tools/checks.mk`` and
 the layout targets are in ``flow/checks.mk``. Logs and reports are written
 under ``build/checks``, and the timing report under ``build/timing``.
 
@@ -365,7 +371,7 @@ Timing by path group
 setup and hold path of each path group in the mode ``func_aged`` at
 ``ss_100C_1v60`` (ss, 1.60 V, 100 C, aged derates), with the slack of the same
 paths in ``func_fresh`` beside them. It reads a finished sign-off run
-(``TIMING_RUN``, by default ``build/signoff/trk_top``) and takes its inputs
+(``TIMING_RUN``, by default ``build/signoff/trk_top_90mhz``) and takes its inputs
 from sign-off's own timing script of each mode at that corner
 (``timing/MODE/ss_100C_1v60/sta.tcl``): the layout database, the libraries,
 the parasitics that sign-off extracted, the constraints and the mode variables
@@ -415,7 +421,7 @@ Transitions
 
 ``make check-transition`` judges the transition at every pin of the routed
 layout in each session of a finished sign-off run (``TRANSITION_RUN``, by
-default ``build/signoff/trk_top``): the modes ``func_aged``, ``func_fresh``,
+default ``build/signoff/trk_top_90mhz``): the modes ``func_aged``, ``func_fresh``,
 ``shift_aged`` and ``shift_fresh`` at each of the three corners, twelve
 sessions in all. A session reads sign-off's libraries, layout, parasitics,
 constraints and mode variables from sign-off's timing script of that mode and
@@ -784,6 +790,76 @@ DEF. ``base-1.1-check-fault`` passes only if the checksum reports
 footprint check fails on both the pins and the pin order. CI runs the
 footprint check on the floorplan of release 1.2, and ``make signoff`` on its
 final DEF.
+
+Release 1.4
+-----------
+
+Release 1.4, the 90 MHz grade, is a full layout in ``build/g90``, and ``make
+signoff`` runs every check above on it. The tree's sources are those of
+release 1.4, so releases 1.2 and 1.3 are built from checked copies of them,
+and release 1.3 is rebuilt before the grade because its final DEF is the
+reference of the grade's footprint. ``make signoff-lineage`` signs off
+releases 1.0 to 1.3 under their own configurations at 12.5 ns.
+
+=======================  ============================================  ================================================
+Step                     Target                                        Passes when
+=======================  ============================================  ================================================
+release 1.2 sources      ``sources-1.2``, ``synth-1.2``                the tree's sources with
+                                                                       ``release/1.2/sources.patch`` applied in
+                                                                       ``build/r1.2/src`` match
+                                                                       ``release/1.2/sources.md5`` and hold no other
+                                                                       file, and are synthesized in ``build/r1.2``
+release 1.3 rebuilt      ``base-1.3-check``                            release 1.2 is rebuilt and checked, the
+                                                                       metal-only ECO runs again in
+                                                                       ``build/r1.3/eco``, and its final DEF matches
+                                                                       ``release/1.3/final.def.md5``
+release 1.3 signed off   ``signoff-1.3``, in ``signoff-lineage``       the wiring check and its bad input pass, and
+                                                                       ``signoff/trk_top_1_3.toml`` gives
+                                                                       ``SIGNOFF PASS`` with the transition check
+                                                                       passing on that run
+RTL against release 1.3  ``equivalence-rtl-1.3``                       the tree's RTL is proved equal to the
+                                                                       release-1.3 RTL register by register, with
+                                                                       exit code 0
+=======================  ============================================  ================================================
+
+``make grade-files`` writes the grade's copies of both constraint files to
+``build/g90/constraints`` with ``flow/resolve_period.py``, which sets
+``core_period`` to ``CORE_PERIOD`` (11.11 ns) and stops unless the file sets
+it in exactly one line. It also writes the grade's design file
+``build/g90/design.json`` with the same period (``flow/base_design.py
+--period``). ``make report-path-groups`` writes the worst setup path of each
+group at ss, aged, on the stage that ``GROUPS_STAGE`` names (``3_place``,
+``4_cts`` or ``5_route``), to ``reports/STAGE_groups.txt`` in the layout
+folder. The groups are register to register, input to register, into the
+SRAMs, out of the SRAMs and register to output, and a group without a path
+fails the target. After the clock tree it is run with ``GROUPS_PROPAGATED=1``,
+so that the clocks are propagated and the port budgets count from the mean
+clock arrival.
+
+The new bad inputs:
+
+=============================  ==================================================  ==============================================
+Target                         Bad input                                           Must fail with
+=============================  ==================================================  ==============================================
+``base-1.3-check-fault``       ``tests/cases/def_pin_moved.sed``                   ``final.def: FAILED`` against
+                                                                                   ``release/1.3/final.def.md5``, on a copy of
+                                                                                   the ECO's final DEF with ``hit_valid`` moved
+``sources-1.2-fault``          ``tests/cases/sources_patch_divide_by_8.sed``       ``rtl/trk_fit.sv: FAILED`` and the line that
+                                                                                   the patched sources are not those of release
+                                                                                   1.2, on a copy of the release-1.2 patch that
+                                                                                   still applies but writes the count divided
+                                                                                   by 8
+``equivalence-rtl-1.3-fault``  ``tests/cases/equivalence_rtl_room_inverted.sed``   ``peak_room`` inverted in a copy of the RTL,
+                                                                                   which the paired job must not prove and the
+                                                                                   search with free registers must find at a
+                                                                                   port (tools manual, Tools)
+=============================  ==================================================  ==============================================
+
+``sources-1.2-fault`` replaces ``sources-1.3-fault``, which changed the
+quality in the release-1.3 patch. The tree now holds the quality of release
+1.3, and the release-1.2 patch is the one that changes it. The hand-off period
+check and the period of the SRAM read simulation have the bad inputs
+``handoff-period-fault`` and ``sram-read-sim-period-fault`` given above.
 
 Results
 -------
