@@ -473,20 +473,20 @@ gate with up to 8 leaves                       ``sdlclkp_4``    0.50
 leaf with up to 20 registers                   ``clkbuf_16``    0.45
 =============================================  ===============  ============
 
-==========================  =================  ==============================
-Far load                    Budget (ns)        Lever
-==========================  =================  ==============================
-SRAM pin, east column       1.95 + 0.90, 2.85  root at its read registers on
-                                               the trunk, registers on the
-                                               root without a tree level
-gated leaves                1.95 + 0.95, 2.90  gate moved to its registers,
-                                               leaves on the gate
-register leaves, north-east 1.95 + 0.45, 2.40  leaf buffer on the trunk,
-and south-east                                 no tap or tree level
-loads off the trunk lines   as above           the trunk reaches every load,
-(west loads, taps)                             no single-width wire beyond a
-                                               leaf
-==========================  =================  ==============================
+============================  =================  ==============================
+Far load                      Budget (ns)        Lever
+============================  =================  ==============================
+SRAM pin, east column         1.95 + 0.90, 2.85  root at its read registers on
+                                                 the trunk, registers on the
+                                                 root without a tree level
+gated leaves                  1.95 + 0.95, 2.90  gate moved to its registers,
+                                                 leaves on the gate
+register leaves, north-east   1.95 + 0.45, 2.40  leaf buffer on the trunk,
+and south-east                                   no tap or tree level
+loads off the trunk lines     as above           the trunk reaches every load,
+(west loads, taps)                               no single-width wire beyond a
+                                                 leaf
+============================  =================  ==============================
 
 The latest pin is aimed at 3.1 ns on the global route, 0.4 ns under the cap,
 because routing and extraction added up to 0.3 ns to the release-1.1 tree and
@@ -557,3 +557,35 @@ buffer, and the worst trunk pin is the end of the feed's second segment
 1,790 um, which the flow's own extraction put at 0.476 ns. The route stage
 now measures clock transition on an extraction made as sign-off's
 (``make route-transition``).
+
+Release 1.4 tree
+----------------
+
+Release 1.4, the 90 MHz grade, is a new layout, and its ``core_clk`` tree is
+built again by ``flow/cts_regions.tcl`` with the structure of release 1.2:
+the trunk on met4 and met5 at double width, the feed in segments, the lines
+from the hub, and the read registers of each SRAM unit under the common root
+of their macro pin. The targets are unchanged.
+
+The grade adds a third round to the route stage's last step (``flow/eco.tcl``,
+``5_3_eco``). The balance times its cells without wire, and the trunk nets
+that gained cells are routed again after it, so a group can end earlier than
+the balance saw. On the extracted wiring, a clock group that ends more than
+``ECO_SKEW_WINDOW`` before the latest pin gets one more delay cell ahead of
+it, and only its nets are routed again. The window is 0.5 ns, set in
+``flow/grade_settings.mk`` for the grade only, and releases 1.0 to 1.3 leave
+it unset.
+
+On the grade's first routed layout with the new ``peak_room`` logic, the
+balance had left the port-1 read registers of ``table_high`` 0.3 ns early.
+The round added one ``clkbuf_1``:
+
+=====================================  ==========  ==========  ==========
+``core_clk`` at ss, aged               Limit       Before      After
+=====================================  ==========  ==========  ==========
+skew                                   0.6 ns      0.717 ns    0.557 ns
+                                       (aim 0.55)
+cells added by the round                                       1
+=====================================  ==========  ==========  ==========
+
+The figures of the grade's tree are given in the README's targets table.
