@@ -373,19 +373,17 @@ exception-endpoints-fault: $(EXCEPTION_LAYOUT) flow/exception_endpoints.tcl flow
 		> $(EXCEPTION_BUILD)/fault_total.txt; then echo "the total passed against $(EXCEPTION_OTHER_CONFIG)"; exit 1; fi
 	@grep '^fail exception_total' $(EXCEPTION_BUILD)/fault_total.txt
 
-# table of the constraints reference, from the layouts of releases 1.0, 1.1 and 1.2
+# table of the constraints reference, from the layouts of releases 1.2 and 1.3 and of the 90 MHz grade,
+# which make signoff builds; the figures of releases 1.0 and 1.1 stand in the reference's text
 EXCEPTION_TABLE = doc/exception_endpoints.inc
 exception-table: flow/exception_endpoints.tcl flow/exception_endpoints.py
-	$(MAKE) -s exception-endpoints EXCEPTION_LAYOUT=$(BASE_BUILD)/flow/final.def EXCEPTION_CONFIG=signoff/trk_top_1_0.toml \
-		EXCEPTION_OUT=$(EXCEPTION_BUILD)/1.0
-	$(MAKE) -s exception-endpoints EXCEPTION_LAYOUT=$(ECO_BUILD)/final.def EXCEPTION_CONFIG=signoff/trk_top_1_1.toml \
-		EXCEPTION_OUT=$(EXCEPTION_BUILD)/1.1
 	$(MAKE) -s exception-endpoints EXCEPTION_LAYOUT=$(BUILD)/flow/final.def EXCEPTION_CONFIG=signoff/trk_top_1_2.toml \
 		EXCEPTION_OUT=$(EXCEPTION_BUILD)/1.2
 	$(MAKE) -s exception-endpoints EXCEPTION_LAYOUT=$(METAL_ECO_BUILD)/final.def EXCEPTION_CONFIG=signoff/trk_top_1_3.toml \
-		EXCEPTION_OUT=$(EXCEPTION_BUILD)/1.3 $(if $(EXCEPTION_TABLE_FIGURE),"EXCEPTION_FIGURE=$(EXCEPTION_TABLE_FIGURE)")
-	$(EXCEPTIONS) table $(EXCEPTION_TABLE) 1.0=$(EXCEPTION_BUILD)/1.0 1.1=$(EXCEPTION_BUILD)/1.1 1.2=$(EXCEPTION_BUILD)/1.2 \
-		1.3=$(EXCEPTION_BUILD)/1.3
+		EXCEPTION_OUT=$(EXCEPTION_BUILD)/1.3
+	$(MAKE) -s exception-endpoints EXCEPTION_LAYOUT=$(GRADE_BUILD)/final.def EXCEPTION_CONFIG=signoff/trk_top_90mhz.toml \
+		EXCEPTION_OUT=$(EXCEPTION_BUILD)/1.4 $(if $(EXCEPTION_TABLE_FIGURE),"EXCEPTION_FIGURE=$(EXCEPTION_TABLE_FIGURE)")
+	$(EXCEPTIONS) table $(EXCEPTION_TABLE) 1.2=$(EXCEPTION_BUILD)/1.2 1.3=$(EXCEPTION_BUILD)/1.3 1.4=$(EXCEPTION_BUILD)/1.4
 
 # clock figures of the metal-only ECO against those of its base, whose tree it keeps
 CLOCK_BASE_CHECKS ?= $(CHECKS_BUILD)/r1.2

@@ -8,6 +8,7 @@ Usage:
 import csv
 import json
 import os
+import re
 import sys
 import tomllib
 
@@ -47,11 +48,15 @@ def source_line(text, files, seen):
     seen[wanted] = occurrence + 1
     for path in files:
         with open(path) as handle:
-            for number, line in enumerate(handle, 1):
-                if " ".join(line.split()) == wanted:
-                    if occurrence == 0:
-                        return f"{os.path.relpath(path)}:{number}"
-                    occurrence -= 1
+            lines = handle.read().split("\n")
+        # a number set once in the file, such as the period, stands in the exceptions by its name
+        values = dict(re.findall(r"^set (\w+) ([0-9.]+)\b", "\n".join(lines), re.M))
+        for number, line in enumerate(lines, 1):
+            resolved = re.sub(r"\$(\w+)", lambda match: values.get(match.group(1), match.group(0)), line)
+            if wanted in (" ".join(line.split()), " ".join(resolved.split())):
+                if occurrence == 0:
+                    return f"{os.path.basename(path)}:{number}"
+                occurrence -= 1
     fail(f"'{text}' not found in {' '.join(files)}")
 
 

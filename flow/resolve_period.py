@@ -7,7 +7,8 @@ resolved = []
 found = {"period": 0, "grade": 0}
 for line in lines:
     if line.startswith("set core_period "):
-        line = f"set core_period {period}"
+        # the note stands on the changed line, so that every line keeps its number
+        line = f"set core_period {period} ;# written by flow/resolve_period.py from {template}"
         found["period"] += 1
     elif line.startswith("set grade_dir "):
         # the copy sits two folders below the project, beside the build's grade step
@@ -17,5 +18,4 @@ for line in lines:
 for name, count in found.items():
     if count != 1:
         sys.exit(f"{template}: {count} lines set the {name}, not one")
-print(f"# written by flow/resolve_period.py from {template} with core_clk at {period} ns")
 print("\n".join(resolved), end="")
