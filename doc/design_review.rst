@@ -585,6 +585,92 @@ only while it is free, and the ECO has a build folder of its own, because
 ``build/eco`` holds release 1.1, the start of release 1.2's ``[frozen]``
 check.
 
+Release 1.4 plan review
+-----------------------
+
+Release 1.4 lays out the release-1.3 function and footprint again as a 90 MHz
+grade, with the release-1.3 testbench locked. The plan was reviewed once
+before design work, for operation at the new clock, limits and modes, the
+release lineage and the budgets. Runs named ``release_1_4`` are those of the
+declared release (README, Release).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - serious
+     - At 11.111 ns the bench's clock, generated in 1 ps steps from half the
+       period, runs at 11.112 ns while the bench turns times into cycles with
+       11.111 ns, so ring loads land an edge off after about 5,600 cycles.
+     - The period is 11.11 ns (half period 5.555 ns) in the locked limits,
+       the constraints, the design file and every simulation.
+     - The 12 bench runs on the RTL and on the synthesized and final
+       netlists at 11.11 ns (sign-off's ``bench`` and ``gatesim``), in run
+       ``release_1_4``.
+   * - H2
+     - serious
+     - The period stands in nine places, and a variable that defaults to
+       12.5 ns leaves the shipped constraints, the hand-off's budget check
+       and the SRAM read simulation at 80 MHz while the grade's limits are
+       not shipped.
+     - ``CORE_PERIOD`` is set once by release in make and reaches the
+       grade's resolved constraints and design file, the SRAM read
+       simulation, the count-ceiling run, the invariant runs and the
+       hand-off check, which compares the shipped SDC's period and bounds
+       with the shipped ``trk_top_90mhz.limits.toml``.
+     - ``make handoff-period-fault`` (shipped constraints at 12.5 ns fail)
+       and ``make sram-read-sim-period-fault``; the SRAM read simulation's
+       log shows ``core 11.110 ns``, in run ``release_1_4``.
+   * - H3
+     - serious
+     - A tree with the release-1.3 sources and the 1.4 timing changes is
+       neither 1.2 nor 1.3, and a 1.4 build in ``build/flow`` would
+       overwrite release 1.2's layout and release 1.3's ECO base.
+     - ``release/1.3/final.def.md5`` was committed from run ``release_1_3``
+       before the move. Releases 1.2 and 1.3 are copies made by checked
+       patches (``release/1.2``, ``release/1.3``), with syntheses of their
+       own at 12.5 ns, and the grade builds in ``build/g90``.
+     - ``make signoff-lineage`` from a clean checkout: four final DEF
+       checksums and four sign-off runs, in run ``release_1_4``.
+   * - H4
+     - serious
+     - Routing with placed slack near zero fails at sign-off, because slack
+       fell 0.2 to 0.7 ns from placement to sign-off in earlier releases;
+       ``serial_mask`` and ``g_step[0].base[9]`` come near zero unnamed.
+     - Routing only with placed slack of +0.4 ns or more. ``peak_room`` is
+       formed ahead of the pop. ``serial_mask``, ``base[9]`` and the
+       ``cand_ready`` path were tried in the RTL, and synthesis rebuilt them
+       unchanged, so they are left to the layout.
+     - Placed, clock tree, routed and sign-off slack of one commit in
+       ``runs/runs.csv``; run records ``grade_first_layout`` (+0.841 ns
+       placed) and ``grade_peak_room`` (+0.947 ns placed).
+   * - H5
+     - moderate
+     - Turning or moving a macro to shorten a path breaks the floorplan
+       check's orientation verdicts and lengthens the bank loop.
+     - The macro columns and orientations of release 1.3 stay, with the
+       footprint held against its final DEF.
+     - ``make check-floorplan`` and ``make check-footprint`` on the grade's
+       layout, and sign-off's ``[frozen]`` check, in run ``release_1_4``.
+
+The plan's note on release 1.3 asked for a test of the ``scan_start`` mutant
+that runs where sign-off's mutants run. None could be made. The mutant
+changes only a bank SRAM's read address while its read select is inactive,
+so no port shows it. Sign-off's design check refuses a bench that reaches
+inside the design (a bind, or a name below ``dut``), and its mutants run on a
+flattened copy of the RTL in which neither the unit's names nor the RTL's
+assertions remain. A checker bound into the SRAM macros caught the mutant on
+the RTL and on both netlists, and was not kept because sign-off refuses it.
+The project's own invariant runs still catch it (``make
+mutant-asserts-fault MUTANT=mutant_105_scan_half_between_scans``), and the
+control figure moves with the draw (README, Status).
+
 Mutants left standing
 ---------------------
 

@@ -41,3 +41,11 @@ release_1_2,d40dfde,signoff,1.073,0.000,0.095,0,0,283877
 metal_eco_1_3,84ba400,eco,0.846,0.000,0.099,0,0,283877
 release_1_3_record,6edfd51,signoff,1.073,0.000,0.095,0,0,283877
 release_1_3,4bce5b7,signoff,1.073,0.000,0.095,0,0,283877
+grade_first_layout,5bc438a,place,0.841,0.000,0.166,0,,241661
+grade_first_layout,5bc438a,route,0.164,0.000,0.103,0,0,
+grade_first_layout,5bc438a,signoff,0.212,0.000,0.088,0,0,272170
+grade_peak_room,f868f1c,place,0.947,0.000,0.166,0,,241615
+grade_peak_room,f868f1c,cts,0.282,0.000,0.083,,,266224
+grade_peak_room,f868f1c,route,0.271,0.000,0.100,0,0,
+grade_skew_trim,97cde07,route,0.271,0.000,0.088,0,0,270148
+grade_skew_trim,97cde07,signoff,0.313,0.000,0.098,0,0,270150
