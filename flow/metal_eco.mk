@@ -17,7 +17,8 @@ base-1.2-check: synth-1.2
 	cd $(BUILD)/flow && md5sum -c $(abspath $(RELEASE_1_2_SUM)) \
 		|| { echo "the rebuilt release-1.2 DEF differs from that of release 1.2"; exit 1; }
 
-signoff-1.2: base-1.2-check
+# the frozen start of release 1.2 is the rebuilt release-1.1 DEF
+signoff-1.2: base-1.2-check base-1.1-check
 	signoff run signoff/trk_top_1_2.toml -j $(THREADS) --out $(BUILD)/signoff/trk_top_1_2 $(SIGNOFF_ARGS)
 	$(MAKE) check-transition TRANSITION_RUN=$(BUILD)/signoff/trk_top_1_2 TRANSITION_OUT=$(TRANSITION_BUILD)/1.2
 
