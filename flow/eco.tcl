@@ -182,6 +182,9 @@ if {[info exists ::env(ECO_SKEW_WINDOW)] && $::env(ECO_SKEW_WINDOW) ne ""} {
   set_dont_touch [get_cells clk_balance*]
   set_dont_touch [get_nets clk_balance*]
   keep_nets_on_layers [get_nets clk_balance*] $::env(SIGNAL_LAYERS)
+  # a trunk line that feeds a new cell is routed again, and the full route
+  # that clears what the trunk-alone route leaves must keep it on its layers
+  keep_nets_on_layers [get_nets clk_trunk_*] $::env(TRUNK_LAYERS)
   add_nets $moving
   legalize_and_route skew
 }
