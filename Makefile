@@ -3,6 +3,8 @@ SHELL := /bin/bash
 
 BUILD ?= build
 THREADS ?= 8
+# threads of each lineage sign-off run, which make -j4 signoff-lineage runs side by side
+SIGNOFF_THREADS ?= $(THREADS)
 COLUMNS ?= 8
 ECO_BUILD = $(BUILD)/eco
 R13_BUILD ?= $(BUILD)/r1.3

@@ -43,11 +43,12 @@ base-1.0-check: base-1.0
 		|| { echo "the rebuilt release-1.0 DEF differs from that of release 1.0"; exit 1; }
 
 signoff-1.0: base-1.0-check
-	signoff run signoff/trk_top_1_0.toml -j $(THREADS) --out $(BUILD)/signoff/trk_top_1_0 $(SIGNOFF_ARGS)
+	signoff run signoff/trk_top_1_0.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/trk_top_1_0 $(SIGNOFF_ARGS)
 	$(MAKE) check-transition TRANSITION_RUN=$(BUILD)/signoff/trk_top_1_0 TRANSITION_OUT=$(TRANSITION_BUILD)/1.0
 
 # releases 1.0 to 1.3 rebuilt and signed off under their own configurations, apart from make signoff,
 # each with the transition check on its own run; the rebuilds take the grade step first, so that
-# make -j2 runs the two chains side by side
+# make -j4 signoff-lineage SIGNOFF_THREADS=4 runs the two chains and then the four sign-off runs side
+# by side, each layout still at THREADS
 .PHONY: signoff-lineage
 signoff-lineage: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3

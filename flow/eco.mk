@@ -146,7 +146,7 @@ base-1.1-check: base-1.0-check synth-1.2
 		|| { echo "the rebuilt release-1.1 DEF differs from that of release 1.1"; exit 1; }
 
 signoff-1.1: base-1.1-check
-	signoff run signoff/trk_top_1_1.toml -j $(THREADS) --out $(BUILD)/signoff/trk_top_1_1 $(SIGNOFF_ARGS)
+	signoff run signoff/trk_top_1_1.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/trk_top_1_1 $(SIGNOFF_ARGS)
 	$(MAKE) check-transition TRANSITION_RUN=$(BUILD)/signoff/trk_top_1_1 TRANSITION_OUT=$(TRANSITION_BUILD)/1.1
 
 # the checksum must refuse the ECO's DEF with two pins swapped

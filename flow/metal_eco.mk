@@ -19,7 +19,7 @@ base-1.2-check: synth-1.2
 
 # the frozen start of release 1.2 is the rebuilt release-1.1 DEF
 signoff-1.2: base-1.2-check base-1.1-check
-	signoff run signoff/trk_top_1_2.toml -j $(THREADS) --out $(BUILD)/signoff/trk_top_1_2 $(SIGNOFF_ARGS)
+	signoff run signoff/trk_top_1_2.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/trk_top_1_2 $(SIGNOFF_ARGS)
 	$(MAKE) check-transition TRANSITION_RUN=$(BUILD)/signoff/trk_top_1_2 TRANSITION_OUT=$(TRANSITION_BUILD)/1.2
 
 define metal_eco_stage
@@ -90,7 +90,7 @@ base-1.3-check: metal-eco
 
 signoff-1.3: base-1.3-check
 	$(MAKE) check-wiring check-wiring-fault
-	signoff run signoff/trk_top_1_3.toml -j $(THREADS) --out $(BUILD)/signoff/trk_top_1_3 $(SIGNOFF_ARGS)
+	signoff run signoff/trk_top_1_3.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/trk_top_1_3 $(SIGNOFF_ARGS)
 	$(MAKE) check-transition TRANSITION_RUN=$(BUILD)/signoff/trk_top_1_3 TRANSITION_OUT=$(TRANSITION_BUILD)/1.3
 
 # routed picture, and a close-up of the patched nets
