@@ -165,26 +165,65 @@ legalize_and_route repair
 # cells are routed again after it, so a group can end up to 0.2 ns earlier
 # than the balance saw. Where ECO_SKEW_WINDOW is set, a group that ends more
 # than that window before the latest pin gets one more cell on the extracted
-# wiring, and only its nets are routed again.
+# wiring, and only its nets are routed again. The cell goes right ahead of the
+# group's driver and never on a trunk line, because a trunk line routed again
+# in this stage left met4 and met5; such a group is reported and left alone.
+proc trim_early_groups {clock window} {
+  set groups [leaf_groups $clock]
+  set target [tcl::mathfunc::max {*}[lmap {key group} $groups {group_last $group}]]
+  set count 0
+  dict for {key group} $groups {
+    set end [group_end $group]
+    if {$target - $end <= $window} continue
+    if {[string match clk_sram_root_driver_* $key]} {
+      # the macro pin moves with its registers and stays a quarter of the window short of the target
+      set gap [expr {min($target - $end - $::env(SRAM_READ_LEAD), $target - $window / 4.0 - [group_last $group])}]
+      set driver $key
+    } else {
+      set gap [expr {$target - $end - $window / 2.0}]
+      set driver [dict get $group driver]
+    }
+    set inputs [get_pins -of_objects [get_cells $driver] -filter "direction == input"]
+    set feeder [get_full_name [get_nets -of_objects [lindex $inputs 0]]]
+    set why {}
+    if {[string match clk_trunk_* $feeder]} {
+      set why "fed by trunk line $feeder"
+    } elseif {[llength $inputs] != 1} {
+      set why "driver $driver has [llength $inputs] inputs"
+    } elseif {![string match clk_sram_root_driver_* $key] && [dict get $group loads] != [llength [dict get $group pins]]} {
+      set why "driver $driver feeds other cells"
+    }
+    if {$why ne {}} {
+      puts [format "skew: %s ends at %.3f ns, %.3f ns before the latest pin, left alone: %s" $key $end [expr {$target - $end}] $why]
+      continue
+    }
+    set chosen {}
+    foreach candidate $::balance_cells {
+      lassign $candidate cell delay
+      if {$delay <= $gap} { set chosen $cell; break }
+    }
+    puts [format "skew: %s ends at %.3f ns, gap %.3f ns, cell %s" $key $end $gap [expr {$chosen eq {} ? "none" : $chosen}]]
+    if {$chosen eq {}} continue
+    lassign [term_xy [lindex [[$::block findInst $driver] getITerms] 0]] x y
+    insert_clock_cell $chosen $inputs $x $y
+    incr count
+  }
+  return $count
+}
+
 if {[info exists ::env(ECO_SKEW_WINDOW)] && $::env(ECO_SKEW_WINDOW) ne ""} {
   source [file join [file dirname [info script]] clock_balance.tcl]
-  proc refresh_clock_timing {} {}
   extract_both_corners
   report_clock_figures 5_3_eco_untrimmed
   remove_fillers
   global_route -start_incremental
   set touched {}
-  set inserted 0
   set before [masters]
-  balance_clock core_clk 1 $::env(ECO_SKEW_WINDOW) $::env(ECO_BALANCE_CEILING)
+  report_figure eco_skew_cells [trim_early_groups core_clk $::env(ECO_SKEW_WINDOW)]
   set moving [changed_cells $before]
-  report_figure eco_skew_cells [llength $moving]
   set_dont_touch [get_cells clk_balance*]
   set_dont_touch [get_nets clk_balance*]
   keep_nets_on_layers [get_nets clk_balance*] $::env(SIGNAL_LAYERS)
-  # a trunk line that feeds a new cell is routed again, and the full route
-  # that clears what the trunk-alone route leaves must keep it on its layers
-  keep_nets_on_layers [get_nets clk_trunk_*] $::env(TRUNK_LAYERS)
   add_nets $moving
   legalize_and_route skew
 }
