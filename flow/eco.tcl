@@ -176,12 +176,16 @@ proc trim_early_groups {clock window} {
     set end [group_end $group]
     if {$target - $end <= $window} continue
     if {[string match clk_sram_root_driver_* $key]} {
-      # the macro pin moves with its registers and stays a quarter of the window short of the target
-      set gap [expr {min($target - $end - $::env(SRAM_READ_LEAD), $target - $window / 4.0 - [group_last $group])}]
+      # The macro pin moves with its registers and stays an eighth of the
+      # window short of the target. The root's heavy input takes one of the
+      # root cells, because a weaker cell there broke the clock transition.
+      set gap [expr {min($target - $end - $::env(SRAM_READ_LEAD), $target - $window / 8.0 - [group_last $group])}]
       set driver $key
+      set cells $::root_cells
     } else {
       set gap [expr {$target - $end - $window / 2.0}]
       set driver [dict get $group driver]
+      set cells $::balance_cells
     }
     set inputs [get_pins -of_objects [get_cells $driver] -filter "direction == input"]
     set feeder [get_full_name [get_nets -of_objects [lindex $inputs 0]]]
@@ -198,7 +202,7 @@ proc trim_early_groups {clock window} {
       continue
     }
     set chosen {}
-    foreach candidate $::balance_cells {
+    foreach candidate $cells {
       lassign $candidate cell delay
       if {$delay <= $gap} { set chosen $cell; break }
     }
