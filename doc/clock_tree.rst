@@ -571,20 +571,25 @@ The grade adds a third round to the route stage's last step (``flow/eco.tcl``,
 ``5_3_eco``). The balance times its cells without wire, and the trunk nets
 that gained cells are routed again after it, so a group can end earlier than
 the balance saw. On the extracted wiring, a clock group that ends more than
-``ECO_SKEW_WINDOW`` before the latest pin gets one more delay cell ahead of
-it, and only its nets are routed again. The window is 0.5 ns, set in
+``ECO_SKEW_WINDOW`` before the latest pin gets one more cell right ahead of
+its driver, and only its nets are routed again. The window is 0.5 ns, set in
 ``flow/grade_settings.mk`` for the grade only, and releases 1.0 to 1.3 leave
-it unset.
+it unset. An SRAM unit's root takes one of the root cells, because its
+``clkinv_16`` input is heavy, and its macro pin is aimed an eighth of the
+window short of the target. The round never puts a cell on a trunk line: a
+trunk line routed again in this step left met4 and met5, so a group fed by
+the trunk is reported and left alone.
 
-On the grade's first routed layout with the new ``peak_room`` logic, the
-balance had left the port-1 read registers of ``table_high`` 0.3 ns early.
-The round added one ``clkbuf_1``:
+On the grade's routed layout the balance had left the port-1 read registers
+of ``table_high`` 0.3 ns early. The round put one ``clkbuf_16`` between the
+unit's chain and its root (run record ``grade_skew_trim``):
 
 =====================================  ==========  ==========  ==========
 ``core_clk`` at ss, aged               Limit       Before      After
 =====================================  ==========  ==========  ==========
-skew                                   0.6 ns      0.717 ns    0.557 ns
+skew                                   0.6 ns      0.717 ns    0.533 ns
                                        (aim 0.55)
+insertion                              3.5 ns      3.130 ns    3.130 ns
 cells added by the round                                       1
 =====================================  ==========  ==========  ==========
 

@@ -19,9 +19,9 @@ release-1.2 layout that changes the candidate quality (see Release 1.3 below).
 Its base layers, footprint, ports, pins, clock tree and via3 to met5 are those
 of release 1.2, whose layout is a new layout of the release-1.1 RTL with a
 rebuilt ``core_clk`` tree (clock tree reference, Release 1.2 tree). The
-generated tables below are those of the release-1.3 layout of run
-``release_1_3``, and ``make integration-tables`` writes them again from the
-layout of the build, by default that of the grade in ``build/g90``. The tables
+generated tables below are those of the grade's layout of run
+``release_1_4``, which ``make integration-tables`` writes from the layout of
+the build, by default that of the grade in ``build/g90``. The tables
 of earlier releases are those of these notes at their release commits.
 
 Figures of the layout name the run that made them. Those that release 1.1
