@@ -9,12 +9,12 @@ source tests/steps.sh
 # the 90 MHz grade of release 1.4 only
 # The benches and rebuilds of releases 1.0 to 1.3 are left to make signoff-lineage, and the grade's
 # routing to make signoff, which keeps CI near 20 minutes.
-function() {
+grade_function() {
     make grade-files &&
         signoff run signoff/trk_top_90mhz.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 }
 
-step function function
+step function grade_function
 step sources_bad_input make sources-1.2-fault
 
 tables_match() {
