@@ -47,6 +47,13 @@ set root_cells {}
 if {[info exists ::env(BALANCE_ROOT_CELLS)]} {
   foreach {cell delay} $::env(BALANCE_ROOT_CELLS) { lappend root_cells [list $cell $delay] }
 }
+# Where BALANCE_TRUNK_CELLS is set, a cell whose input would hang on a trunk
+# line is one of those, because the via4 stacks of a line over a small gate
+# break the antenna ratio, and no repair follows the balance.
+set trunk_cells {}
+if {[info exists ::env(BALANCE_TRUNK_CELLS)]} {
+  foreach {cell delay} $::env(BALANCE_TRUNK_CELLS) { lappend trunk_cells [list $cell $delay] }
+}
 
 # first of the balance cells ahead of a cell, or the cell itself
 proc chain_start {name} {
@@ -178,6 +185,11 @@ proc balance_clock {clock passes {window 0.0} {ceiling {}}} {
       if {[string match clk_sram_root_driver_* $key] && [llength $::root_cells]} {
         set first [chain_start $key]
         if {$first eq $key} { set candidates $::root_cells }
+      }
+      if {[llength $::trunk_cells]} {
+        set fed [expr {[string match clk_sram_root_driver_* $key] ? $first : [dict get $group driver]}]
+        set feeder [get_nets -of_objects [lindex [get_pins -of_objects [get_cells $fed] -filter "direction == input"] 0]]
+        if {[string match clk_trunk_* [get_full_name $feeder]]} { set candidates $::trunk_cells }
       }
       foreach candidate $candidates {
         lassign $candidate cell delay
