@@ -582,15 +582,24 @@ the trunk is reported and left alone.
 
 On the grade's routed layout the balance had left the port-1 read registers
 of ``table_high`` 0.3 ns early. The round put one ``clkbuf_16`` between the
-unit's chain and its root (run record ``grade_skew_trim``):
+unit's chain and its root (run records ``grade_skew_trim`` and
+``grade_trunk_cells``):
 
 =====================================  ==========  ==========  ==========
 ``core_clk`` at ss, aged               Limit       Before      After
 =====================================  ==========  ==========  ==========
-skew                                   0.6 ns      0.717 ns    0.533 ns
+skew                                   0.6 ns      0.717 ns    0.545 ns
                                        (aim 0.55)
-insertion                              3.5 ns      3.130 ns    3.130 ns
+insertion                              3.5 ns      3.130 ns    3.129 ns
 cells added by the round                                       1
 =====================================  ==========  ==========  ==========
+
+Two more settings of the grade keep the trunk to its rule. A balance cell
+whose input hangs on a trunk line is a ``clkbuf_8`` or ``clkbuf_16``
+(``BALANCE_TRUNK_CELLS``), because the via4 stacks of a line over a smaller
+gate broke sign-off's antenna ratio (6.01 against 6.00) and antennas are not
+repaired after the balance. The trunk-alone route after the balance gets one
+pass (``TRUNK_ALONE_PASSES``), because with none the full route cleared its
+violations by moving a trunk line to met1 to met3.
 
 The figures of the grade's tree are given in the README's targets table.

@@ -49,3 +49,7 @@ grade_peak_room,f868f1c,cts,0.282,0.000,0.083,,,266224
 grade_peak_room,f868f1c,route,0.271,0.000,0.100,0,0,
 grade_skew_trim,97cde07,route,0.271,0.000,0.088,0,0,270148
 grade_skew_trim,97cde07,signoff,0.313,0.000,0.098,0,0,270150
+grade_skew_trim,28cef10,route,0.271,0.000,0.100,0,0,
+grade_trunk_cells,af5ad35,place,0.947,0.000,0.166,0,,241615
+grade_trunk_cells,af5ad35,cts,0.641,0.000,0.072,,,267253
+grade_trunk_cells,af5ad35,route,0.314,0.000,0.091,0,0,271106
