@@ -4,21 +4,21 @@ Honeybee-TRK (`trk_top`) is the drift-chamber positron track trigger of a muon-d
 
 The block is one flat level on sky130 (`sky130_fd_sc_hd` and ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros) at ss, 1.60 V, 100 C with a 6% end-of-life derate on top of 5% OCV. Releases 1.0 to 1.3 run `core_clk` at 80 MHz, and release 1.4 is a 90 MHz grade of the same function and footprint. It takes one hit every four cycles, and the 512-cycle scan of one event overlaps the fill of the next.
 
-![Routed trk_top of the 90 MHz grade: eight bank SRAMs in two columns of four, the two table SRAMs at the west, the peak finder and fit in the central spine](runs/routed_release_1_4.png)
+![Routed trk_top of release 1.4, the 90 MHz grade: eight bank SRAMs in two columns of four, the two table SRAMs at the west, the peak finder and fit in the central spine](runs/routed_release_1_4.png)
 
-Routed layout of the 90 MHz grade, from run `grade_skew_trim` (commit 28cef10). Its `core_clk` tree is in [runs/clock_tree_release_1_4.png](runs/clock_tree_release_1_4.png). Release 1.3's layout is in [runs/routed_release_1_3.png](runs/routed_release_1_3.png).
+Routed layout of release 1.4, from run `release_1_4_record` (layout of af5ad35, commit 52127bd). Its `core_clk` tree is in [runs/clock_tree_release_1_4.png](runs/clock_tree_release_1_4.png).
 
 The specification, interface, integration notes, constraints, floorplan, clock tree, ECO, own checks and review table are in [doc/](doc/index.rst). The tools that run each step, their versions and their commands are in [tools/](tools/README.rst).
 
 ## Release
 
-**Release 1.3** (commit 4bce5b7, run record [release_1_3](runs/release_1_3.rst)) is the declared release of `trk_top`, at 80 MHz. **Release 1.4**, the 90 MHz grade (`core_clk` at 11.11 ns with the function of release 1.3 cycle for cycle at the ports and its footprint), is laid out and closes timing, but is not declared: its last layouts each broke one rule (see Status). It is a new full layout under `signoff/trk_top_90mhz.toml`, which includes the grade's locked limits, at the long-life corner of the earlier releases: ss, 1.60 V, 100 C with 5% OCV and the 6% late aging derate, hold at every corner fresh and aged, and 0.375 ns and 0.05 ns of setup and hold uncertainty. The period is 11.11 ns rather than 11.111 ns because the testbench keeps time in picoseconds, so half a period must be a whole number of them.
+**Release 1.4** (commit 52127bd, run record [release_1_4](runs/release_1_4.rst)) is the candidate release of `trk_top` to chip integration, not yet declared: the 90 MHz grade, `core_clk` at 11.11 ns, with the function of release 1.3 cycle for cycle at the ports and its footprint (outline, ports, pins and pin order). It is a new full layout, signed off under `signoff/trk_top_90mhz.toml`, which includes the grade's locked limits. The grade keeps the long-life corner of the earlier releases: ss, 1.60 V, 100 C with 5% OCV and the 6% late aging derate, hold at every corner fresh and aged, and 0.375 ns and 0.05 ns of setup and hold uncertainty. The period is 11.11 ns rather than 11.111 ns because the testbench keeps time in picoseconds, so half a period must be a whole number of them. Its layout signs off (`SIGNOFF PASS` in run `release_1_4_record`, the run that wrote the record), and its final DEF is the same in a clean checkout. The release runs from clean checkouts of 52127bd are under way; their first sign-off runs were killed for memory when five ran side by side, and are being run again with fewer at once.
 
 ### Release 1.4 against release 1.3
 
 - **RTL.** `peak_room` compared the peak queue's next fill plus its reservation with a constant, and the next fill took the fit's pop, the latest signal of the peak finder (26 cells from the queue's `read_index` through the fit's acceptance at sign-off in release 1.3). It is now formed from registers alone for every pop count, with and without an opening event and a second write, and compared ahead; the closing, the second write and the late pop only select among the results. No register is added, removed or renamed, and `make equivalence-rtl-1.3` proves the RTL equal to that of release 1.3 register by register. `serial_mask`, `g_step[0].base[9]` and the `cand_ready` path were tried in the RTL too, and synthesis rebuilt each into the same structure, so they are left to the layout (run record [grade_peak_room](runs/grade_peak_room.rst)).
 - **Period.** `CORE_PERIOD` is set once by release (`flow/speed_grade.mk`). For the grade it writes resolved copies of both constraint files and of the design file into `build/g90`, and it clocks the SRAM read simulation, the count-ceiling run and the invariant runs; the hand-off ships the grade's limits and its read-back compares the shipped constraints' period and bounds with them (constraints reference, Budget at 11.11 ns).
-- **Layout.** The full flow runs again in `build/g90` with the floorplan, macro columns and orientation, clock tree structure, spares and scan chains of release 1.2, in the release-1.3 footprint. One flow setting differs (`flow/grade_settings.mk`): a third round of the routed ECO stage gives a clock group that ends more than 0.5 ns before the latest pin one more cell on the extracted wiring (run record [grade_skew_trim](runs/grade_skew_trim.rst)).
+- **Layout.** The full flow runs again in `build/g90` with the floorplan, macro columns and orientation, clock tree structure, spares and scan chains of release 1.2, in the release-1.3 footprint. Three flow settings differ (`flow/grade_settings.mk`): a third round of the routed ECO stage gives a clock group that ends more than 0.5 ns before the latest pin one more cell on the extracted wiring; a balance cell that hangs on a trunk line is a `clkbuf_8` or `clkbuf_16`, for the via4 antenna ratio; and the trunk-alone route after the balance gets one pass (run records [grade_skew_trim](runs/grade_skew_trim.rst) and [grade_trunk_cells](runs/grade_trunk_cells.rst)).
 - **Lineage.** The tree holds the sources of release 1.4. Releases 1.0, 1.2 and 1.3 are copies made by checked patches (`release/1.0`, `release/1.2`, `release/1.3`), each with its own synthesis at 12.5 ns, and release 1.1 is the ECO on release 1.0.
 
 ### How every release rebuilds
@@ -29,37 +29,49 @@ The specification, interface, integration notes, constraints, floorplan, clock t
 | 1.1 | 8bcefd3 | the release-1.2 copy (`build/r1.2/src`) | functional ECO on 1.0, `build/eco` | `release/1.1/final.def.md5` (`b570a31b…`) | `signoff/trk_top_1_1.toml` |
 | 1.2 | d40dfde | `release/1.2` patch, `build/r1.2/src` | full flow, `FLOW_RELEASE=1.2`, `build/flow` | `release/1.2/final.def.md5` (`638bfbe8…`) | `signoff/trk_top_1_2.toml` |
 | 1.3 | 4bce5b7 | `release/1.3` patch, `build/r1.3/src` | metal-only ECO on 1.2, `build/r1.3/eco` | `release/1.3/final.def.md5` (`f07cd04d…`) | `signoff/trk_top_1_3.toml` |
-| 1.4 | not declared | the tree | full flow, `FLOW_RELEASE=1.4` (the default), `build/g90` | none yet | `signoff/trk_top_90mhz.toml` |
+| 1.4 | 52127bd | the tree | full flow, `FLOW_RELEASE=1.4` (the default), `build/g90` | `bf61537a…` (run `release_1_4`) | `signoff/trk_top_90mhz.toml` |
 
-`make base-1.0-check`, `base-1.1-check`, `base-1.2-check` and `base-1.3-check` rebuild each earlier release and compare its final DEF; `make -j4 signoff-lineage SIGNOFF_THREADS=4` signs releases 1.0 to 1.3 off at 12.5 ns, the four runs side by side, and runs the transition check on each. `make signoff` rebuilds releases 1.2 and 1.3, because the grade's `[frozen]` table compares its outline, ports, pins and pin order with the rebuilt release-1.3 final DEF.
+`make base-1.0-check`, `base-1.1-check`, `base-1.2-check` and `base-1.3-check` rebuild each earlier release and compare its final DEF; `make -j2 signoff-lineage` signs releases 1.0 to 1.3 off at 12.5 ns, two runs at a time, and runs the transition check on each; four sign-off runs side by side, beside another, ran out of memory. `make signoff` rebuilds releases 1.2 and 1.3, because the grade's `[frozen]` table compares its outline, ports, pins and pin order with the rebuilt release-1.3 final DEF.
 
-### Targets and results of the 90 MHz grade so far
+### Targets and results of release 1.4
 
-The grade's figures are of run `grade_skew_trim` (the layout of 97cde07, signed off before the record; the skew of 28cef10), and those of release 1.3 of run `release_1_3` (4bce5b7).
+All figures of release 1.4 are of run `release_1_4_record` (`signoff run --record` on the layout of af5ad35, whose final DEF a clean checkout of 52127bd rebuilds identically) and of the own checks on that layout, unless the row names another; those of release 1.3 are of run `release_1_3` (4bce5b7).
 
-| Target | Limit | 90 MHz grade | Release 1.3 (80 MHz) |
+| Target | Limit | Release 1.4 (90 MHz) | Release 1.3 (80 MHz) |
 |---|---|---|---|
 | Testbench on the RTL (12 runs, locked release-1.3 bench) | all pass | 12 of 12 at 11.11 ns | 12 of 12 at 12.5 ns |
 | Testbench on the synthesized and final netlists | all pass from random starts | 24 of 24 | 24 of 24 |
 | Line and branch coverage | 90% | 100%, 99.6% | 100%, 99.6% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30); 90% (18 of 20, one more proved equivalent) | 90%; 85% (17 of 20) |
-| Sustained rate and latency | 4.0 cycles per hit; 560 cycles | 4.0; 543 cycles, or 6.03 us | 4.0; 543 |
+| Sustained rate | at most 4.0 cycles per hit | 4.0 | 4.0 |
+| Latency, last hit to first candidate | at most 560 cycles | 543, or 6.03 us (0.75 us sooner than at 80 MHz) | 543 |
 | Cells after synthesis | at most 102,000 | 15,751 and 10 SRAMs | 15,296 |
 | RTL equal to release 1.3 | proved | register by register (`make equivalence-rtl-1.3`) | — |
-| Setup and hold slack at sign-off, every mode and corner | not negative | +0.313 ns, +0.098 ns | +1.073 ns, +0.095 ns |
-| Placed, clock tree, routed and sign-off setup slack at ss, aged | routing from +0.4 ns placed | +0.947, +0.282, +0.271, +0.313 ns (`runs/runs.csv`) | — |
-| Clock insertion and skew at ss, aged | 3.5 ns; 0.6 ns (aim 0.55) | 2.597 to 3.130 ns; 0.533 ns (28cef10) | 2.699 to 3.211; 0.512 ns |
-| SRAM read registers | not negative (aim +0.03 ns) | +0.003 ns least (ff, aged); the aim is missed | +0.010 ns |
-| Power, IR drop | reported; 3% | 103.54 mW; 0.68% | 96.04 mW; 0.59% |
-| DRC, LVS, antennas | clean | clean on 97cde07; one via4 antenna ratio of 6.01 against 6.00 on 28cef10 | clean |
-| Trunk on met4 and met5 at double width | every wire | 34 of 179 trunk wires on met1 to met3 on 97cde07; 0 of 156 on 28cef10 | 0 of 155 |
-| Footprint of release 1.3 | kept | `[frozen]` 4 of 4, `make check-footprint` passes | — |
-| Releases 1.0 to 1.3 rebuilt | final DEFs identical | identical (clean checkouts of 0c8e3a6 and a7ed681); 1.0 and 1.3 give SIGNOFF PASS, 1.2 failed only its frozen check, run before its start was rebuilt (ordering since fixed), and 1.1 was not reached | — |
-| CI | passes with an empty HOME, aim 20 minutes | 29 of 31 steps on 710d329 in 11.4 minutes; the two exception-count steps need the grade's record, which is not committed | 35 of 35 in 19.6 minutes |
+| Final netlist equal to the RTL | proved | sign-off's `equiv`; `make equivalence` on the final netlist | proved |
+| Footprint of release 1.3 | outline, ports, pins, pin order kept | `[frozen]` 4 of 4, `make check-footprint` passes | — |
+| Setup slack, every mode and corner, fresh and aged | not negative | +0.373 ns (func_aged at ss); by path group in [runs/timing_func_aged.rst](runs/timing_func_aged.rst) | +1.073 ns |
+| Hold slack, every mode and corner, fresh and aged | not negative | +0.049 ns (ff, aged, func and shift) | +0.095 ns |
+| Placed, clock tree, routed and sign-off setup slack at ss, aged | routing from +0.4 ns placed | +0.947, +0.641, +0.314, +0.373 ns (`runs/runs.csv`) | — |
+| Clock insertion at ss, aged | 3.5 ns | 2.584 to 3.129 ns over 5,198 clock pins | 2.699 to 3.211 ns |
+| Clock skew at ss, aged | 0.6 ns (aim 0.55 ns) | 0.545 ns (0.514 ns fresh; at most 0.276 ns at tt and ff) | 0.512 ns |
+| SRAM read registers | not negative at every corner and aging (aim +0.03 ns) | +0.009 ns least (ff, aged); the aim is missed | +0.010 ns |
+| SRAM read simulation on the routed netlist at ss and ff | passes, clocked at the grade's period | passes at both with `core_clk` at 11.110 ns | passes at 12.5 ns |
+| Transition, clock pins, every mode and corner | 0.5 ns | ss 0.439 ns, tt 0.301 ns, ff 0.228 ns, all at `clkbuf_1_0__f_ring_clk/A` (7,590 clock pins judged) | 0.419 ns at ss |
+| Transition, other pins | 0.75 ns or the pin's Liberty limit | ss 0.639 ns, tt 0.381 ns, ff 0.290 ns | 0.626 ns at ss |
+| Trunk on met4 and met5 at double width; no other net above met4 | every wire; none | 0 of 153 wires off; 0 of 23,672 routed nets above met4 | 0 of 155; 0 of 24,656 |
+| Static IR drop per rail | 3% | 0.68% (12.3 mV at tt, 1.80 V), an estimate | 0.59% |
+| Power at sign-off's workload | reported | 103.56 mW | 96.04 mW |
+| DRC, LVS, antennas | clean | DRC 0 markers, LVS clean, no antenna violation | clean |
+| Scan shift through every chain | all 8 chains | passes on the final netlist | passes |
+| Clock-domain crossings | every one listed and of its scheme | 8 of 8 items pass | 8 of 8 |
+| Exception endpoints | traced, equal to sign-off's count | 1,544 | 1,544 |
+| Hand-off views | built and read back standing alone | 21 files; the shipped constraints' period and bounds equal the shipped grade limits; a copy at 12.5 ns fails | 21 files |
+| Releases 1.0 to 1.3 rebuilt | final DEFs identical, each signed off | final DEFs identical in a clean checkout of 52127bd; sign-off runs under way | — |
+| CI | passes with an empty HOME, aim 20 minutes | 31 of 31 steps on 52127bd in 11.4 minutes | 35 of 35 in 19.6 minutes |
 
 ## Status
 
-**Release 1.3 is the declared release (4bce5b7); release 1.4 is not declared.** The grade closes timing at sign-off (setup +0.313 ns, hold +0.098 ns) and meets the skew aim, but no layout yet meets every rule at once. The layout of 97cde07 signed off on every check but the record, yet its skew round routed a trunk line on met1 to met3; the round now keeps off the trunk, and the layout of 28cef10 keeps the trunk rule with 0.533 ns of skew but breaks sign-off's via4 antenna ratio on `clk_trunk_west_1` (6.01 against 6.00) at a `clkbuf_4` that the balance hung on the line. The balance now hangs only `clkbuf_8` or `clkbuf_16` on a trunk line for the grade; that layout is being built.
+**Release 1.3 (4bce5b7) stays the declared release until the release runs of 52127bd end.** The layout of release 1.4 signs off with the record compared in the working checkout (`LOCK PASS` there), CI passes, and releases 1.0 to 1.3 rebuild with identical final DEFs. The first `make signoff` and `make -j4 signoff-lineage` runs from clean checkouts each lost sign-off's routing check to the memory limit (`openroad exited with -9`, three processes killed) while five sign-off runs ran side by side; those runs are being repeated with fewer at once.
 
 Open (listed in [tb/pending](tb/pending) where sign-off has an item):
 
@@ -67,13 +79,13 @@ Open (listed in [tb/pending](tb/pending) where sign-off has an item):
 - **Equivalence bad input on the final netlist.** The paired job that proves the final netlist ends every difference planted in it without an answer, because it pairs registers only through a proof and the clock gate clones have no partner; tried again on the grade's final netlist, unchanged. `make equivalence-fault` fails on it and stays in `make signoff` as a listed miss; the search with free registers (`make equivalence-fault-free`) finds the same difference in the final netlist (tools).
 - **The `scan_start` mutant is not caught where sign-off's mutants run.** It changes only a bank SRAM's read address while the SRAM's read select is inactive, so no port shows it, and sign-off's design check refuses a bench that reaches inside the design (a bind, or a name below `dut`); its mutants run on a flattened copy of the RTL in which neither the unit's names nor the RTL's assertions remain. A checker bound into the SRAM macros caught it on the RTL and both netlists and was not kept. The project's invariant runs still catch it (`mutant_105_scan_half_between_scans`). So the control figure moves with the draw: 18 of 20 in the release draw, 15 to 20 over the seeds tried (design review, Release 1.4 plan review).
 - **Mutant 109** reloads the row tag on every row and changes no state in any run, because the tag it reloads is the one already held. Its assertion (`row_tag_held`) holds in every run, and its equivalence proof ended without an answer, so it is argued, not proved.
-- **Read margin aim.** The least SRAM read margin is +0.003 ns at ff, aged, against the +0.03 ns aim; it is not negative at any corner. Slower SRAM pins for the aim took the skew to 0.665 ns, over its limit (run record [grade_skew_trim](runs/grade_skew_trim.rst)).
+- **Read margin aim.** The least SRAM read margin is +0.009 ns at ff, aged, against the +0.03 ns aim; it is not negative at any corner. Slower SRAM pins for the aim took the skew to 0.665 ns, over its limit (run record [grade_skew_trim](runs/grade_skew_trim.rst)).
 
 Weaknesses of release 1.4:
 
-- The read margin of +0.003 ns at ff, aged, is the thinnest of any release.
-- The skew round of the routed ECO stage was run on one layout and took three tries there (run record [grade_skew_trim](runs/grade_skew_trim.rst)). It adds a cell only where a gap fits one, never on a trunk line, and here it added one `clkbuf_16`.
-- Placed slack fell 0.63 ns to sign-off on the first layout and 0.63 ns on the release layout; the routed worst path is the `cand_ready` input, whose scan flops take 0.68 ns of setup at ss.
+- The read margin of +0.009 ns at ff, aged, is as thin as release 1.2's.
+- The skew round of the routed ECO stage, the trunk cells of the balance and the trunk-alone pass were each worked out on this layout only (run records [grade_skew_trim](runs/grade_skew_trim.rst) and [grade_trunk_cells](runs/grade_trunk_cells.rst)). The round adds a cell only where a gap fits one, never on a trunk line, and here it added one `clkbuf_16`. Antennas are still not repaired after the balance; the flow's antenna check reports what the balance leaves.
+- Placed slack fell 0.63 ns to sign-off on the first layout and 0.57 ns on the release layout; the routed worst path is the `cand_ready` input, whose scan flops take 0.68 ns of setup at ss.
 - The count-ceiling runs, the invariant assertions and the model self-test run on the tree's sources only; releases 1.0 to 1.3 are judged by their sign-off runs in `make signoff-lineage`.
 - The patch derivation of the release-1.3 metal-only ECO handles cones of at most three leaves and was run on one change; the wiring check compares DEF text as written.
 
@@ -91,7 +103,7 @@ The build needs the installed tools named in [tools/](tools/README.rst), the sky
 |---|---|
 | `make ci` | the test command, as CI runs it, on the 90 MHz grade only: the testbench, coverage and mutants by sign-off with the lock, the release copies' checksum bad input, the reference model's self-test and its bad input, the table generator and its bad input, the mutant proof's bad input, the invariant assertions with mutants 1, 6, 105 and 100 and an early release as bad inputs, the masked-hit count from presets with a wrapping count as bad input, the grade step, synthesis, placement in `build/g90` with its worst path by group, sign-off's early run, the floorplan targets, equivalence and its bad input, the exception endpoints, the scan shift on the placed netlist, the four-state simulation |
 | `make signoff` | releases 1.2 and 1.3 rebuilt with their DEF checks (and the checksum's bad input), the full flow of the 90 MHz grade in `build/g90` with its worst path by group at placement, clock tree and route, the footprint and floorplan checks, the hand-off views with their read-back and bad inputs (the period's among them), the whole sign-off run under `trk_top_90mhz` with `[frozen]`, the transition check, equivalence of the final netlist, the own checks on the grade's netlist and layout with their bad inputs, the exception endpoints, the committed tables against the grade's layout, the timing report by path group and the count-ceiling run |
-| `make signoff-lineage` | releases 1.0 to 1.3 rebuilt with their DEF checks and signed off under their own configurations at 12.5 ns, each with the transition check, and release 1.3's wiring check; `make -j4 signoff-lineage SIGNOFF_THREADS=4` runs the four sign-off runs side by side |
+| `make signoff-lineage` | releases 1.0 to 1.3 rebuilt with their DEF checks and signed off under their own configurations at 12.5 ns, each with the transition check, and release 1.3's wiring check; `make -j2 signoff-lineage` runs two at a time |
 | `make base-1.2-check`, `make signoff-1.2` | release 1.2 rebuilt in `build/flow` from the release-1.2 copy with its final DEF compared with `release/1.2/final.def.md5`, and its sign-off under `signoff/trk_top_1_2.toml` |
 | `make base-1.3-check`, `make signoff-1.3` | release 1.2 rebuilt, the metal-only ECO of release 1.3 on it in `build/r1.3/eco` with its final DEF compared with `release/1.3/final.def.md5` (a moved pin as bad input, `base-1.3-check-fault`), and its sign-off under `signoff/trk_top_1_3.toml` |
 | `make metal-eco` | release 1.2 rebuilt and checked, the release-1.3 synthesis, and the metal-only ECO in `build/r1.3/eco`: patch, scratch route, splice, final views, GDS and pictures |
