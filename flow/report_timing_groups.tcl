@@ -9,6 +9,11 @@ if {![dict exists $signoff(vars) AGING] || [dict get $signoff(vars) AGING] ne $a
   error "$signoff_script does not time with AGING $aging"
 }
 
+# At 11.11 ns core_clk and the 50 ns ring_clk have no common period, and the
+# timer says so at the head of every report. Their paths are held by the
+# crossings' maximum delays, not by a period, so the warning is left out.
+suppress_message STA 1010
+
 set fields {slew cap input_pins fanout}
 proc report {file args} {
   report_checks {*}$args -format full -fields $::fields -digits 3 -group_path_count 1 -endpoint_path_count 1 > $file
