@@ -6,13 +6,13 @@ The block is one flat level on sky130 (`sky130_fd_sc_hd` and ten `sky130_sram_2k
 
 ![Routed trk_top of release 1.4, the 90 MHz grade: eight bank SRAMs in two columns of four, the two table SRAMs at the west, the peak finder and fit in the central spine](runs/routed_release_1_4.png)
 
-Routed layout of release 1.4, from run `release_1_4_record` (layout of af5ad35, commit 52127bd). Its `core_clk` tree is in [runs/clock_tree_release_1_4.png](runs/clock_tree_release_1_4.png).
+Routed layout of release 1.4, from run `release_1_4` (commit 6b6137b). Its `core_clk` tree is in [runs/clock_tree_release_1_4.png](runs/clock_tree_release_1_4.png).
 
 The specification, interface, integration notes, constraints, floorplan, clock tree, ECO, own checks and review table are in [doc/](doc/index.rst). The tools that run each step, their versions and their commands are in [tools/](tools/README.rst).
 
 ## Release
 
-**Release 1.4** (commit 52127bd, run record [release_1_4](runs/release_1_4.rst)) is the candidate release of `trk_top` to chip integration, not yet declared: the 90 MHz grade, `core_clk` at 11.11 ns, with the function of release 1.3 cycle for cycle at the ports and its footprint (outline, ports, pins and pin order). It is a new full layout, signed off under `signoff/trk_top_90mhz.toml`, which includes the grade's locked limits. The grade keeps the long-life corner of the earlier releases: ss, 1.60 V, 100 C with 5% OCV and the 6% late aging derate, hold at every corner fresh and aged, and 0.375 ns and 0.05 ns of setup and hold uncertainty. The period is 11.11 ns rather than 11.111 ns because the testbench keeps time in picoseconds, so half a period must be a whole number of them. Its layout signs off (`SIGNOFF PASS` in run `release_1_4_record`, the run that wrote the record), and its final DEF is the same in a clean checkout. The release runs from clean checkouts of 52127bd are under way; their first sign-off runs were killed for memory when five ran side by side, and are being run again with fewer at once.
+**Release 1.4** (commit 6b6137b, run record [release_1_4](runs/release_1_4.rst)) is the candidate release of `trk_top` to chip integration: the 90 MHz grade, `core_clk` at 11.11 ns, with the function of release 1.3 cycle for cycle at the ports and its footprint (outline, ports, pins and pin order). It is a new full layout, signed off under `signoff/trk_top_90mhz.toml`, which includes the grade's locked limits. The grade keeps the long-life corner of the earlier releases: ss, 1.60 V, 100 C with 5% OCV and the 6% late aging derate, hold at every corner fresh and aged, and 0.375 ns and 0.05 ns of setup and hold uncertainty. The period is 11.11 ns rather than 11.111 ns because the testbench keeps time in picoseconds, so half a period must be a whole number of them. From a clean checkout of 6b6137b `make signoff` was running at this writing, and `signoff run signoff/trk_top_90mhz.toml --release` gave `SIGNOFF PASS` on 52127bd, which differs from 6b6137b only in the timing report's parser. Releases 1.0 to 1.3 rebuild with their final DEFs identical and sign off under their own configurations (run record [release_1_4](runs/release_1_4.rst) gives where each ran).
 
 ### Release 1.4 against release 1.3
 
@@ -29,13 +29,13 @@ The specification, interface, integration notes, constraints, floorplan, clock t
 | 1.1 | 8bcefd3 | the release-1.2 copy (`build/r1.2/src`) | functional ECO on 1.0, `build/eco` | `release/1.1/final.def.md5` (`b570a31b…`) | `signoff/trk_top_1_1.toml` |
 | 1.2 | d40dfde | `release/1.2` patch, `build/r1.2/src` | full flow, `FLOW_RELEASE=1.2`, `build/flow` | `release/1.2/final.def.md5` (`638bfbe8…`) | `signoff/trk_top_1_2.toml` |
 | 1.3 | 4bce5b7 | `release/1.3` patch, `build/r1.3/src` | metal-only ECO on 1.2, `build/r1.3/eco` | `release/1.3/final.def.md5` (`f07cd04d…`) | `signoff/trk_top_1_3.toml` |
-| 1.4 | 52127bd | the tree | full flow, `FLOW_RELEASE=1.4` (the default), `build/g90` | `bf61537a…` (run `release_1_4`) | `signoff/trk_top_90mhz.toml` |
+| 1.4 | 6b6137b | the tree | full flow, `FLOW_RELEASE=1.4` (the default), `build/g90` | `bf61537a…` (run `release_1_4`) | `signoff/trk_top_90mhz.toml` |
 
-`make base-1.0-check`, `base-1.1-check`, `base-1.2-check` and `base-1.3-check` rebuild each earlier release and compare its final DEF; `make -j2 signoff-lineage` signs releases 1.0 to 1.3 off at 12.5 ns, two runs at a time, and runs the transition check on each; four sign-off runs side by side, beside another, ran out of memory. `make signoff` rebuilds releases 1.2 and 1.3, because the grade's `[frozen]` table compares its outline, ports, pins and pin order with the rebuilt release-1.3 final DEF.
+`make base-1.0-check`, `base-1.1-check`, `base-1.2-check` and `base-1.3-check` rebuild each earlier release and compare its final DEF; `make -j4 signoff-lineage SIGNOFF_THREADS=4` signs releases 1.0 to 1.3 off at 12.5 ns, the four runs side by side, and runs the transition check on each. `make signoff` rebuilds releases 1.2 and 1.3, because the grade's `[frozen]` table compares its outline, ports, pins and pin order with the rebuilt release-1.3 final DEF.
 
 ### Targets and results of release 1.4
 
-All figures of release 1.4 are of run `release_1_4_record` (`signoff run --record` on the layout of af5ad35, whose final DEF a clean checkout of 52127bd rebuilds identically) and of the own checks on that layout, unless the row names another; those of release 1.3 are of run `release_1_3` (4bce5b7).
+All figures of release 1.4 are of run `release_1_4` (`make signoff` from a clean checkout of 6b6137b) unless the row names another; those of release 1.3 are of run `release_1_3` (4bce5b7).
 
 | Target | Limit | Release 1.4 (90 MHz) | Release 1.3 (80 MHz) |
 |---|---|---|---|
@@ -66,12 +66,12 @@ All figures of release 1.4 are of run `release_1_4_record` (`signoff run --recor
 | Clock-domain crossings | every one listed and of its scheme | 8 of 8 items pass | 8 of 8 |
 | Exception endpoints | traced, equal to sign-off's count | 1,544 | 1,544 |
 | Hand-off views | built and read back standing alone | 21 files; the shipped constraints' period and bounds equal the shipped grade limits; a copy at 12.5 ns fails | 21 files |
-| Releases 1.0 to 1.3 rebuilt | final DEFs identical, each signed off | final DEFs identical in a clean checkout of 52127bd; sign-off runs under way | — |
+| Releases 1.0 to 1.3 rebuilt | final DEFs identical, each signed off | final DEFs identical; 1.2 and 1.3 `SIGNOFF PASS` on 52127bd, 1.0 `SIGNOFF PASS` on 6b6137b, 1.1 running, each with its transition check | — |
 | CI | passes with an empty HOME, aim 20 minutes | 31 of 31 steps on 52127bd in 11.4 minutes | 35 of 35 in 19.6 minutes |
 
 ## Status
 
-**Release 1.3 (4bce5b7) stays the declared release until the release runs of 52127bd end.** The layout of release 1.4 signs off with the record compared in the working checkout (`LOCK PASS` there), CI passes, and releases 1.0 to 1.3 rebuild with identical final DEFs. The first `make signoff` and `make -j4 signoff-lineage` runs from clean checkouts each lost sign-off's routing check to the memory limit (`openroad exited with -9`, three processes killed) while five sign-off runs ran side by side; those runs are being repeated with fewer at once.
+**Release 1.4 at 6b6137b is the candidate; release 1.3 (4bce5b7) stays declared until the last release runs end.** `signoff run signoff/trk_top_90mhz.toml --release` gave `SIGNOFF PASS` with 31 checks and the record compared on a clean checkout of 52127bd. Releases 1.0, 1.2 and 1.3 gave `SIGNOFF PASS` under their own configurations with their transition checks passing; release 1.1's run and `make signoff` of 6b6137b were still running when this was written, each with every finished check passing. CI passed 31 of 31 steps on 52127bd with an empty HOME in 11.4 minutes; 6b6137b differs from it in the timing report's parser and this README. In the working checkout, beside the lock, `signoff lock` gives `LOCK PASS`. The first release runs of 52127bd lost three processes to the memory limit while six sign-off runs ran side by side; the runs that lost them were repeated with at most three at once (run record [release_1_4](runs/release_1_4.rst)).
 
 Open (listed in [tb/pending](tb/pending) where sign-off has an item):
 
@@ -103,7 +103,7 @@ The build needs the installed tools named in [tools/](tools/README.rst), the sky
 |---|---|
 | `make ci` | the test command, as CI runs it, on the 90 MHz grade only: the testbench, coverage and mutants by sign-off with the lock, the release copies' checksum bad input, the reference model's self-test and its bad input, the table generator and its bad input, the mutant proof's bad input, the invariant assertions with mutants 1, 6, 105 and 100 and an early release as bad inputs, the masked-hit count from presets with a wrapping count as bad input, the grade step, synthesis, placement in `build/g90` with its worst path by group, sign-off's early run, the floorplan targets, equivalence and its bad input, the exception endpoints, the scan shift on the placed netlist, the four-state simulation |
 | `make signoff` | releases 1.2 and 1.3 rebuilt with their DEF checks (and the checksum's bad input), the full flow of the 90 MHz grade in `build/g90` with its worst path by group at placement, clock tree and route, the footprint and floorplan checks, the hand-off views with their read-back and bad inputs (the period's among them), the whole sign-off run under `trk_top_90mhz` with `[frozen]`, the transition check, equivalence of the final netlist, the own checks on the grade's netlist and layout with their bad inputs, the exception endpoints, the committed tables against the grade's layout, the timing report by path group and the count-ceiling run |
-| `make signoff-lineage` | releases 1.0 to 1.3 rebuilt with their DEF checks and signed off under their own configurations at 12.5 ns, each with the transition check, and release 1.3's wiring check; `make -j2 signoff-lineage` runs two at a time |
+| `make signoff-lineage` | releases 1.0 to 1.3 rebuilt with their DEF checks and signed off under their own configurations at 12.5 ns, each with the transition check, and release 1.3's wiring check; `make -j4 signoff-lineage SIGNOFF_THREADS=4` runs the four sign-off runs side by side |
 | `make base-1.2-check`, `make signoff-1.2` | release 1.2 rebuilt in `build/flow` from the release-1.2 copy with its final DEF compared with `release/1.2/final.def.md5`, and its sign-off under `signoff/trk_top_1_2.toml` |
 | `make base-1.3-check`, `make signoff-1.3` | release 1.2 rebuilt, the metal-only ECO of release 1.3 on it in `build/r1.3/eco` with its final DEF compared with `release/1.3/final.def.md5` (a moved pin as bad input, `base-1.3-check-fault`), and its sign-off under `signoff/trk_top_1_3.toml` |
 | `make metal-eco` | release 1.2 rebuilt and checked, the release-1.3 synthesis, and the metal-only ECO in `build/r1.3/eco`: patch, scratch route, splice, final views, GDS and pictures |
