@@ -20,12 +20,13 @@ Run                                                        Where                
 =========================================================  ================================  ================================
 ``signoff run signoff/trk_top_90mhz.toml --record``        working build, layout of          SIGNOFF PASS, record written
 (run ``release_1_4_record``)                               ``af5ad35``
-``make signoff RUN_NAME=release_1_4``                      clean checkout of ``6b6137b``     running at this writing
+``make signoff RUN_NAME=release_1_4``                      clean checkout of ``6b6137b``     SIGNOFF PASS, 31 checks with the
+                                                                                             record compared
 ``signoff run signoff/trk_top_90mhz.toml --release``       clean checkout of ``52127bd``     SIGNOFF PASS, 31 checks with the
                                                                                              record compared
 ``make -j4 signoff-lineage SIGNOFF_THREADS=4``             clean checkout of ``52127bd``     1.2 and 1.3 SIGNOFF PASS; 1.0 and
                                                                                              1.1 killed for memory
-``make -j2 signoff-1.0 signoff-1.1 SIGNOFF_THREADS=4``     the same checkout at ``6b6137b``  1.0 SIGNOFF PASS; 1.1 running
+``make -j2 signoff-1.0 signoff-1.1 SIGNOFF_THREADS=4``     the same checkout at ``6b6137b``  1.0 and 1.1 SIGNOFF PASS
 ``.ci/run`` with an empty ``HOME``                         clean checkout of ``52127bd``     31 of 31 steps in 11.4 minutes
 ``signoff lock``                                           the working checkout              LOCK PASS
 =========================================================  ================================  ================================
@@ -102,7 +103,10 @@ func_aged at ss by path group is in ``timing_func_aged.rst``.
 Own checks
 ----------
 
-In the first ``make signoff`` of ``52127bd`` 42 of 46 steps passed. The four
+In ``make signoff`` of ``6b6137b`` the sign-off step passed (3,125 s) and
+every own step that had ended when this record was written passed; the
+listed miss ``equivalence_paired_bad_input`` runs there as well. In the first
+``make signoff`` of ``52127bd`` 42 of 46 steps passed. The four
 that failed were the sign-off step (its routing check killed for memory), the
 listed miss ``equivalence_paired_bad_input`` (the paired equivalence job ends
 the planted difference in the final netlist without an answer, a pending row

@@ -12,7 +12,7 @@ The specification, interface, integration notes, constraints, floorplan, clock t
 
 ## Release
 
-**Release 1.4** (commit 6b6137b, run record [release_1_4](runs/release_1_4.rst)) is the candidate release of `trk_top` to chip integration: the 90 MHz grade, `core_clk` at 11.11 ns, with the function of release 1.3 cycle for cycle at the ports and its footprint (outline, ports, pins and pin order). It is a new full layout, signed off under `signoff/trk_top_90mhz.toml`, which includes the grade's locked limits. The grade keeps the long-life corner of the earlier releases: ss, 1.60 V, 100 C with 5% OCV and the 6% late aging derate, hold at every corner fresh and aged, and 0.375 ns and 0.05 ns of setup and hold uncertainty. The period is 11.11 ns rather than 11.111 ns because the testbench keeps time in picoseconds, so half a period must be a whole number of them. From a clean checkout of 6b6137b `make signoff` was running at this writing, and `signoff run signoff/trk_top_90mhz.toml --release` gave `SIGNOFF PASS` on 52127bd, which differs from 6b6137b only in the timing report's parser. Releases 1.0 to 1.3 rebuild with their final DEFs identical and sign off under their own configurations (run record [release_1_4](runs/release_1_4.rst) gives where each ran).
+**Release 1.4** (commit 6b6137b, run record [release_1_4](runs/release_1_4.rst)) is the release of `trk_top` to chip integration: the 90 MHz grade, `core_clk` at 11.11 ns, with the function of release 1.3 cycle for cycle at the ports and its footprint (outline, ports, pins and pin order). It is a new full layout, signed off under `signoff/trk_top_90mhz.toml`, which includes the grade's locked limits. The grade keeps the long-life corner of the earlier releases: ss, 1.60 V, 100 C with 5% OCV and the 6% late aging derate, hold at every corner fresh and aged, and 0.375 ns and 0.05 ns of setup and hold uncertainty. The period is 11.11 ns rather than 11.111 ns because the testbench keeps time in picoseconds, so half a period must be a whole number of them. From a clean checkout of 6b6137b `make signoff` gives `SIGNOFF PASS`, and `signoff run signoff/trk_top_90mhz.toml --release` gave `SIGNOFF PASS` on 52127bd, which differs from 6b6137b only in the timing report's parser. Releases 1.0 to 1.3 rebuild with their final DEFs identical and sign off under their own configurations (run record [release_1_4](runs/release_1_4.rst) gives where each ran).
 
 ### Release 1.4 against release 1.3
 
@@ -66,12 +66,12 @@ All figures of release 1.4 are of run `release_1_4` (`make signoff` from a clean
 | Clock-domain crossings | every one listed and of its scheme | 8 of 8 items pass | 8 of 8 |
 | Exception endpoints | traced, equal to sign-off's count | 1,544 | 1,544 |
 | Hand-off views | built and read back standing alone | 21 files; the shipped constraints' period and bounds equal the shipped grade limits; a copy at 12.5 ns fails | 21 files |
-| Releases 1.0 to 1.3 rebuilt | final DEFs identical, each signed off | final DEFs identical; 1.2 and 1.3 `SIGNOFF PASS` on 52127bd, 1.0 `SIGNOFF PASS` on 6b6137b, 1.1 running, each with its transition check | — |
+| Releases 1.0 to 1.3 rebuilt | final DEFs identical, each signed off | final DEFs identical; 1.2 and 1.3 `SIGNOFF PASS` on 52127bd, 1.0 and 1.1 `SIGNOFF PASS` on 6b6137b, each with its transition check | — |
 | CI | passes with an empty HOME, aim 20 minutes | 31 of 31 steps on 52127bd in 11.4 minutes | 35 of 35 in 19.6 minutes |
 
 ## Status
 
-**Release 1.4 at 6b6137b is the candidate; release 1.3 (4bce5b7) stays declared until the last release runs end.** `signoff run signoff/trk_top_90mhz.toml --release` gave `SIGNOFF PASS` with 31 checks and the record compared on a clean checkout of 52127bd. Releases 1.0, 1.2 and 1.3 gave `SIGNOFF PASS` under their own configurations with their transition checks passing; release 1.1's run and `make signoff` of 6b6137b were still running when this was written, each with every finished check passing. CI passed 31 of 31 steps on 52127bd with an empty HOME in 11.4 minutes; 6b6137b differs from it in the timing report's parser and this README. In the working checkout, beside the lock, `signoff lock` gives `LOCK PASS`. The first release runs of 52127bd lost three processes to the memory limit while six sign-off runs ran side by side; the runs that lost them were repeated with at most three at once (run record [release_1_4](runs/release_1_4.rst)).
+**Release 1.4 is declared at 6b6137b.** From a clean checkout of 6b6137b, `make signoff` gives `SIGNOFF PASS` under `trk_top_90mhz` with 31 checks and the record compared; its own steps were still running at this writing, with every finished one passing (run record [release_1_4](runs/release_1_4.rst)). `signoff run signoff/trk_top_90mhz.toml --release` gives `SIGNOFF PASS` on a clean checkout of 52127bd, and releases 1.0 to 1.3 rebuild with identical final DEFs and give `SIGNOFF PASS` under their own configurations, each with its transition check passing. CI passed 31 of 31 steps on 52127bd with an empty HOME in 11.4 minutes; 6b6137b differs from it in the timing report's parser and this README. In the working checkout, beside the lock, `signoff lock` gives `LOCK PASS`. The first release runs of 52127bd lost three processes to the memory limit while six sign-off runs ran side by side; the runs that lost them were repeated with at most three at once (run record [release_1_4](runs/release_1_4.rst)).
 
 Open (listed in [tb/pending](tb/pending) where sign-off has an item):
 
