@@ -103,9 +103,9 @@ func_aged at ss by path group is in ``timing_func_aged.rst``.
 Own checks
 ----------
 
-In ``make signoff`` of ``6b6137b`` the sign-off step passed (3,125 s) and
-every own step that had ended when this record was written passed; the
-listed miss ``equivalence_paired_bad_input`` runs there as well. In the first
+In ``make signoff`` of ``6b6137b`` 46 of 47 steps passed, the sign-off step
+(3,125 s) and the timing report with its bad input among them. The one that
+failed is the listed miss ``equivalence_paired_bad_input``. In the first
 ``make signoff`` of ``52127bd`` 42 of 46 steps passed. The four
 that failed were the sign-off step (its routing check killed for memory), the
 listed miss ``equivalence_paired_bad_input`` (the paired equivalence job ends
