@@ -103,7 +103,7 @@ func_aged at ss by path group is in ``timing_func_aged.rst``.
 Own checks
 ----------
 
-In ``make signoff`` of ``6b6137b`` 46 of 47 steps passed, the sign-off step
+In ``make signoff`` of ``6b6137b`` 45 of 46 steps passed, the sign-off step
 (3,125 s) and the timing report with its bad input among them. The one that
 failed is the listed miss ``equivalence_paired_bad_input``. In the first
 ``make signoff`` of ``52127bd`` 42 of 46 steps passed. The four

@@ -71,7 +71,7 @@ All figures of release 1.4 are of run `release_1_4` (`make signoff` from a clean
 
 ## Status
 
-**Release 1.4 is declared at 6b6137b.** From a clean checkout of 6b6137b, `make signoff` gives `SIGNOFF PASS` under `trk_top_90mhz` with 31 checks and the record compared; 46 of its 47 own steps pass, and the one that fails is the listed miss below (run record [release_1_4](runs/release_1_4.rst)). `signoff run signoff/trk_top_90mhz.toml --release` gives `SIGNOFF PASS` on a clean checkout of 52127bd, and releases 1.0 to 1.3 rebuild with identical final DEFs and give `SIGNOFF PASS` under their own configurations, each with its transition check passing. CI passed 31 of 31 steps on 52127bd with an empty HOME in 11.4 minutes; 6b6137b differs from it in the timing report's parser and this README. In the working checkout, beside the lock, `signoff lock` gives `LOCK PASS`. The first release runs of 52127bd lost three processes to the memory limit while six sign-off runs ran side by side; the runs that lost them were repeated with at most three at once (run record [release_1_4](runs/release_1_4.rst)).
+**Release 1.4 is declared at 6b6137b.** From a clean checkout of 6b6137b, `make signoff` gives `SIGNOFF PASS` under `trk_top_90mhz` with 31 checks and the record compared; 45 of its 46 own steps pass, and the one that fails is the listed miss below (run record [release_1_4](runs/release_1_4.rst)). `signoff run signoff/trk_top_90mhz.toml --release` gives `SIGNOFF PASS` on a clean checkout of 52127bd, and releases 1.0 to 1.3 rebuild with identical final DEFs and give `SIGNOFF PASS` under their own configurations, each with its transition check passing. CI passed 31 of 31 steps on 52127bd with an empty HOME in 11.4 minutes; 6b6137b differs from it in the timing report's parser and this README. In the working checkout, beside the lock, `signoff lock` gives `LOCK PASS`. The first release runs of 52127bd lost three processes to the memory limit while six sign-off runs ran side by side; the runs that lost them were repeated with at most three at once (run record [release_1_4](runs/release_1_4.rst)).
 
 Open (listed in [tb/pending](tb/pending) where sign-off has an item):
 
