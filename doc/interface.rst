@@ -210,10 +210,10 @@ Op  Command     Status in the response
                 command presented with this update was dropped
 ==  ==========  ===========================================================
 
-With status 01 and 10 the space and address fields are those of the completed
-command, and data is the data written or the word read. With status 00 and 11
-the other fields are 0. After a busy response the pending command still
-completes, and its response is loaded at a later update.
+With status 01 and 10 the space, address and data fields are those of the
+command as sent, except that a read returns the word read in data. With status
+00 and 11 the other fields are 0. After a busy response the pending command
+still completes, and its response is loaded at a later update.
 
 An update at least 16 ``ring_clk`` cycles after the previous update, or after
 ``ring_rst_n`` rises, always finds the handshake idle, while ``core_clk`` runs
@@ -243,7 +243,8 @@ Spaces and registers
      - 31:0
      - none, kept
      - rw
-     - ``u_table_high``, table bytes of columns 4 to 7
+     - ``u_table_high``, table bytes of columns 4 to 7; bytes of columns that
+       are not built are stored and read back, and no hit uses them
    * - 2
      - 0
      - 0

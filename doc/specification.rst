@@ -36,8 +36,7 @@ comes nearest the planned 34,000 is taken. The choice of 8 rests on the cell cou
 first synthesis (run record ``synthesis``): 15,058 cells and ten SRAMs at 8
 columns, well below the plan, so 6 and 7 columns were not synthesized and
 nothing is added to reach the planned size. Scan, the clock tree and repair
-add cells in the flow. With fewer columns the unused table bytes and banks
-would be left out.
+add cells in the flow. With fewer columns the unused banks are left out.
 
 Units
 -----
@@ -200,7 +199,7 @@ which holds at 2^32 - 1. The count is raised at the edge after the masked
 hit's transfer. A ring write of any value to address 6 clears it. A hit
 counted at the edge of the clear is counted after it, so the count is then 1.
 At one masked hit every four cycles the count reaches its ceiling after about
-215 s.
+215 s at 12.5 ns and about 191 s at 11.11 ns.
 
 The mask and the count change neither the schedule nor the limits: one hit
 every four cycles for events of 129 hits or more, the release rule, and a
@@ -209,7 +208,9 @@ latency of at most 560 cycles from the last hit's transfer.
 Schedule
 --------
 
-A free-running 2-bit phase counter starts at 0 when the core reset is released.
+A free-running 2-bit phase counter counts the cycles of the schedule. It is 0
+in the cycle that ends at the fourth ``core_clk`` edge after ``core_rst_n``
+rises, so phase 3 ends at the seventh edge and every fourth edge after it.
 ``hit_ready`` can be high only in phase 3, so a hit is transferred at most once
 in four cycles, at the edge that ends phase 3. The edges below are numbered
 from that transfer edge E0. Cycle c0 follows E0 and is phase 0.
@@ -433,15 +434,17 @@ The latency is counted from the edge T at which the last hit of an event is
 transferred, because a hit that the block has not accepted cannot be timed by
 it. A word that ``cand_valid`` presents from edge T + n has latency n.
 
-With ``cand_ready`` high and no stall, the release rule leaves the previous scan
-at its read of cell 255 by T+4. The event's own scan then starts at S = T+10,
-reads cell 255 at T+520 and delivers row 255 into ``trk_peak`` at T+522.
-``trk_peak`` decides row 0 three cycles after row 255 arrives, and ``trk_fit``
-presents the first word at most 21 cycles after row 255, so the latency is at
-most 543 cycles against the budget of 560, with 17 cycles in hand. A found = 0
-word can only be decided after row 0, so an event without a peak presents it
-at exactly T+543. An event with an earlier peak presents its first word
-sooner.
+The release rule leaves the previous scan at its read of cell 255 by T+4. With
+``cand_ready`` high since the previous event's scan started, ``peak_room`` is
+high at T+10 and the scan starts at S = T+10. It reads cell 255 at T+520 and
+delivers row 255 into ``trk_peak`` at T+522. ``trk_peak`` decides row 0 three
+cycles after row 255 arrives, and ``trk_fit`` presents the first word at most
+21 cycles after row 255, so the latency is at most 543 cycles against the
+budget of 560, with 17 cycles in hand. Only an event's final word has
+last = 1, so a found = 0 word, or the only word of an event with one peak,
+leaves after row 0 has been decided: an event with one peak or none presents
+its first word at T+543. With more peaks the first word leaves once the second
+peak has been decided, and so sooner.
 
 Back-pressure and stalls
 ------------------------
@@ -715,8 +718,8 @@ every mA drawn evenly by the block. A load at the middle counts twice, and the
 banks sit near the middle, so the SRAMs' 18.8 mA need up to about 18 um. The
 grid of the floorplan reference has 67 um of met5 per net, enough for about
 135 mA of even load on the met5 share. The logic's current comes from the
-workload's activity, which has not been run yet, and sign-off's IR check
-measures the result.
+workload's activity, 103.56 mW in release 1.4 (run record ``release_1_4``),
+and sign-off's IR check measures the result.
 
 Scan
 ----
@@ -796,6 +799,7 @@ static IR drop per rail           budget 48 mV    48 mV
 
 These are plan figures derived above. The measured figures, with the runs
 that made them, are in the table of targets of the README and in the run
-records. The clock insertion and skew of the routed layout miss the plan (run
-records ``cts_insertion_attempt2`` and ``route_npc_padding``). Figures on SRAM
+records. In release 1.4 the clock insertion, 3.129 ns at most, meets the plan,
+and the skew, 0.545 ns, misses the plan figure; both meet their limits (run
+record ``release_1_4``). Figures on SRAM
 paths are estimates because the SRAM has a typical view only.
